@@ -44,6 +44,13 @@ if {$functional} {
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The partition's timing view reads hold at its inputs up to 0.25 ns shorter
+# than flat timing does at the fast corner, so the flow repairs the paths into
+# the partitions to that much more
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 0.30 [get_pins -quiet {u_channel*/core_clk}]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

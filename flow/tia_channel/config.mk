@@ -84,16 +84,16 @@ export PDN_TCL = $(CHANNEL_FLOW)/pdn.tcl
 # and the SRAM outputs may drive only 64 fF.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 30
+
+# Fix the lane capture register, the test clock mux and the SRAM read registers
+# at their pins before global placement
 export PRE_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_setup.tcl
-export MAIN_REGION_MODULES = u_lane_capture/* u_lane_fifo/* u_transition_encoder/* interpolator* \
-	u_edge_stamper/* u_record_queue/* u_interval_calc/*
-export MAIN_REGION_RETURN_ROWS = 12
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Main datapath back below the strips, then scan chains stitched by location
-export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
+# Scan chains, stitched by location once the cells are placed
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/scan_stitch.tcl
 export SCAN_COLUMN = 200
 export SCAN_BAND = 40
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.tsv
@@ -112,8 +112,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/clock_tree.tcl
 
-# Buffer the core_clk pin, and the test clock line every 250 um, and drive the capture register
-# through a root and leaves of at most seven flops
+# Buffer the core_clk pin and the test clock line, one buffer every 250 um, and
+# drive the capture register through a root and leaves of at most seven flops
 export CLOCK_INPUT_CELL = sg13g2_buf_16
 export TEST_CLOCK_STEP = 250
 export CAPTURE_ROOT_CELL = sg13g2_buf_4

@@ -30,6 +30,39 @@ proc net_driver {net} {
   return ""
 }
 
+# Tell a flop whose reset pin is driven by logic from one tied inactive
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Move the last flop with a reset in the chain's final clock domain to its
+# end, so that scan_out is known once reset has been applied
+proc end_on_reset_flop {chain} {
+  set domain [clock_domain [[lindex $chain end] findITerm CLK]]
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {[clock_domain [$inst findITerm CLK]] ne $domain} {
+      break
+    }
+    if {[has_reset $inst] && ![is_first_stage $inst]} {
+      return [linsert [lreplace $chain $i $i] end $inst]
+    }
+  }
+  error "No flop with a reset near the end of the chain from [[lindex $chain 0] getName]"
+}
+
 # Return fwd or core for a clock pin, following its net up through buffers,
 # inverters and clock gates to the forwarded-clock mux or the core_clk port
 proc clock_domain {iterm} {

@@ -82,7 +82,8 @@ for {set index 0} {$index < $::scan_chain_count} {incr index} {
   set last [expr {($index + 1) * $total / $::scan_chain_count - 1}]
   set chain [lrange $order $first $last]
 
-  # Keep the chain from ending on a synchronizer's first stage
+  # End the chain on a flop with a reset, and never on a synchronizer's first stage
+  set chain [end_on_reset_flop $chain]
   if {[is_first_stage [lindex $chain end]]} {
     set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
   }

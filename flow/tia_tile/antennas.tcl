@@ -71,4 +71,4 @@ puts "Added $inputs antenna diodes at partition inputs and $outputs beside the g
 # Legalize the diodes among the placed cells and connect their supplies
 detailed_placement
 check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] connect_supplies.tcl]

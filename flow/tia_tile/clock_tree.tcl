@@ -223,11 +223,13 @@ set latency [partition_latency $::env(CHANNEL_VIEWS)/tia_channel_slow.lib]
 set partition_pins [lmap index {0 1 2 3} {[$block findInst u_channel$index] findITerm core_clk}]
 set partition_arrivals [lmap iterm $partition_pins {late_arrival $iterm}]
 set pin_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / 4.0}]
-set target [expr {$pin_mean + ([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+set target [expr {$pin_mean + ([lindex $latency 0] + [lindex $latency 1]) / 2.0 + $::env(TILE_CLOCK_TARGET_OFFSET)}]
 puts [format "Partition pins arrive at %s ns, registers inside %.3f to %.3f ns later, top target %.3f ns" \
   [join [lmap time $partition_arrivals {format %.3f $time}] ", "] {*}$latency $target]
 
-set expected {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.1}
+# Delay with buffers alone, not delay cells, so that the top's sinks follow the
+# partitions' buffer trees from the slow corner to the fast one
+set expected [dict create {*}$::env(TILE_CLOCK_DELAY_CELLS)]
 lassign [center_of $top_root] root_x root_y
 set added 0
 for {set count 0} {$count < 60} {incr count} {
@@ -369,5 +371,6 @@ report_slack $::env(REPORTS_DIR)/4_shift.rpt
 read_constraints flow
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] connect_supplies.tcl]
 estimate_parasitics -placement
 report_slack $::env(REPORTS_DIR)/4_repaired.rpt

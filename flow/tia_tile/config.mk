@@ -130,9 +130,15 @@ export POST_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 # Balance the top's leaves to within 0.2 ns of the latest, then delay its tap
 # to the partitions' register latency within 0.05 ns
 export TILE_SRAM_CLOCK_CELL = sg13g2_buf_4
+export TILE_CLOCK_DELAY_CELLS = sg13g2_buf_4 0.12 sg13g2_buf_2 0.1
 export TILE_CLOCK_BALANCE_CELL = sg13g2_buf_2
 export TILE_CLOCK_BAND = 0.2
 export TILE_CLOCK_TOLERANCE = 0.05
+
+# Aim the top's sinks 0.25 ns later than the partitions' middle, because the
+# routed top tree read that much faster than its placement estimate while the
+# partition pins read slower
+export TILE_CLOCK_TARGET_OFFSET = 0.25
 
 # Timing repair after the tree, at both corners. Flat timing read the top's
 # paths into the partitions 0.12 ns worse for hold at fast than their timing
@@ -147,8 +153,8 @@ export TILE_SRAM_INPUT_CELL = sg13g2_buf_1
 # Keep the port buffers, which repair would otherwise take out once they lose their dont-touch
 export SKIP_BUFFER_REMOVAL = 1
 
-# Routing: antenna diodes at the partition pins before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/antennas.tcl
+# Routing: Metal3 capacity and antenna diodes at the partition pins before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_setup.tcl
 
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

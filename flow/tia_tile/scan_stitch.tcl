@@ -79,6 +79,9 @@ for {set index 0} {$index < $count} {incr index} {
   set last [expr {($index + 1) * $total / $count - 1}]
   set chain [lrange $order $first $last]
 
+  # End the chain on a flop with a reset
+  set chain [end_on_reset_flop $chain]
+
   # Keep a synchronizer's first stage from ending the chain or feeding a
   # lockup latch, by moving it one place earlier
   set ends [list [expr {[llength $chain] - 1}]]

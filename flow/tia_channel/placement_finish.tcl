@@ -1,5 +1,0 @@
-# Global placement follow-up
-
-set finish_dir [file dirname [info script]]
-source [file join $finish_dir main_region.tcl]
-source [file join $finish_dir scan_stitch.tcl]
