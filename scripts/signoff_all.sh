@@ -35,8 +35,8 @@ step tile_gds make NUM_CORES="$CORES" tia_tile-gds
 step handoff make views
 
 # Run the sign-off command at both levels
-step signoff_channel signoff run signoff/tia_channel.toml -j "$CORES" --out "$BUILD/signoff/tia_channel"
-step signoff_tile signoff run signoff/tia_tile.toml -j "$CORES" --out "$BUILD/signoff/tia_tile"
+step signoff_channel signoff run signoff/tia_channel.toml -j "$CORES" --record --out "$BUILD/signoff/tia_channel"
+step signoff_tile signoff run signoff/tia_tile.toml -j "$CORES" --record --out "$BUILD/signoff/tia_tile"
 
 # Run the project's own checks
 step channel_lanes make tia_channel-lanes

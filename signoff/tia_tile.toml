@@ -2,6 +2,9 @@
 include = "signoff/tia_tile.limits.toml"
 design = "designs/tia_tile.json"
 
+# The tile is large, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/1_2_yosys.v"
 odb = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/6_final.odb"
