@@ -368,7 +368,9 @@ Shift with ``test_mode`` and ``scan_en`` at 1 and ``core_clk`` at 40 ns. ``scan_
 clock gate, and ``test_mode`` holds every reset tree inactive, so the reset pins do not disturb a
 shift. The flow stitches the chains after placement and writes each level's chain order to
 ``scan_chains.tsv`` in its results folder, with one line for each flop or lockup latch giving its chain,
-position, instance, kind and clock domain. In the RTL every ``scan_out`` bit is 0.
+position, instance, kind and clock domain. Every chain ends on a flop with an asynchronous reset and
+never on a synchronizer's first stage, so each ``scan_out`` bit is 0 after reset in the layout as well.
+In the RTL every ``scan_out`` bit is 0.
 
 Known limitations
 -----------------

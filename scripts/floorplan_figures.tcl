@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
+# Size the 2:3 core that these cells and macros would fill to 52%
+set core_area_52 [expr {($cell_area + $macro_area) / 0.52}]
+set width_52 [expr {sqrt($core_area_52 / 1.5)}]
+
 file mkdir $::env(FIGURES_DIR)
 set file_name $::env(FIGURES_DIR)/floorplan.rpt
 set output [open $file_name w]
@@ -43,5 +47,7 @@ puts $output [format "placed_cells             %d" $cells]
 puts $output [format "cell_area_um2            %.0f" $cell_area]
 puts $output [format "macro_area_um2           %.0f" $macro_area]
 puts $output [format "utilization_pct          %.2f" $utilization]
+puts $output [format "core_width_at_52_um      %.2f" $width_52]
+puts $output [format "core_height_at_52_um     %.2f" [expr {1.5 * $width_52}]]
 close $output
 puts [exec cat $file_name]

@@ -159,6 +159,110 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 refresh
 
+# Return the top's clock sinks, whatever their domain: flops, lockup latches,
+# clock gates and SRAM clock pins
+proc top_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $inst] || $master eq "sg13g2_slgcp_1"} {
+      set iterms [list [$inst findITerm CLK]]
+    } elseif {[is_lockup $inst]} {
+      set iterms [list [$inst findITerm GATE_N]]
+    } elseif {$master eq $::env(SRAM_MASTER)} {
+      set iterms [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+    } else {
+      continue
+    }
+    foreach iterm $iterms {
+      if {[clock_domain $iterm] ne ""} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Split clock nets that drive more than the Liberty fanout limit, which the
+# tree builder leaves where a small gated tree gets a single level, into groups
+# by location
+set splits 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match core_clock_* [$inst getName]]} {
+    continue
+  } elseif {[regexp {^sg13g2_buf_} $master]} {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    set input [$inst findITerm CLK]
+    set output [$inst findITerm GCLK]
+  } else {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [clock_domain $input] eq ""} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center_of [$iterm getInst]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $::env(TILE_CLOCK_MAX_FANOUT)} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $loads] / double($::env(TILE_CLOCK_MAX_FANOUT))))}]
+  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / double($dbu) / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / double($dbu) / [llength $members]}]
+    insert_buffer -buffer_cell $::env(TILE_CLOCK_SHARPEN_CELL) -load_pins [lmap entry $members {pin_of [lindex $entry 2]}] \
+      -location [list $x $y] -buffer_name clock_split
+  }
+  incr splits
+}
+puts "Split $splits clock nets over the fanout limit"
+refresh
+
+# Sharpen slow clock edges. Sinks whose slew at the slow corner passes the
+# limit get a buffer beside them, one for each group of nearby sinks on a net.
+set reach [expr {round($::env(TILE_CLOCK_SHARPEN_REACH) * $dbu)}]
+set groups {}
+foreach iterm [top_clock_pins] {
+  if {[get_property [pin_of $iterm] slew_max] > $::env(TILE_CLOCK_SHARPEN_SLEW)} {
+    lassign [center_of [$iterm getInst]] x y
+    dict lappend groups [$iterm getNet] [list $x $y $iterm]
+  }
+}
+set sharpened 0
+dict for {net members} $groups {
+  while {[llength $members]} {
+    lassign [lindex $members 0] x0 y0
+    set group {}
+    set rest {}
+    foreach member $members {
+      lassign $member x y
+      if {[llength $group] < $::env(TILE_CLOCK_MAX_FANOUT) && abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $member
+      } else {
+        lappend rest $member
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double($dbu) / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double($dbu) / [llength $group]}]
+    insert_buffer -buffer_cell $::env(TILE_CLOCK_SHARPEN_CELL) -load_pins [lmap member $group {pin_of [lindex $member 2]}] \
+      -location [list $x $y] -buffer_name clock_sharpen
+    incr sharpened
+    set members $rest
+  }
+}
+puts "Added $sharpened buffers beside sinks with slow clock edges"
+refresh
+
 # Balance a group of sinks. Each leaf net whose latest sink arrives more than
 # the band ahead of the group's latest gets a buffer in front of those sinks.
 proc balance {sinks label} {

@@ -92,7 +92,11 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 # Power grid
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
-# Placement
+# Placement. Every repair of slew and capacitance keeps a margin, because
+# sign-off extracts the slow corner with more capacitance than the flow
+# estimates (a register read-back net reached 368 fF against 300).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 30
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/port_buffers.tcl
 export TILE_BUFFER_ROW = 3
@@ -132,6 +136,14 @@ export POST_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export TILE_SRAM_CLOCK_CELL = sg13g2_buf_4
 export TILE_CLOCK_DELAY_CELLS = sg13g2_buf_4 0.12 sg13g2_buf_2 0.1
 export TILE_CLOCK_BALANCE_CELL = sg13g2_buf_2
+
+# Split clock nets over the Liberty fanout limit, and buffer sinks whose clock
+# slew at the slow corner passes 120 ps on placement estimates, which leaves
+# room for the routed wires under the 150 ps limit
+export TILE_CLOCK_MAX_FANOUT = 8
+export TILE_CLOCK_SHARPEN_SLEW = 0.12
+export TILE_CLOCK_SHARPEN_REACH = 60
+export TILE_CLOCK_SHARPEN_CELL = sg13g2_buf_4
 export TILE_CLOCK_BAND = 0.2
 export TILE_CLOCK_TOLERANCE = 0.05
 
