@@ -92,8 +92,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Scan chains, stitched by location once the cells are placed
-export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/scan_stitch.tcl
+# Keep the interval calculation south of the strips, then stitch the scan
+# chains by location once the cells are placed
+export MAIN_REGION_MODULES ?= u_interval_calc/*
+export MAIN_REGION_RETURN_ROWS = 12
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
 export SCAN_BAND = 40
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.tsv
@@ -143,6 +146,10 @@ export LANE_DELAY_CELL = sg13g2_dlygate4sd1_1
 # SRAM inputs. A general margin of 0.15 ns took 655 hold buffers at the tree,
 # mostly on scan links, and global routing then failed with GRT-0232.
 export HOLD_SLACK_MARGIN = 0.08
+
+# Keep setup margin, since sign-off's slow extraction reads long nets with
+# about a fifth more capacitance than the flow's
+export SETUP_SLACK_MARGIN ?= 0.2
 export SRAM_HOLD_MARGIN = 0.1
 
 # Global routing, with more vertical tracks for the side columns beside the SRAM strips

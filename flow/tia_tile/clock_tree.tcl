@@ -230,38 +230,42 @@ refresh
 
 # Sharpen slow clock edges. Sinks whose slew at the slow corner passes the
 # limit get a buffer beside them, one for each group of nearby sinks on a net.
-set reach [expr {round($::env(TILE_CLOCK_SHARPEN_REACH) * $dbu)}]
-set groups {}
-foreach iterm [top_clock_pins] {
-  if {[get_property [pin_of $iterm] slew_max] > $::env(TILE_CLOCK_SHARPEN_SLEW)} {
-    lassign [center_of [$iterm getInst]] x y
-    dict lappend groups [$iterm getNet] [list $x $y $iterm]
-  }
-}
-set sharpened 0
-dict for {net members} $groups {
-  while {[llength $members]} {
-    lassign [lindex $members 0] x0 y0
-    set group {}
-    set rest {}
-    foreach member $members {
-      lassign $member x y
-      if {[llength $group] < $::env(TILE_CLOCK_MAX_FANOUT) && abs($x - $x0) + abs($y - $y0) <= $reach} {
-        lappend group $member
-      } else {
-        lappend rest $member
-      }
+proc sharpen {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($::env(TILE_CLOCK_SHARPEN_REACH) * $dbu)}]
+  set groups {}
+  foreach iterm [top_clock_pins] {
+    if {[get_property [pin_of $iterm] slew_max] > $::env(TILE_CLOCK_SHARPEN_SLEW)} {
+      lassign [center_of [$iterm getInst]] x y
+      dict lappend groups [$iterm getNet] [list $x $y $iterm]
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double($dbu) / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double($dbu) / [llength $group]}]
-    insert_buffer -buffer_cell $::env(TILE_CLOCK_SHARPEN_CELL) -load_pins [lmap member $group {pin_of [lindex $member 2]}] \
-      -location [list $x $y] -buffer_name clock_sharpen
-    incr sharpened
-    set members $rest
   }
+  set sharpened 0
+  dict for {net members} $groups {
+    while {[llength $members]} {
+      lassign [lindex $members 0] x0 y0
+      set group {}
+      set rest {}
+      foreach member $members {
+        lassign $member x y
+        if {[llength $group] < $::env(TILE_CLOCK_MAX_FANOUT) && abs($x - $x0) + abs($y - $y0) <= $reach} {
+          lappend group $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double($dbu) / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double($dbu) / [llength $group]}]
+      insert_buffer -buffer_cell $::env(TILE_CLOCK_SHARPEN_CELL) -load_pins [lmap member $group {pin_of [lindex $member 2]}] \
+        -location [list $x $y] -buffer_name clock_sharpen
+      incr sharpened
+      set members $rest
+    }
+  }
+  puts "Added $sharpened buffers beside sinks with slow clock edges"
+  refresh
 }
-puts "Added $sharpened buffers beside sinks with slow clock edges"
-refresh
+sharpen
 
 # Balance a group of sinks. Each leaf net whose latest sink arrives more than
 # the band ahead of the group's latest gets a buffer in front of those sinks.
@@ -359,6 +363,10 @@ for {set count 0} {$count < 60} {incr count} {
 }
 lassign [arrival_range $sinks] earliest latest
 puts [format "Added %d delay cells before the top's tap: top sinks %.3f to %.3f ns, target %.3f ns" $added $earliest $latest $target]
+
+# Sharpen again behind the balance buffers
+sharpen
+lassign [arrival_range $sinks] earliest latest
 
 # Keep the hand-built clock cells as they are
 foreach inst [$block getInsts] {

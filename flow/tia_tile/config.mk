@@ -92,11 +92,12 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 # Power grid
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
-# Placement. Every repair of slew and capacitance keeps a margin, because
+# Placement. Every repair of slew and capacitance keeps a wide margin, because
 # sign-off extracts the slow corner with more capacitance than the flow
-# estimates (a register read-back net reached 368 fF against 300).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 30
+# estimates. With 20 and 30, the test_mode net to the four partitions still
+# reached 3.25 ns of slew (limit 2.51) and a repair buffer 330 fF (limit 300).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/port_buffers.tcl
 export TILE_BUFFER_ROW = 3
@@ -135,7 +136,7 @@ export POST_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 # to the partitions' register latency within 0.05 ns
 export TILE_SRAM_CLOCK_CELL = sg13g2_buf_4
 export TILE_CLOCK_DELAY_CELLS = sg13g2_buf_4 0.12 sg13g2_buf_2 0.1
-export TILE_CLOCK_BALANCE_CELL = sg13g2_buf_2
+export TILE_CLOCK_BALANCE_CELL = sg13g2_buf_4
 
 # Split clock nets over the Liberty fanout limit, and buffer sinks whose clock
 # slew at the slow corner passes 120 ps on placement estimates, which leaves
