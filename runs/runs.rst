@@ -78,3 +78,23 @@ A dash means the stage did not produce that figure.
      - 0 (router)
      - 4,934,239 with partitions and SRAMs
      - T2 record (t2_tile_backend.rst)
+   * - P5
+     - ``tia_channel``, datapath left in place, chains end on reset flops
+     - GDS, whole sign-off run
+     - −0.594 (sign-off)
+     - −4.984
+     - +0.078 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 303,696 cells, 288,800 SRAM (54.71%)
+     - P5 record (p5_partition_rebuild.rst)
+   * - T3
+     - ``tia_tile`` on P5's views
+     - GDS, whole sign-off run
+     - met (sign-off); +0.50 (flow)
+     - 0
+     - met (sign-off, both modes)
+     - 0
+     - 0 (router), deck not finished
+     - 245,858 top cells, 4,705,737 partitions and SRAMs
+     - T3 record (t3_tile_on_p5.rst)

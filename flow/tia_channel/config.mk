@@ -95,7 +95,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Keep the interval calculation south of the strips, then stitch the scan
 # chains by location once the cells are placed
 export MAIN_REGION_MODULES ?= u_interval_calc/*
-export MAIN_REGION_RETURN_ROWS = 12
+export MAIN_REGION_RETURN_ROWS = 24
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
 export SCAN_BAND = 40

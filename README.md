@@ -8,57 +8,76 @@ valid/ready stream. Period, jitter and skew histograms are read and cleared thro
 The tile is one pin-channel partition (`tia_channel`), hardened once and placed four times, and the
 tile top (`tia_tile`), with 14 SRAMs in all.
 
-![Tile at placement](runs/pictures/tia_tile_place.png)
+![Routed tile](runs/pictures/tia_tile_routed.png)
 
-<img src="runs/pictures/tia_channel_place.png" alt="Partition at placement" width="210">
+<img src="runs/pictures/tia_channel_routed.png" alt="Routed partition" width="210">
 
-The pictures show each level after detailed placement: the tile's four partitions in a row under the
-north strip with the two skew SRAMs, and one partition with its three SRAM strips against the north
-edge and the lane group on the south edge.
+The pictures show each level after routing (T3 and P5): the tile's four partitions in a row under the
+north strip with the two skew SRAMs and the core clock trunk, and one partition with its three SRAM
+strips against the north edge and the lane group on the south edge.
 
-The tile is **not signed off**. Both levels are routed to GDS. The partition's last whole sign-off run
-(P4) passed every check but slack, clock slew, electrical limits and the record, and the tile's first
-whole run (T2, on the partition's clock-tree-stage views) failed the items in `signoff/pending`, which
-lists every open item with its figure and cause.
+The tile is **not signed off**. Both levels were built to GDS from an empty build folder, the
+partition as P5 and the tile on P5's views as T3. P5's whole sign-off run passed every check but setup
+slack and slew inside the interval calculation (placement split it across the SRAM strips) and the
+record. T3's passed setup, hold, grid, IR drop, LVS and equivalence, and stayed open on clock slew
+behind the balance buffers and on slew and capacitance of long nets. The committed flow carries a fix
+for each of these, which no whole run has checked yet. `signoff/pending` lists every open item with
+its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit 2795c55, the RTL that P5 and T3 were built from. A later RTL change needs a
+reason from a report, a review or a failing test. From P5's routed cell area (303,696 um2 of cells and
+288,800 um2 of SRAM), 52% utilization gives a partition core of 871.56 by 1,307.33 um, and a tile of
+about 3,648 by 1,632 um with those partitions. The built partition core is 850.08 by 1,273.86 um (54.71%,
+aspect 1.4985) and the built tile die 3,561.60 by 1,598.94 um. The specification's RTL freeze section
+gives the areas.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). The runs used the RTL of commit 2795c55
-and the flow scripts as committed in a60d3ad. P4 and T2 figures come from the sign-off
-command on extracted parasitics unless the row says otherwise. T2's partition views predate P4, so the
-tile's figures are estimates of the final ones.
+Each figure names the run that made it (`runs/runs.rst`). P5 and T3 used the RTL of commit 2795c55. Their
+figures come from the sign-off command on extracted parasitics unless the row names the project's own
+script, which reads the flow's extraction.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Partition setup, slow corner | 0 ns | −0.987 ns, 25 endpoints (open) | P4 |
-| Partition hold, fast corner | 0 ns | +0.018 ns | P4 |
-| Partition shift mode | 0 ns | setup +18.2 ns, hold +0.018 ns | P4 |
-| Tile setup, slow corner | 0 ns | −0.094 ns, 14 endpoints (open) | T2 |
-| Tile hold | 0 ns | −0.002 ns in shift mode at fast (open) | T2 |
-| Partition DRC and LVS | clean | clean | P4 |
-| Partition static IR drop | 2.0% | 0.13% | P4 |
-| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,224 placed, `TRANSITIONS` = 3 | P4 |
-| Tile own cells (estimate 14,000) | informative | about 5,300 logic cells | T1 |
-| Partition utilization | 52% | 54.6% after routing (52.0% planned) | P4 |
-| Partition outline | 2:3 | core aspect 1.4985 | P4 |
-| Channels between partitions | at most 30 um | 20.16 um | T1 |
-| Forwarded clock skew at the capture flops | 0.2 ns | 0.010 ns slow (own script, partition) | P4 |
-| Forwarded clock insertion | 2.7 ns | 1.214 ns slow, 0.550 ns fast (own script, partition) | P4 |
-| Lane data spread | 0.4 ns | 0.050 ns slow, 0.021 ns fast (own script, partition) | P4 |
-| Core clock insertion inside a partition | 2.7 ns | 2.239 ns slow (own script) | P4 |
-| Core clock skew inside a partition | 0.5 ns | 0.555 ns slow (open), 0.344 ns fast | P4 |
-| Core clock to the partition pins | 2.0 ns | 1.595 to 1.598 ns slow (flow) | T2 |
-| Core insertion and skew across the tile, per-lane figures of all four instances | 5.1 ns, 0.8 ns | not measured on this revision's final tile | |
+| Partition setup, slow corner | 0 ns | −0.594 ns, 35 endpoints in `u_interval_calc` (open) | P5 |
+| Partition hold, fast corner | 0 ns | +0.078 ns | P5 |
+| Partition shift mode | 0 ns | setup +18.1 ns, hold +0.078 ns | P5 |
+| Partition slew, capacitance, fanout | Liberty | 4 slew misses in `u_interval_calc`, 3.018 ns against 2.507 (open) | P5 |
+| Partition clock slew | 150 ps | met (133 ps) | P5 |
+| Tile setup and hold, both modes, every corner | 0 ns | met | T3 |
+| Tile clock slew | 150 ps | 315.5 ps on 118 of 1,986 pins (open) | T3 |
+| Tile slew and capacitance | Liberty | 9 slew and 5 capacitance misses (open) | T3 |
+| Partition DRC and LVS | clean | clean | P5 |
+| Tile LVS | clean | clean | T3 |
+| Tile DRC | clean | deck not finished | T3 |
+| Static IR drop | 2.0% partition, 1.0% tile | 0.09% partition | P5 |
+| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,155 placed, `TRANSITIONS` = 3 | P5 |
+| Tile own cells (estimate 14,000) | informative | 5,319 logic cells | T3 |
+| Partition utilization | 52% | 54.71% after routing (own script) | P5 |
+| Partition outline | 2:3 | core aspect 1.4985 (own script) | P5 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | T3 |
+| Forwarded clock skew at the capture flops, all four instances | 0.2 ns | 0.013 ns slow, 0.007 ns fast (own script) | T3 |
+| Forwarded clock insertion, all four instances | 2.7 ns | 1.357 ns slow, 0.595 ns fast (own script) | T3 |
+| Lane data spread, all four instances | 0.4 ns | at most 0.068 ns slow, 0.028 ns fast (own script) | T3 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 3.577 ns slow (own script) | T3 |
+| Core skew across the tile | 0.8 ns | 0.359 ns slow (own script) | T3 |
+| Core skew inside a partition | 0.5 ns | 0.286 ns slow, 0.173 ns fast (own script) | T3, P5 |
+| Core clock to the partition pins | 2.0 ns | 1.644 to 1.653 ns slow (own script) | T3 |
+| Flat timing across the hierarchy | 0 ns | −0.118 ns setup at slow inside each partition (P5's miss), all else met (own script, open) | T3 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains pass (own script) | P5, T3 |
+| Four-state simulation after reset | no unknown control output | RTL, synthesized and scan netlists pass at both levels (own script) | P5, T3 |
 | Pin to record latency | at most 10 cycles | 8 cycles | bench |
 | Edges per pin per cycle | at least 1.0 | 1.0 | bench |
 | Burst edges lost | 0 | 0 | bench |
 | Latency spread across pins | 0 cycles | 0 | bench |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 99.2% and 99.0% tile | bench |
-| Mutants caught | 26 of 30, 14 of 20 | 27 and 19 partition, 26 and 18 tile | bench |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | bench |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% partition, 26 of 30 and 18 of 20 tile | bench |
 
-The bench rows come from `make test` on this revision. The partition's scan shift simulation passes on
-all four chains. The four-state simulation passes on the RTL and the synthesized netlists and fails on
-the scan netlists, as `signoff/pending` says.
+The bench rows come from `make test` and the sign-off command's bench, coverage and mutant checks. The
+power figures of P5 (13.3 mW at the slow corner, on the sustained workload) rest on the sign-off
+command's power check.
 
 ## Using the repository
 
