@@ -91,10 +91,10 @@ A dash means the stage did not produce that figure.
    * - T3
      - ``tia_tile`` on P5's views
      - GDS, whole sign-off run
-     - met (sign-off); +0.50 (flow)
+     - +0.317 (sign-off); +0.50 (flow)
      - 0
-     - met (sign-off, both modes)
+     - +0.076 (fast, sign-off)
      - 0
-     - 0 (router), deck not finished
+     - 0 (router), deck clean
      - 245,858 top cells, 4,705,737 partitions and SRAMs
      - T3 record (t3_tile_on_p5.rst)

@@ -11,9 +11,12 @@ flow's final report read +0.50 ns of setup slack.
 The dont-touch trunk and port cells are now connected to the grid before they are kept, and the
 clock step stops on any open supply pin (it reported 863 kept cells and no open pin). This cleared
 P4's grid and IR items. Equivalence and the RTL comparison passed with the inserted scan ports
-declared. Setup and hold met in both modes at every corner.
+declared. Setup and hold met in both modes at every corner (+0.317 ns setup at slow, +0.076 ns hold
+at fast), the static drop was 0.17%, and the kit's DRC deck found nothing (it ran 2 hours 44 minutes,
+with the partitions, clean in P5's own run, and the SRAMs as black boxes).
 
-Sign-off failed only on rows of the pending list that no longer fail, and stayed open on two items:
+Sign-off failed only on rows of the pending list that no longer fail, and stayed open on the record,
+on ``levels`` (no PASS of the partition) and on two items:
 
 ::
 

@@ -19,7 +19,7 @@ strips against the north edge and the lane group on the south edge.
 The tile is **not signed off**. Both levels were built to GDS from an empty build folder, the
 partition as P5 and the tile on P5's views as T3. P5's whole sign-off run passed every check but setup
 slack and slew inside the interval calculation (placement split it across the SRAM strips) and the
-record. T3's passed setup, hold, grid, IR drop, LVS and equivalence, and stayed open on clock slew
+record. T3's passed setup, hold, grid, IR drop, DRC, LVS and equivalence, and stayed open on clock slew
 behind the balance buffers and on slew and capacitance of long nets. The committed flow carries a fix
 for each of these, which no whole run has checked yet. `signoff/pending` lists every open item with
 its figure and cause.
@@ -46,13 +46,11 @@ script, which reads the flow's extraction.
 | Partition shift mode | 0 ns | setup +18.1 ns, hold +0.078 ns | P5 |
 | Partition slew, capacitance, fanout | Liberty | 4 slew misses in `u_interval_calc`, 3.018 ns against 2.507 (open) | P5 |
 | Partition clock slew | 150 ps | met (133 ps) | P5 |
-| Tile setup and hold, both modes, every corner | 0 ns | met | T3 |
+| Tile setup and hold, both modes, every corner | 0 ns | setup +0.317 ns slow, hold +0.076 ns fast | T3 |
 | Tile clock slew | 150 ps | 315.5 ps on 118 of 1,986 pins (open) | T3 |
 | Tile slew and capacitance | Liberty | 9 slew and 5 capacitance misses (open) | T3 |
-| Partition DRC and LVS | clean | clean | P5 |
-| Tile LVS | clean | clean | T3 |
-| Tile DRC | clean | deck not finished | T3 |
-| Static IR drop | 2.0% partition, 1.0% tile | 0.09% partition | P5 |
+| DRC and LVS | clean | clean at both levels | P5, T3 |
+| Static IR drop | 2.0% partition, 1.0% tile | 0.09% partition, 0.17% tile | P5, T3 |
 | Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,155 placed, `TRANSITIONS` = 3 | P5 |
 | Tile own cells (estimate 14,000) | informative | 5,319 logic cells | T3 |
 | Partition utilization | 52% | 54.71% after routing (own script) | P5 |
