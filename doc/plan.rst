@@ -398,7 +398,7 @@ The RTL is frozen at commit 2795c55. Every routed layout from run P5 on is built
 change to ``rtl/`` needs a reason from a report, a review or a failing test, which the commit message
 gives.
 
-The outline at freeze follows from the routed areas of P5 (partition) and T3 (tile), measured by
+The outline at freeze follows from the routed areas of P7 (partition) and T3 (tile), measured by
 ``scripts/floorplan_figures.tcl``. Cells count without fill.
 
 .. list-table::
@@ -408,24 +408,24 @@ The outline at freeze follows from the routed areas of P5 (partition) and T3 (ti
      - Partition
      - Tile
    * - Standard cells after routing
-     - 303,696 um2 (18,155 cells)
+     - 304,496 um2 (18,222 cells)
      - 245,858 um2 (12,855 top cells)
    * - SRAMs
      - 288,800 um2 (3)
      - 192,533 um2 (2)
    * - Core as built
-     - 850.08 by 1,273.86 um, 54.71% utilized
+     - 850.08 by 1,273.86 um, 54.79% utilized
      - 3,541.44 by 1,576.26 um
    * - Die as built
      - 870.24 by 1,296.54 um
      - 3,561.60 by 1,598.94 um
    * - Core at 52% and 2:3 from the routed area
-     - 871.56 by 1,307.33 um
-     - 3,627.36 by 1,609.73 um with such partitions
+     - 872.14 by 1,308.22 um
+     - 3,629.70 by 1,610.62 um with such partitions
    * - Die at 52% and 2:3
-     - 891.72 by 1,330.01 um
-     - 3,647.52 by 1,632.41 um
+     - 892.30 by 1,330.90 um
+     - 3,649.86 by 1,633.30 um
 
-The built partition lies 2.7 points above the 52% target, within the 3 points that the floorplan check
-allows, so the outline was kept. A partition grown to the 52% outline widens the tile by 86 um and
-raises it by 33 um.
+The built partition lies 2.8 points above the 52% target, within the 3 points that the floorplan check
+allows, so the outline was kept. A partition grown to the 52% outline widens the tile by 88 um and
+raises it by 34 um.

@@ -98,3 +98,23 @@ A dash means the stage did not produce that figure.
      - 0 (router), deck clean
      - 245,858 top cells, 4,705,737 partitions and SRAMs
      - T3 record (t3_tile_on_p5.rst)
+   * - P6a, P6b
+     - ``tia_channel``, interval calculation stacked under the strips (a), or setup margin alone (b)
+     - detailed routing (a, stalled), sign-off timing (b)
+     - +0.194 (a, global route); −0.939 (b, sign-off)
+     - −6.289 (b)
+     - +0.08 (flow)
+     - 0
+     - 322 (a, router)
+     - −
+     - P6 record (p6_interval_placement.rst)
+   * - P7
+     - ``tia_channel``, interval calculation returned into rows around its other cells
+     - GDS, sign-off run
+     - +0.250 (sign-off)
+     - 0
+     - +0.059 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 304,496 cells, 288,800 SRAM (54.79%)
+     - P7 record (p7_partition.rst)

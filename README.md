@@ -16,56 +16,57 @@ The pictures show each level after routing (T3 and P5): the tile's four partitio
 north strip with the two skew SRAMs and the core clock trunk, and one partition with its three SRAM
 strips against the north edge and the lane group on the south edge.
 
-The tile is **not signed off**. Both levels were built to GDS from an empty build folder, the
-partition as P5 and the tile on P5's views as T3. P5's whole sign-off run passed every check but setup
-slack and slew inside the interval calculation (placement split it across the SRAM strips) and the
-record. T3's passed setup, hold, grid, IR drop, DRC, LVS and equivalence, and stayed open on clock slew
-behind the balance buffers and on slew and capacitance of long nets. The committed flow carries a fix
-for each of these, which no whole run has checked yet. `signoff/pending` lists every open item with
-its figure and cause.
+The tile is **not signed off**. Both levels are built to GDS from an empty build folder. The latest
+partition, P7, meets setup (+0.250 ns) and hold (+0.059 ns) at sign-off, and its timing, clock and
+electrical checks leave one capacitance miss (313 fF against 300 on a configuration register). The
+latest tile with a whole sign-off run, T3, was built on the earlier partition P5. It passed setup,
+hold, grid, IR drop, DRC, LVS and equivalence, and stayed open on clock slew behind its balance
+buffers, on slew and capacitance of long nets, and on `levels`, which needs a partition that passes.
+The committed flow carries a fix for each of the tile's items, which no whole tile run has checked
+yet. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2795c55, the RTL that P5 and T3 were built from. A later RTL change needs a
-reason from a report, a review or a failing test. From P5's routed cell area (303,696 um2 of cells and
-288,800 um2 of SRAM), 52% utilization gives a partition core of 871.56 by 1,307.33 um, and a tile of
-about 3,648 by 1,632 um with those partitions. The built partition core is 850.08 by 1,273.86 um (54.71%,
-aspect 1.4985) and the built tile die 3,561.60 by 1,598.94 um. The specification's RTL freeze section
-gives the areas.
+The RTL is frozen at commit 2795c55, the RTL that P5, P7 and T3 were built from. A later RTL change
+needs a reason from a report, a review or a failing test. From P7's routed cell area (304,496 um2 of
+cells and 288,800 um2 of SRAM), 52% utilization gives a partition core of 872.14 by 1,308.22 um, and a
+tile die of about 3,650 by 1,633 um with those partitions. The built partition core is 850.08 by
+1,273.86 um (54.79%, aspect 1.4985) and the built tile die 3,561.60 by 1,598.94 um. The
+specification's RTL freeze section gives the areas.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). P5 and T3 used the RTL of commit 2795c55. Their
+Each figure names the run that made it (`runs/runs.rst`). P5, P7 and T3 used the RTL of commit 2795c55. Their
 figures come from the sign-off command on extracted parasitics unless the row names the project's own
 script, which reads the flow's extraction.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Partition setup, slow corner | 0 ns | −0.594 ns, 35 endpoints in `u_interval_calc` (open) | P5 |
-| Partition hold, fast corner | 0 ns | +0.078 ns | P5 |
-| Partition shift mode | 0 ns | setup +18.1 ns, hold +0.078 ns | P5 |
-| Partition slew, capacitance, fanout | Liberty | 4 slew misses in `u_interval_calc`, 3.018 ns against 2.507 (open) | P5 |
-| Partition clock slew | 150 ps | met (133 ps) | P5 |
+| Partition setup, slow corner | 0 ns | +0.250 ns (P5: −0.594 ns) | P7 |
+| Partition hold, fast corner | 0 ns | +0.059 ns | P7 |
+| Partition shift mode | 0 ns | setup +18.14 ns, hold +0.059 ns | P7 |
+| Partition slew, capacitance, fanout | Liberty | 1 capacitance miss, 313 fF against 300 (open) | P7 |
+| Partition clock slew | 150 ps | 97.75 ps | P7 |
 | Tile setup and hold, both modes, every corner | 0 ns | setup +0.317 ns slow, hold +0.076 ns fast | T3 |
 | Tile clock slew | 150 ps | 315.5 ps on 118 of 1,986 pins (open) | T3 |
 | Tile slew and capacitance | Liberty | 9 slew and 5 capacitance misses (open) | T3 |
 | DRC and LVS | clean | clean at both levels | P5, T3 |
 | Static IR drop | 2.0% partition, 1.0% tile | 0.09% partition, 0.17% tile | P5, T3 |
-| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,155 placed, `TRANSITIONS` = 3 | P5 |
+| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,222 placed, `TRANSITIONS` = 3 | P7 |
 | Tile own cells (estimate 14,000) | informative | 5,319 logic cells | T3 |
-| Partition utilization | 52% | 54.71% after routing (own script) | P5 |
-| Partition outline | 2:3 | core aspect 1.4985 (own script) | P5 |
+| Partition utilization | 52% | 54.79% after routing (own script) | P7 |
+| Partition outline | 2:3 | core aspect 1.4985 (own script) | P7 |
 | Channels between partitions | at most 30 um | 20.16 um (own script) | T3 |
 | Forwarded clock skew at the capture flops, all four instances | 0.2 ns | 0.013 ns slow, 0.007 ns fast (own script) | T3 |
 | Forwarded clock insertion, all four instances | 2.7 ns | 1.357 ns slow, 0.595 ns fast (own script) | T3 |
 | Lane data spread, all four instances | 0.4 ns | at most 0.068 ns slow, 0.028 ns fast (own script) | T3 |
 | Core insertion, tile pin to any flop or SRAM | 5.1 ns | 3.577 ns slow (own script) | T3 |
 | Core skew across the tile | 0.8 ns | 0.359 ns slow (own script) | T3 |
-| Core skew inside a partition | 0.5 ns | 0.286 ns slow, 0.173 ns fast (own script) | T3, P5 |
+| Core skew inside a partition | 0.5 ns | 0.282 ns slow, 0.171 ns fast (own script) | P7 |
 | Core clock to the partition pins | 2.0 ns | 1.644 to 1.653 ns slow (own script) | T3 |
 | Flat timing across the hierarchy | 0 ns | −0.118 ns setup at slow inside each partition (P5's miss), all else met (own script, open) | T3 |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains pass (own script) | P5, T3 |
-| Four-state simulation after reset | no unknown control output | RTL, synthesized and scan netlists pass at both levels (own script) | P5, T3 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains pass (own script) | P7, T3 |
+| Four-state simulation after reset | no unknown control output | RTL, synthesized and scan netlists pass at both levels (own script) | P7, T3 |
 | Pin to record latency | at most 10 cycles | 8 cycles | bench |
 | Edges per pin per cycle | at least 1.0 | 1.0 | bench |
 | Burst edges lost | 0 | 0 | bench |
