@@ -45,6 +45,6 @@ The sign-off command's timing, clock and electrical checks on this layout:
      - 54.79%
 
 The one capacitance miss is a configuration register in the histogram channel whose output now
-crosses the strips to the interval calculation. The flow's repair had not buffered it, so its own
+crosses the strips to the interval calculation. The flow's repair left it unbuffered, since its own
 extraction read it under the 30% margin. The scan shift simulation passed on all four chains and the
 four-state simulation on the RTL, synthesized and scan netlists.
