@@ -48,3 +48,7 @@ The one capacitance miss is a configuration register in the histogram channel wh
 crosses the strips to the interval calculation. The flow's repair left it unbuffered, since its own
 extraction read it under the 30% margin. The scan shift simulation passed on all four chains and the
 four-state simulation on the RTL, synthesized and scan netlists.
+
+The whole sign-off run of P7 then ended ``SIGNOFF OPEN tia_channel``: 28 checks passed, DRC, LVS, IR
+drop, equivalence, crossings, gate-level simulation and mutants among them, and only the capacitance
+miss above stays open, on the pending list. Its figures are recorded in ``runs/signoff.csv``.

@@ -110,11 +110,11 @@ A dash means the stage did not produce that figure.
      - P6 record (p6_interval_placement.rst)
    * - P7
      - ``tia_channel``, interval calculation returned into rows around its other cells
-     - GDS, sign-off run
+     - GDS, whole sign-off run (open on one capacitance miss)
      - +0.250 (sign-off)
      - 0
      - +0.059 (fast, sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), deck clean
      - 304,496 cells, 288,800 SRAM (54.79%)
      - P7 record (p7_partition.rst)

@@ -17,8 +17,8 @@ north strip with the two skew SRAMs and the core clock trunk, and one partition 
 strips against the north edge and the lane group on the south edge.
 
 The tile is **not signed off**. Both levels are built to GDS from an empty build folder. The latest
-partition, P7, meets setup (+0.250 ns) and hold (+0.059 ns) at sign-off, and its timing, clock and
-electrical checks leave one capacitance miss (313 fF against 300 on a configuration register). The
+partition, P7, meets setup (+0.250 ns) and hold (+0.059 ns), and its whole sign-off run ends OPEN:
+28 checks pass and one capacitance miss stays open (313 fF against 300 on a configuration register). The
 latest tile with a whole sign-off run, T3, was built on the earlier partition P5. It passed setup,
 hold, grid, IR drop, DRC, LVS and equivalence, and stayed open on clock slew behind its balance
 buffers, on slew and capacitance of long nets, and on `levels`, which needs a partition that passes.
@@ -50,7 +50,7 @@ script, which reads the flow's extraction.
 | Tile setup and hold, both modes, every corner | 0 ns | setup +0.317 ns slow, hold +0.076 ns fast | T3 |
 | Tile clock slew | 150 ps | 315.5 ps on 118 of 1,986 pins (open) | T3 |
 | Tile slew and capacitance | Liberty | 9 slew and 5 capacitance misses (open) | T3 |
-| DRC and LVS | clean | clean at both levels | P5, T3 |
+| DRC and LVS | clean | clean at both levels | P7, T3 |
 | Static IR drop | 2.0% partition, 1.0% tile | 0.09% partition, 0.17% tile | P5, T3 |
 | Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,222 placed, `TRANSITIONS` = 3 | P7 |
 | Tile own cells (estimate 14,000) | informative | 5,319 logic cells | T3 |
