@@ -1,28 +1,36 @@
 #!/usr/bin/env bash
-# Full build and sign-off of both levels
+# Full build and sign-off of both levels.
+#
+# The partition is built first. Its sign-off run and own checks then go beside
+# the tile's flow, and the tile's own checks beside the tile's sign-off run,
+# which waits for the partition's verdict (its levels check reads it).
+# SIGNOFF_CORES threads go to the flows and the tile's run, CHANNEL_SIGNOFF_CORES
+# to the partition's run beside the tile's flow.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 CORES=${SIGNOFF_CORES:-8}
-mkdir -p "$BUILD/signoff_all"
-passed=0
-failed=0
-failures=()
+CHANNEL_CORES=${CHANNEL_SIGNOFF_CORES:-6}
+LOGS="$BUILD/signoff_all"
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
 
+# Run one step, log it, and leave its result in LOGS/NAME.status
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
+    echo "=== $name: $* ($(date -u +%H:%M:%S))"
     local start=$SECONDS
-    if "$@" > "$BUILD/signoff_all/$name.log" 2>&1; then
+    if "$@" > "$LOGS/$name.log" 2>&1; then
         echo "=== $name: passed in $((SECONDS - start)) s"
-        passed=$((passed + 1))
+        echo pass > "$LOGS/$name.status"
+        return 0
     else
-        echo "=== $name: FAILED in $((SECONDS - start)) s (log $BUILD/signoff_all/$name.log)"
-        tail -n 5 "$BUILD/signoff_all/$name.log"
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - start)) s (log $LOGS/$name.log)"
+        tail -n 5 "$LOGS/$name.log"
+        echo fail > "$LOGS/$name.status"
+        return 1
     fi
 }
 
@@ -30,30 +38,57 @@ step() {
 step channel_gds make NUM_CORES="$CORES" tia_channel-gds
 step channel_views make tia_channel-views
 
-# Build the tile on the partition's views
-step tile_gds make NUM_CORES="$CORES" tia_tile-gds
-step handoff make views
+# The partition's sign-off run and own checks
+channel_branch() {
+    step signoff_channel signoff run signoff/tia_channel.toml -j "$CHANNEL_CORES" --record --out "$BUILD/signoff/tia_channel"
+    step channel_lanes make tia_channel-lanes
+    step channel_clocks make tia_channel-clocks
+    step channel_area make tia_channel-area
+    step channel_floorplan make tia_channel-check-floorplan
+    step channel_scan make tia_channel-scan-sim
+    step channel_xsim make tia_channel-xsim
+}
 
-# Run the sign-off command at both levels
-step signoff_channel signoff run signoff/tia_channel.toml -j "$CORES" --record --out "$BUILD/signoff/tia_channel"
+# The tile on the partition's views, and the hand-off views
+tile_branch() {
+    step tile_gds make NUM_CORES="$CORES" tia_tile-gds
+    step handoff make views
+}
+
+channel_branch &
+channel_pid=$!
+tile_branch
+wait "$channel_pid"
+
+# The tile's own checks, beside its sign-off run
+tile_checks() {
+    step tile_floorplan make tia_tile-check-floorplan
+    step tile_flat make tia_tile-flat
+    step tile_clocks make tia_tile-clocks
+    step tile_lanes make tia_tile-lanes
+    step tile_scan make tia_tile-scan-sim
+    step tile_xsim make tia_tile-xsim
+}
+tile_checks &
+checks_pid=$!
 step signoff_tile signoff run signoff/tia_tile.toml -j "$CORES" --record --out "$BUILD/signoff/tia_tile"
+wait "$checks_pid"
 
-# Run the project's own checks
-step channel_lanes make tia_channel-lanes
-step channel_clocks make tia_channel-clocks
-step channel_area make tia_channel-area
-step channel_floorplan make tia_channel-check-floorplan
-step channel_scan make tia_channel-scan-sim
-step channel_xsim make tia_channel-xsim
-step tile_floorplan make tia_tile-check-floorplan
-step tile_flat make tia_tile-flat
-step tile_clocks make tia_tile-clocks
-step tile_lanes make tia_tile-lanes
-step tile_scan make tia_tile-scan-sim
-step tile_xsim make tia_tile-xsim
-
-echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
+# Count the steps. Each must have left a result: a missing one is a failure.
+expected="channel_gds channel_views signoff_channel channel_lanes channel_clocks channel_area
+channel_floorplan channel_scan channel_xsim tile_gds handoff tile_floorplan tile_flat tile_clocks
+tile_lanes tile_scan tile_xsim signoff_tile"
+passed=0
+failures=()
+for name in $expected; do
+    if [ "$(cat "$LOGS/$name.status" 2>/dev/null)" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
+echo "$passed passed, ${#failures[@]} failed"
+if [ "${#failures[@]}" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
     exit 1
 fi

@@ -158,7 +158,12 @@ export ROUTE_METAL2_ADJUSTMENT = 0.3
 export ROUTE_METAL4_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
 export ROUTE_SLEW_MARGIN = 30
-export ROUTE_CAP_MARGIN = 30
+# Long nets read more capacitance once routed than the repair at global route
+# estimates, and sign-off's slow extraction about a tenth more again. In P7,
+# with a 30% margin (210 fF against Liberty's 300), a register output read
+# 281 fF in the flow's final report and 313 fF at sign-off (a ratio of 1.49 to
+# the margin). At 45% the same ratio gives 246 fF.
+export ROUTE_CAP_MARGIN = 45
 
 # Detailed routing and fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
