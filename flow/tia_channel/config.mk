@@ -159,11 +159,13 @@ export ROUTE_METAL4_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
-# estimates, and sign-off's slow extraction about a tenth more again. In P7,
-# with a 30% margin (210 fF against Liberty's 300), a register output read
-# 281 fF in the flow's final report and 313 fF at sign-off (a ratio of 1.49 to
-# the margin). At 45% the same ratio gives 246 fF.
-export ROUTE_CAP_MARGIN = 45
+# estimates. In P7, a register output (u_channel_csr/period_config[26], from
+# the histogram channel to the interval calculation) read 0.18 pF when P7's
+# global-route database was routed globally again, under the 30% margin's
+# 0.21 pF, then 0.28 pF in the flow's final report and 313 fF at sign-off
+# against Liberty's 300: 1.74 times the global-route figure. At 50% a net is
+# repaired above 0.15 pF, which that ratio takes to 261 fF at sign-off.
+export ROUTE_CAP_MARGIN = 50
 
 # Detailed routing and fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
