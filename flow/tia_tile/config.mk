@@ -92,12 +92,15 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 # Power grid
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
-# Placement. Every repair of slew and capacitance keeps a wide margin, because
-# sign-off extracts the slow corner with more capacitance than the flow
-# estimates. With 20 and 30, the test_mode net to the four partitions still
-# reached 3.25 ns of slew (limit 2.51) and a repair buffer 330 fF (limit 300).
+# Placement and global route. Every repair of slew and capacitance keeps a
+# wide margin, because long nets read more once routed and sign-off extracts
+# the slow corner with more capacitance again. In T3, with a 30% capacitance
+# margin (0.21 pF), about 40 repair buffers read 0.27 to 0.28 pF in the flow's
+# final report and the worst 330 fF at sign-off (limit 300), 1.57 times the
+# margin's figure. At 50% that ratio gives 236 fF. The slew misses of T3 were
+# all on the test_mode net, which the tree stage now repairs.
 export SLEW_MARGIN = 40
-export CAP_MARGIN = 40
+export CAP_MARGIN = 50
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/port_buffers.tcl
 export TILE_BUFFER_ROW = 3
