@@ -51,6 +51,14 @@ if {$mode eq "flow"} {
   set_clock_uncertainty -hold 0.30 [get_pins -quiet {u_channel*/core_clk}]
 }
 
+# The flow holds every driver to 250 fF, under Liberty's 300 fF for the
+# smallest buffers and registers, since long routed nets read up to twice the
+# capacitance that the placement estimate gives them (T4: a 980 um net, 0.17 pF
+# estimated, 0.33 pF once routed). Sign-off keeps Liberty's limits.
+if {$mode eq "flow"} {
+  set_max_capacitance 0.25 [current_design]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -97,8 +97,11 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 # the slow corner with more capacitance again. In T3, with a 30% capacitance
 # margin (0.21 pF), about 40 repair buffers read 0.27 to 0.28 pF in the flow's
 # final report and the worst 330 fF at sign-off (limit 300), 1.57 times the
-# margin's figure. At 50% that ratio gives 236 fF. The slew misses of T3 were
-# all on the test_mode net, which the tree stage now repairs.
+# margin's figure; in T4, at 40%, a repair buffer still read 0.33 pF in the
+# flow's final report. The flow's mode of the constraints therefore also holds
+# every driver to 250 fF, which at 50% repairs a net above 0.125 pF (597 more
+# buffers on T4's placement, slack unchanged). The slew misses of T3 were all
+# on the test_mode net, which the tree stage now repairs.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 50
 export DONT_BUFFER_PORTS = 1
