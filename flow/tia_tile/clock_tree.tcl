@@ -467,17 +467,6 @@ foreach inst [$block getInsts] {
 }
 puts "Gave $isolated shared SRAM inputs a driver of their own"
 
-# Repair slew and capacitance on the test_mode net, which every mode holds
-# constant. The flow's repair skips a net under case analysis: in T3 and T4 the
-# net from the port buffer to the four partitions and the top's test logic
-# stayed one sg13g2_buf_2 driving 13 pins over 2.9 mm, and sign-off read a
-# slew of 3.254 ns there (limit 2.507).
-read_constraints flow
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-set test_mode_net [[[$block findInst u_channel0] findITerm test_mode] getNet]
-puts "test_mode reaches u_channel0 over [$test_mode_net getName], [llength [$test_mode_net getITerms]] pins"
-
 # Repair setup and hold at both corners in the flow's functional mode
 read_constraints flow
 repair_timing_helper

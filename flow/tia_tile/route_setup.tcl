@@ -5,5 +5,19 @@
 # cells overflowed by one track at the stock reserve of half.
 set_global_routing_layer_adjustment Metal3 0.4
 
-# Protect the partition pins
+# Repair slew and capacitance on the test_mode net, which every mode holds
+# constant. The flow's repair skips a net under case analysis: in T3 and T4 the
+# net from the port buffer to the four partitions and the top's test logic
+# stayed one sg13g2_buf_2 driving 13 pins over 2.9 mm, and sign-off read a
+# slew of 3.254 ns there (limit 2.507). The repair runs here, on the tree
+# stage's saved database, since in the tree stage's own session, after the
+# constraints were read again, repair_design stopped with ORD-2018.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+set_case_analysis 0 [get_ports test_mode]
+set test_mode_net [[[[ord::get_db_block] findInst u_channel0] findITerm test_mode] getNet]
+puts "test_mode reaches u_channel0 over [$test_mode_net getName], [llength [$test_mode_net getITerms]] pins"
+
+# Protect the partition pins, and legalize the diodes and the repair's buffers
 source [file join [file dirname [info script]] antennas.tcl]
