@@ -5,13 +5,6 @@
 # cells overflowed by one track at the stock reserve of half.
 set_global_routing_layer_adjustment Metal3 0.4
 
-# Let global routing end with single overflows rather than stop (GRT-0116).
-# With the repair buffers that the 250 fF limit adds, the tile's first run
-# ended with two, one track each on Metal4 and Metal5 in two gcells at x 1,836
-# to 1,843 um, y 1,332 to 1,354 um (one with no capacity on the layer). The
-# detailed router clears such overflows, and its violation count is read
-# before sign-off.
-grt::set_allow_congestion 1
 
 # Repair slew and capacitance on the test_mode net, which every mode holds
 # constant. The flow's repair skips a net under case analysis: in T3 and T4 the
