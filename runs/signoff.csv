@@ -1,16 +1,16 @@
 name,figure,value
 tia_channel,bench_edges_per_pin_cycle,1
 tia_channel,bench_pin_to_record_cycles,8
-tia_channel,cell_area_um2,304496
+tia_channel,cell_area_um2,306639
 tia_channel,core_area_um2,1.08288e+06
 tia_channel,die_area_um2,1.1283e+06
 tia_channel,excepted_endpoints,74
 tia_channel,exceptions,10
-tia_channel,hold_slack_ns,0.058892
+tia_channel,hold_slack_ns,0.045459
 tia_channel,max_delays_ns,3
 tia_channel,period_ns,7.518
-tia_channel,power_mw,13.5918
-tia_channel,setup_slack_ns,0.250319
+tia_channel,power_mw,13.5986
+tia_channel,setup_slack_ns,0.230132
 tia_channel,synth_cells,13132
 tia_channel,timed_endpoints,10168
-tia_channel,wire_length_um,977675
+tia_channel,wire_length_um,978451
