@@ -6,6 +6,20 @@
 set_global_routing_layer_adjustment Metal3 0.4
 
 
+# Take the clock tree's non-default rules off. Global routing ends with one
+# track of overflow in a gcell over partition 2's north edge, and its
+# incremental pass after the repair then disabled the rule of one clock net
+# at a time (GRT-0273), nine in 35 minutes, before it would accept that
+# overflow. The clock nets keep the default width and spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Took the non-default rule off $ndr_nets nets"
+
 # Repair slew and capacitance on the test_mode net, which every mode holds
 # constant. The flow's repair skips a net under case analysis: in T3 and T4 the
 # net from the port buffer to the four partitions and the top's test logic
