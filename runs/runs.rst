@@ -118,3 +118,23 @@ A dash means the stage did not produce that figure.
      - 0 (router), deck clean
      - 304,496 cells, 288,800 SRAM (54.79%)
      - P7 record (p7_partition.rst)
+   * - T4
+     - ``tia_tile`` on P7's views, T3's clock and margin fixes
+     - GDS (no sign-off run)
+     - +0.36 (flow)
+     - 0
+     - +0.143 (fast, flow, after the tree); no violation in the final report
+     - 0
+     - 0 (router)
+     - 4,961,791 with partitions and SRAMs (flow)
+     - T4 record (t4_tile_on_p7.rst)
+   * - P8
+     - ``tia_channel``, 50% capacitance margin at global route; ``make signoff`` from a clean clone
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.230 (sign-off)
+     - 0
+     - +0.045 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 306,639 cells, 288,800 SRAM (54.99%)
+     - P8 record (p8_partition.rst)
