@@ -186,10 +186,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Leave out the flow's repair after global routing. Its incremental reroute
 # does not allow congestion: with the repair buffers that the 250 fF limit
 # adds, it worked on one track of overflow for 13 minutes and more, after a
-# first global route with none. Slew and capacitance are repaired at the
-# start of the stage, and setup and hold after the tree, where T5 read
-# +0.181 ns of setup with the 0.2 ns margin kept.
+# first global route with none. global_route_repair.tcl repairs on the
+# global routes' parasitics instead and routes every net again.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_repair.tcl
 
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
