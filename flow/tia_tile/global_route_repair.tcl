@@ -1,20 +1,22 @@
 # Repair after global routing
 #
 # The flow's own repair at this stage is left out (SKIP_INCREMENTAL_REPAIR),
-# since its incremental reroute does not allow congestion and stalled on one
-# track of overflow. Without it, T5's global route read -0.52 ns of setup at
-# slow and 8 capacitance violations. This repair works on the global routes'
-# parasitics, then routes every net globally again, allowing the single
-# overflows that the detailed router clears.
+# since its incremental reroute does not allow congestion: it reroutes the
+# nets around an overflow up to 30 times before it stops (GRT-0232), and on
+# one track of overflow it ran for over 13 minutes. Without any repair, T5's
+# global route read -0.52 ns of setup at slow and 8 capacitance violations.
+# This repair is the same, with the incremental reroute allowed to end on
+# single overflows, which the detailed router clears.
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] connect_supplies.tcl]
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# Route every net again, and protect the nets that the repair changed
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Protect the nets that the repair changed
 if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] && $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ne ""} {
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 } else {
