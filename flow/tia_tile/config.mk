@@ -183,13 +183,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_setup.tcl
 # before sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Leave out the flow's repair after global routing. Its incremental reroute
-# does not allow congestion: with the repair buffers that the 250 fF limit
-# adds, it worked on one track of overflow for 13 minutes and more, after a
-# first global route with none. global_route_repair.tcl repeats it with the
-# incremental reroute allowed to end on single overflows.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_repair.tcl
-
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,6 +6,22 @@
 set_global_routing_layer_adjustment Metal3 0.4
 
 
+# Let the incremental reroutes of the flow's repair after global routing end
+# on single overflows too. Without -allow_congestion, an incremental reroute
+# reroutes the nets around an overflow up to 30 times before it stops
+# (GRT-0232): with the repair buffers that the 250 fF limit adds, it worked on
+# one track for over 13 minutes. The flow passes no such option there, so
+# global_route is wrapped for the rest of this stage.
+if {[info commands ::tile_global_route] eq ""} {
+  rename ::global_route ::tile_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::tile_global_route {*}$args
+  }
+}
+
 # Take the clock tree's non-default rules off. Global routing ends with one
 # track of overflow in a gcell over partition 2's north edge, and its
 # incremental pass after the repair then disabled the rule of one clock net
