@@ -10,6 +10,10 @@ global routing buffers any net above 0.15 pF.
 
 P8 was built by ``make signoff`` in a clean clone of commit 416498f, with an empty build folder, on
 8 threads beside other runs (the partition to GDS took 79 minutes, 54 of them in detailed routing).
+That run's tile stage then stopped (T5 record). ``make signoff`` was started again in the same
+checkout at commit 40bde61, whose changes since 416498f touch only the tile's flow, the pending list
+and the records: it found the partition and its views up to date, and ran the partition's sign-off
+run and own checks below.
 
 Flow figures (the flow's own reports):
 

@@ -1,0 +1,46 @@
+T5: tile on the signed-off partition P8
+=======================================
+
+T5 builds ``tia_tile`` on the views of P8, the partition that ended ``SIGNOFF PASS``, in the same
+clean clone as P8. The ``make signoff`` that built P8 stopped at the tile's tree stage, and the tile
+was taken on by ``make tia_tile-gds`` in that checkout, advanced commit by commit as below; each
+commit changed only the tile's flow files, the pending list or the records, so the partition and its
+views stayed as built. The stages that ran, with the tools' own lines:
+
+1. Tree stage, on commit fdf011c. The repair of the ``test_mode`` net, with its case analysis
+   lifted after the constraints were read again, stopped the stage:
+
+   ::
+
+     [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+     Error: cts.tcl, 90 ORD-2018
+
+   The same repair on T4's saved tree database passed, so it moved to the start of the global-route
+   stage, which loads the saved database (``route_setup.tcl``). There it repaired the net, which then
+   reached ``u_channel0`` over a net of 3 pins, and with it the nets over the flow's 250 fF limit:
+   ``RSZ-0036 Found 189 capacitance violations``, ``RSZ-0038 Inserted 164 buffers in 189 nets``.
+
+2. Global route, on commit 40bde61: two gcells over partition 2's north edge, at x 1,836 to
+   1,843 um and y 1,332 to 1,354 um, overflowed by one track (one on a layer with no capacity
+   there), and the stage stopped with ``GRT-0116``. ``GLOBAL_ROUTE_ARGS`` now carries
+   ``-allow_congestion``.
+
+3. Global route, on commit 358d290: the first route passed, but the incremental reroute after the
+   flow's repair disabled the non-default rule of one clock net about every four minutes
+   (``GRT-0273``, nine in 35 minutes), around the same track of overflow. The tree had put such a
+   rule on 120 nets, so the rules are now taken off before global routing.
+
+4. Global route, on commit f7f25c3: with no rule left, the first route ended with no overflow, and
+   the incremental reroute after the repair ran 13 minutes without a line. An incremental reroute
+   that does not allow congestion reroutes the nets around an overflow up to 30 times before it
+   stops (``GRT-0232``). Skipping the flow's repair (commit b052376) routed globally in six minutes,
+   but the stage's report read setup −0.52 ns (TNS −12.82 ns, 55 endpoints), 8 capacitance and 5 hold
+   violations, and detailed routing was stopped at its start. A repair in a hook of its own after
+   the stage stopped at its first command, twice, with ``[ERROR EST-0104] inconsistent parasitics
+   state`` (commits 5377a30, d92e169).
+
+5. Global route, on commit 556db03: the flow's own repair, with ``global_route`` wrapped for the
+   stage so that each ``-end_incremental`` call carries ``-allow_congestion``. The reroutes took 34 s
+   and 14 s. Repair took setup from −0.518 ns to +0.201 ns at slow with the 0.2 ns margin, and left
+   hold at −0.047 ns on one scan data input (``u_tile_csr/g_request[2].request_wdata[19]``) in the
+   flow's view, which keeps 0.30 ns of extra hold uncertainty at the partition pins.
