@@ -183,5 +183,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_setup.tcl
 # before sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Leave antenna repair to the detailed-routing stage. At the end of the
+# global-route stage it inserted 96 diodes and then worked for 15 minutes
+# without a line, in an incremental reroute that the wrapper in
+# route_setup.tcl does not reach. After detailed routing the flow repairs
+# antennas up to 5 times; T4 took 67, 8 and 3 diodes there.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
