@@ -43,4 +43,17 @@ views stayed as built. The stages that ran, with the tools' own lines:
    stage so that each ``-end_incremental`` call carries ``-allow_congestion``. The reroutes took 34 s
    and 14 s. Repair took setup from −0.518 ns to +0.201 ns at slow with the 0.2 ns margin, and left
    hold at −0.047 ns on one scan data input (``u_tile_csr/g_request[2].request_wdata[19]``) in the
-   flow's view, which keeps 0.30 ns of extra hold uncertainty at the partition pins.
+   flow's view, which keeps 0.30 ns of extra hold uncertainty at the partition pins. Antenna repair
+   then inserted 96 diodes (``GRT-0015``) and wrote nothing more for 15 minutes: its own incremental
+   reroute is not reached by the wrapper. It is left to the detailed-routing stage, which repairs
+   antennas up to five times (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty).
+
+6. Global route, on commit 7034ffc: the stage ended in 10 minutes with no overflow. Its report
+   (``5_global_route.rpt``, global-route parasitics) read:
+
+   ::
+
+     worst slack max 0.01        tns max 0.00      setup violation count 0
+     hold violation count 4      max slew violation count 0
+     max cap violation count 4   (against the flow's 250 fF: two clock buffers of the top's
+                                  root, 0.38 and 0.27 pF, and two repair buffers, 0.30 and 0.29 pF)
