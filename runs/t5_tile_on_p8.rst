@@ -57,3 +57,14 @@ views stayed as built. The stages that ran, with the tools' own lines:
      hold violation count 4      max slew violation count 0
      max cap violation count 4   (against the flow's 250 fF: two clock buffers of the top's
                                   root, 0.38 and 0.27 pF, and two repair buffers, 0.30 and 0.29 pF)
+
+7. Detailed routing, on 8 threads: the optimization iterations took the violations from 6,007 to
+   1,237, 860 and 84, as T4's had gone (6,084, 1,034, 759, 41). The fourth iteration, on guide
+   tiles, then ran on one thread and grew to 6.0 GB, and had reported 10% after more than 15
+   minutes; T4's took 3 minutes 22 seconds. The run was still there when this record was written,
+   so T5 has no routed database, no GDS and no sign-off run yet.
+
+What T5 settles so far: the ``test_mode`` net is repaired (3 pins at the first partition's pin,
+against 13 over 2.9 mm), global routing of the tile with the 250 fF limit ends with no overflow, and
+the flow's repair after global routing now completes, reaching +0.01 ns of setup in the global-route
+view. What it leaves open: detailed routing of that placement, and every sign-off item of the tile.
