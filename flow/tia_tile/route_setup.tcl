@@ -5,7 +5,6 @@
 # cells overflowed by one track at the stock reserve of half.
 set_global_routing_layer_adjustment Metal3 0.4
 
-
 # Let the incremental reroutes of the flow's repair after global routing end
 # on single overflows too. Without -allow_congestion, an incremental reroute
 # reroutes the nets around an overflow up to 30 times before it stops
