@@ -140,11 +140,11 @@ A dash means the stage did not produce that figure.
      - P8 record (p8_partition.rst)
    * - T5
      - ``tia_tile`` on P8's views, test_mode repair, 250 fF in the flow's mode
-     - detailed routing (in progress at the record)
+     - detailed routing, stopped as not converging
      - +0.01 (global route)
      - 0
      - 4 violations in the flow's view (global route)
      - 0
-     - −
+     - 84 (router, fourth iteration)
      - −
      - T5 record (t5_tile_on_p8.rst)

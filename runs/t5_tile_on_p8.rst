@@ -60,9 +60,13 @@ views stayed as built. The stages that ran, with the tools' own lines:
 
 7. Detailed routing, on 8 threads: the optimization iterations took the violations from 6,007 to
    1,237, 860 and 84, as T4's had gone (6,084, 1,034, 759, 41). The fourth iteration, on guide
-   tiles, then ran on one thread and grew to 6.0 GB, and had reported 10% after more than 15
-   minutes; T4's took 3 minutes 22 seconds. The run was still there when this record was written,
-   so T5 has no routed database, no GDS and no sign-off run yet.
+   tiles, then ran on one thread and grew to 6.0 GB, and still reported 10% after 35 minutes;
+   T4's took 3 minutes 22 seconds. The run was stopped as not converging, before the router wrote
+   any violation report, so the 84 violations' places were not read. T5 has no routed database, no
+   GDS and no sign-off run. The next step is to stop detailed routing after the third iteration
+   (or read its checkpoint) and find where those violations lie: the clock nets that lost their
+   non-default rule and the crowded band over partition 2's north edge are the first places to
+   look.
 
 What T5 settles so far: the ``test_mode`` net is repaired (3 pins at the first partition's pin,
 against 13 over 2.9 mm), global routing of the tile with the 250 fF limit ends with no overflow, and

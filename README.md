@@ -24,8 +24,9 @@ equivalence, and stayed open on clock slew behind its balance buffers, on slew a
 long nets, and on `levels`. T4 (to GDS on P7's views, without a sign-off run) showed the clock fix
 holding (89.5 ps at typical, read with the flow's extraction) and the causes of the other two items,
 which the committed flow now repairs. The tile on P8's views (T5) passed global routing with no
-overflow and +0.01 ns of setup in the global-route view, and was still in detailed routing at this
-commit; no tile run with these fixes has reached the sign-off command, so the tile's items stay open.
+overflow and +0.01 ns of setup in the global-route view, but its detailed routing stopped
+converging (84 violations, then 35 minutes on one guide-tile pass) and was stopped; no tile run with
+these fixes has reached the sign-off command, so the tile's items stay open.
 `signoff/pending` lists every open item with its figure and cause, T3's among them.
 
 ## RTL freeze
