@@ -63,10 +63,17 @@ views stayed as built. The stages that ran, with the tools' own lines:
    tiles, then ran on one thread and grew to 6.0 GB, and still reported 10% after 35 minutes;
    T4's took 3 minutes 22 seconds. The run was stopped as not converging, before the router wrote
    any violation report, so the 84 violations' places were not read. T5 has no routed database, no
-   GDS and no sign-off run. The next step is to stop detailed routing after the third iteration
-   (or read its checkpoint) and find where those violations lie: the clock nets that lost their
-   non-default rule and the crowded band over partition 2's north edge are the first places to
-   look.
+   GDS and no sign-off run.
+
+   The same database was then routed again in a copy of the work folder on 14 threads, stopped
+   after the third iteration (``DETAILED_ROUTE_END_ITERATION=3``; 7.5 minutes), so that the router
+   wrote its report. It repeated the counts (6,007 … 84), and ``5_route_drc.rpt`` lists 61 shorts
+   and 23 spacing violations: 49 on Metal5, 13 on Metal2, 9 on Metal4, 5 on TopMetal1 and 8 on
+   TopMetal2. All lie in the top's band north of the partitions, y 1,300 to 1,600 um, mostly at
+   x 1,000 to 1,100, 1,800 to 1,900 and 2,100 to 2,200 um, where the skew SRAMs' pins and the
+   supply straps meet the repair buffers' nets (6 shorts touch the two skew SRAMs, 13 the VSS
+   net). That band is where the 250 fF limit put most of its new buffers, so the next run should
+   spread them (cell padding or a lower placement density there) before detailed routing again.
 
 What T5 settles so far: the ``test_mode`` net is repaired (3 pins at the first partition's pin,
 against 13 over 2.9 mm), global routing of the tile with the 250 fF limit ends with no overflow, and
