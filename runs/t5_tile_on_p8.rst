@@ -72,8 +72,9 @@ views stayed as built. The stages that ran, with the tools' own lines:
    TopMetal2. All lie in the top's band north of the partitions, y 1,300 to 1,600 um, mostly at
    x 1,000 to 1,100, 1,800 to 1,900 and 2,100 to 2,200 um, where the skew SRAMs' pins and the
    supply straps meet the repair buffers' nets (6 shorts touch the two skew SRAMs, 13 the VSS
-   net). That band is where the 250 fF limit put most of its new buffers, so the next run should
-   spread them (cell padding or a lower placement density there) before detailed routing again.
+   net). The top's own logic, and so the buffers that the 250 fF limit added, sit in that band;
+   how many of the violations those buffers caused was not counted. Spreading the band's cells
+   (padding or a lower placement density) is the first thing to try, judged at global route.
 
 What T5 settles so far: the ``test_mode`` net is repaired (3 pins at the first partition's pin,
 against 13 over 2.9 mm), global routing of the tile with the 250 fF limit ends with no overflow, and
