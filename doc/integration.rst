@@ -77,9 +77,11 @@ separated by channels of 20.16 um. A strip of 8 rows (30.24 um) along the south 
 port buffers, and a strip along the north edge holds the top's logic and its two SRAMs. The outline is
 computed after synthesis of the top by ``flow/tia_tile/outline.tcl`` from the partition's abstract. The
 core is four partition widths plus three channels wide, and the south strip, one partition height and
-the north strip high. The north strip is the larger of the SRAM height with its halo plus a 100 um logic
-band and the top's cell area at 40% utilization over the core width. With this revision's partition
-(870.24 by 1296.54 um) the north strip is 249.48 um and the die is 3561.60 by 1598.94 um.
+the north strip high. The north strip is the larger of the SRAM height with its halo plus a 160 um logic
+band and the top's cell area at 40% utilization over the core width. The band is set by routing, not by
+cell area, because every bus between the top and the partitions runs east and west through it. With this
+revision's partition (870.24 by 1296.54 um) the north strip is 309.96 um and the die is 3561.60 by
+1659.42 um.
 
 .. list-table::
    :header-rows: 1

@@ -63,10 +63,17 @@ export TILE_CHANNEL_MAX = 30
 export TILE_SOUTH_ROWS = 8
 
 # North strip: SRAM row, and a logic band below it wide enough for the
-# histogram datapaths at the SRAM pins and the buses to the partitions
+# histogram datapaths at the SRAM pins and the buses to the partitions.
+# The band is sized by its horizontal tracks, not by its cells: every bus
+# between the top and the partitions runs east and west through it, and over
+# the SRAMs only Metal5 and TopMetal2 remain. With a 100 um band (T5), global
+# routing overflowed by one track in 24 gcells where the TopMetal1 straps'
+# via stacks cross it, and detailed routing stalled on 84 shorts there. A
+# 160 um band (a north strip of 310 um, as the floorplan plan gives) routed
+# with no overflow and no violation.
 export TILE_SRAM_GAP = 60
 export TILE_SRAM_HALO = 10
-export TILE_LOGIC_BAND_MIN = 100
+export TILE_LOGIC_BAND_MIN = 160
 export TILE_NORTH_UTILIZATION = 40
 
 # Expect the tree and repairs to add 18% to the synthesized cells, and SRAM hold repair 200 delay cells

@@ -100,6 +100,31 @@ foreach entry [lsort -integer -index 0 $lane_buffers] {
 }
 puts [format "Placed %d lane port buffers in the south strip's row at y %.2f um" [llength $lane_buffers] [expr {$row_y / double($dbu)}]]
 
+# Hold the time-base sync's buffer beside its pin on the west edge. Placement
+# otherwise pulls it toward the counter, and the port's net to it then needs
+# a repair that the kept buffer refuses (RSZ-3006).
+set bterm [$block findBTerm tb_sync]
+set buffer [port_buffer $bterm]
+if {$buffer eq ""} {
+  error "tb_sync has no port buffer"
+}
+set pin_y [[$bterm getBBox] yMin]
+set sync_row ""
+foreach candidate [$block getRows] {
+  set box [$candidate getBBox]
+  if {$pin_y >= [$box yMin] && $pin_y < [$box yMax]} {
+    set sync_row $candidate
+    break
+  }
+}
+if {$sync_row eq ""} {
+  error "No row at tb_sync's pin"
+}
+$buffer setOrient [$sync_row getOrient]
+$buffer setLocation [expr {[[$sync_row getBBox] xMin] + 2 * [[$sync_row getSite] getWidth]}] [[$sync_row getBBox] yMin]
+$buffer setPlacementStatus FIRM
+puts [format "Placed [$buffer getName] beside tb_sync at y %.2f um" [expr {[[$sync_row getBBox] yMin] / double($dbu)}]]
+
 # Connect them to the grid, then keep the flow's buffer removal off every port buffer
 global_connect
 set count 0
