@@ -144,7 +144,7 @@ A dash means the stage did not produce that figure.
      - +0.01 (global route)
      - 0
      - 4 violations in the flow's view (global route)
-     - 0
+     - 24 gcells by one track, after the repair's reroutes
      - 84 (router, fourth iteration)
      - −
      - T5 record (t5_tile_on_p8.rst)

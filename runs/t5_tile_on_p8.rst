@@ -48,8 +48,15 @@ views stayed as built. The stages that ran, with the tools' own lines:
    reroute is not reached by the wrapper. It is left to the detailed-routing stage, which repairs
    antennas up to five times (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty).
 
-6. Global route, on commit 7034ffc: the stage ended in 10 minutes with no overflow. Its report
-   (``5_global_route.rpt``, global-route parasitics) read:
+6. Global route, on commit 7034ffc: the stage ended in 10 minutes. Its first route ended with no
+   overflow, but each of the three incremental reroutes after the repair ended with
+   ``[WARNING GRT-0115] Global routing finished with congestion``, which the wrapper's
+   ``-allow_congestion`` let through. The last congestion report lists 24 gcells over by one
+   horizontal track, all in the band under the SRAMs (y 1,339 to 1,454 um) and all in the columns
+   of the TopMetal1 straps (x 1,080, 1,721, 1,836, 2,138, 2,441 and 2,477 um), where the straps' via
+   stacks from the Metal1 rails take horizontal tracks. This was read only after T6, so the summary
+   first given here (no overflow) was wrong. Its report (``5_global_route.rpt``, global-route
+   parasitics) read:
 
    ::
 
@@ -73,10 +80,11 @@ views stayed as built. The stages that ran, with the tools' own lines:
    x 1,000 to 1,100, 1,800 to 1,900 and 2,100 to 2,200 um, where the skew SRAMs' pins and the
    supply straps meet the repair buffers' nets (6 shorts touch the two skew SRAMs, 13 the VSS
    net). The top's own logic, and so the buffers that the 250 fF limit added, sit in that band;
-   how many of the violations those buffers caused was not counted. Spreading the band's cells
-   (padding or a lower placement density) is the first thing to try, judged at global route.
+   how many of the violations those buffers caused was not counted. The band's cell density
+   (39% over the whole band, up to about 90% in 100 by 25 um bins west of the first SRAM) was
+   not where the shorts were, which lie instead where the overflowed gcells of step 6 are.
 
 What T5 settles so far: the ``test_mode`` net is repaired (3 pins at the first partition's pin,
-against 13 over 2.9 mm), global routing of the tile with the 250 fF limit ends with no overflow, and
-the flow's repair after global routing now completes, reaching +0.01 ns of setup in the global-route
-view. What it leaves open: detailed routing of that placement, and every sign-off item of the tile.
+against 13 over 2.9 mm), and the flow's repair after global routing now completes, reaching +0.01 ns
+of setup in the global-route view. Its band under the SRAMs was short of horizontal tracks, which the
+incremental reroutes' overflow showed and detailed routing could not resolve. T6 widened the band.
