@@ -5,18 +5,21 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_WORK ?= $(TILE_ROOT)/$(or $(BUILD),build)/flow/tia_tile
 TILE_CORES ?= $(or $(NUM_CORES),4)
 TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/base
+TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/eco
+TILE_ECO_PARASITICS = $(TILE_ROOT)/$(or $(BUILD),build)/signoff/tia_tile_parasitics
 TILE_VIEWS_DIR ?= $(TILE_ROOT)/$(or $(BUILD),build)/views/tia_channel
 TILE_VIEWS = $(foreach view,tia_channel.lef tia_channel_slow.lib tia_channel_typ.lib tia_channel_fast.lib,$(TILE_VIEWS_DIR)/$(view))
 
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TILE_ROOT)/flow/tia_tile/config.mk \
 	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base NUM_CORES=$(TILE_CORES) CHANNEL_VIEWS=$(TILE_VIEWS_DIR)
+TILE_ECO_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TILE_ORFS))
 
 # The early check takes the placed tile when there is one, else the synthesized netlist
 TILE_EARLY_INPUT ?= $(or $(wildcard $(TILE_RESULTS)/3_place.odb),$(TILE_RESULTS)/1_2_yosys.v)
 
 .PHONY: tia_tile-synth tia_tile-outline tia_tile-floorplan tia_tile-place tia_tile-cts tia_tile-grt \
-	tia_tile-route tia_tile-final tia_tile-gds tia_tile-stages tia_tile-flat tia_tile-clocks tia_tile-lanes tia_tile-early \
+	tia_tile-route tia_tile-final tia_tile-gds tia_tile-eco tia_tile-stages tia_tile-flat tia_tile-clocks tia_tile-lanes tia_tile-early \
 	tia_tile-check-floorplan tia_tile-clean
 
 $(TILE_WORK):
@@ -63,6 +66,23 @@ tia_tile-gds: tia_tile-final
 	@test -s $(TILE_VIEWS_DIR)/tia_channel.gds || { echo "tia_tile-gds: no partition GDS $(TILE_VIEWS_DIR)/tia_channel.gds, the partition is not routed yet"; exit 1; }
 	$(TILE_ORFS) gds
 
+# Setup ECO on the routed tile, on sign-off's own extraction of it, written as
+# the flow variant eco, whose final report and GDS are the tile's results
+tia_tile-eco: tia_tile-gds
+	$(MAKE) --no-print-directory $(TILE_ECO_RESULTS)/6_final.gds
+
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.gds $(TILE_ROOT)/flow/tia_tile/eco_timing.tcl
+	signoff run $(TILE_ROOT)/signoff/tia_tile.toml -D variant=base --only parasitics -j $(TILE_CORES) --out $(TILE_ECO_PARASITICS)
+	mkdir -p $(TILE_ECO_RESULTS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tia_tile/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco \
+		TILE_ECO_PARASITICS=$(TILE_ECO_PARASITICS)/parasitics TILE_ECO_OUTPUT=$@
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb
+	$(TILE_ECO_ORFS) do-6_report do-gds
+	test -s $@
+
 # Report each finished stage's slack at both corners
 tia_tile-stages:
 	rm -f $(TILE_WORK)/reports/ihp-sg13g2/tia_tile/base/slack_*.rpt
@@ -84,7 +104,7 @@ TILE_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 TILE_FLAT_LIBERTY_slow = $(TILE_CELL_LIB)_slow_1p08V_125C.lib $(TILE_SRAM_LIB)_slow_1p08V_125C.lib
 TILE_FLAT_LIBERTY_fast = $(TILE_CELL_LIB)_fast_1p32V_m40C.lib $(TILE_SRAM_LIB)_fast_1p32V_m55C.lib
 TILE_FLAT_ENV = FLAT_SDC=$(TILE_ROOT)/constraints/tia_tile.sdc FLAT_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
-	FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	FLAT_CHANNEL_NETLIST=$(TILE_CHANNEL_RESULTS)/6_final.v FLAT_CHANNEL_SPEF=$(TILE_CHANNEL_RESULTS)/6_final.spef
 TILE_JUDGE = tclsh $(TILE_ROOT)/scripts/tile_judge.tcl
 

@@ -51,8 +51,9 @@ proc read_chains {file_name} {
 proc scan_database {level chain_file} {
   set stitched [file mtime [require_file $chain_file]]
   set latest ""
-  foreach stage {3_place 4_cts 5_route 6_final} {
-    set database [results_dir $level]/$stage.odb
+  set databases [lmap stage {3_place 4_cts 5_route 6_final} {string cat [results_dir $level]/$stage.odb}]
+  lappend databases [file dirname [results_dir $level]]/eco/6_final.odb
+  foreach database $databases {
     if {[file exists $database] && [file mtime $database] >= $stitched} {
       set latest $database
     }

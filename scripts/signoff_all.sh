@@ -51,7 +51,7 @@ channel_branch() {
 
 # The tile on the partition's views, and the hand-off views
 tile_branch() {
-    step tile_gds make NUM_CORES="$CORES" tia_tile-gds
+    step tile_gds make NUM_CORES="$CORES" tia_tile-eco
     step handoff make views
 }
 

@@ -5,10 +5,14 @@ design = "designs/tia_tile.json"
 # The tile is large, so every tool gets four times its usual time
 patience = 4
 
+# The routed tile after its setup ECO; the ECO reads this run's parasitics of base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/1_2_yosys.v"
-odb = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/6_final.odb"
-gds = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/6_final.gds"
+odb = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/$variant/6_final.odb"
+gds = "build/flow/tia_tile/results/ihp-sg13g2/tia_tile/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -199,3 +199,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Setup ECO on the routed tile, with sign-off's extraction
+export TILE_ECO_SETUP_MARGIN = 0.1

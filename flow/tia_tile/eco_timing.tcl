@@ -1,0 +1,117 @@
+# Setup ECO on the routed tile
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set margin $::env(TILE_ECO_SETUP_MARGIN)
+
+# Read sign-off's extraction of the routed tile at each corner, since the
+# flow's own extraction read setup 0.4 ns better than sign-off's on T6
+set parasitics $::env(TILE_ECO_PARASITICS)
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  if {![file exists $parasitics/$file]} {
+    error "No sign-off parasitics $parasitics/$file"
+  }
+  read_spef -corner $corner $parasitics/$file
+}
+set_propagated_clock [all_clocks]
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts "$stage, $corner corner:"
+    report_worst_slack -max -corner $corner -digits 3
+    report_worst_slack -min -corner $corner -digits 3
+  }
+}
+report_slack "Before the ECO"
+
+# Note each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair setup by resizing and buffering, with room for hold at both corners
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
+report_slack "After the repair, old wires"
+
+# Legalize the new and resized cells only, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new, resized or moved cell
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO changed $changed cells and rerouted $destroyed nets"
+if {$changed == 0} {
+  puts "No cell changed"
+}
+
+# Route the changed nets again, and protect them from antennas
+global_route -end_incremental -allow_congestion
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# Refuse a layout with routing violations or open nets
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report r]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "ECO routing ends with $violations violations"
+if {$violations > 0} {
+  error "The ECO's detailed routing left $violations violations ($drc_report)"
+}
+if {![design_is_routed]} {
+  error "The ECO left unrouted nets"
+}
+
+# Fill and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(TILE_ECO_OUTPUT)
