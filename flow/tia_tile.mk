@@ -76,8 +76,8 @@ $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.gds $(TILE_ROOT)/flow/
 	mkdir -p $(TILE_ECO_RESULTS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tia_tile/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco \
 		TILE_ECO_PARASITICS=$(TILE_ECO_PARASITICS)/parasitics TILE_ECO_OUTPUT=$@
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb
 	$(TILE_ECO_ORFS) do-6_report do-gds

@@ -1,7 +1,7 @@
 # Setup ECO on the routed tile
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_1_fill.sdc
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
