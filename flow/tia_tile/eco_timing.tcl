@@ -19,11 +19,9 @@ foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
 set_propagated_clock [all_clocks]
 
 proc report_slack {stage} {
-  foreach corner {slow fast} {
-    puts "$stage, $corner corner:"
-    report_worst_slack -max -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
-  }
+  puts "$stage, worst of both corners:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 report_slack "Before the ECO"
 
