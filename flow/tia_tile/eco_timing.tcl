@@ -31,10 +31,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup by resizing and buffering, with room for hold at both corners
+# Repair setup by resizing cells and swapping pins. Buffering needs global
+# routes of the nets, which a routed database read back does not keep
+# (RSZ-0074), and sizing alone reached the margin on T6.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_slack "After the repair, old wires"
 
 # Legalize the new and resized cells only, with every other cell locked
