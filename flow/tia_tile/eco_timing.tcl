@@ -79,16 +79,12 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "ECO changed $changed cells and rerouted $destroyed nets"
-if {$changed == 0} {
-  puts "No cell changed"
-}
+puts "ECO changed $changed cells on [dict size $nets] nets, and took the wires off $destroyed of them"
 
 # Route the changed nets again, and protect them from antennas
 global_route -end_incremental -allow_congestion
 set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $drc_report -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 if {[repair_antennas]} {
   detailed_route {*}$route_args
