@@ -34,3 +34,17 @@ test:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# Layout pictures of both routed levels for the README and runs/
+PICTURE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PICTURE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+PICTURE_LEFS = --lef $(PICTURE_PLATFORM)/lef/sg13g2_tech.lef --lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PICTURE_SRAM_LEF)
+PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: pictures
+pictures:
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(BUILD)/flow/tia_channel/results/ihp-sg13g2/tia_channel/base/6_final.def \
+		$(PICTURE_LEFS) --layers $(PICTURE_PLATFORM)/sg13g2.lyp --out runs/pictures/tia_channel_routed.png --width 600
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/6_final.def \
+		$(PICTURE_LEFS) --lef $(BUILD)/views/tia_channel/tia_channel.lef --layers $(PICTURE_PLATFORM)/sg13g2.lyp \
+		--out runs/pictures/tia_tile_routed.png --width 900
