@@ -48,9 +48,9 @@ step lock signoff lock
 
 # Run both benches with mutants on the RTL
 step bench_channel signoff_step "$BUILD/ci/bench_channel.log" run signoff/tia_channel.toml -j "$CORES" \
-    --only lock,design,bench,mutants --out "$BUILD/signoff/ci_bench_channel"
+    --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_bench_channel"
 step bench_tile signoff_step "$BUILD/ci/bench_tile.log" run signoff/tia_tile.toml -j "$CORES" \
-    --only lock,design,bench,mutants --out "$BUILD/signoff/ci_bench_tile"
+    --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_bench_tile"
 
 # Run the partition flow through global placement
 step place_channel make NUM_CORES="$CORES" tia_channel-place
