@@ -11,61 +11,40 @@ specified in "Interface", and the design in "Cascara-TIA tile".
 Hand-off views
 --------------
 
-Every view is built from a checkout with ``make`` and goes under ``build/`` (the variable ``BUILD``).
-The tile's flow writes its results to ``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/base/``, called
-the tile results folder below, and the partition's flow writes to
-``build/flow/tia_channel/results/ihp-sg13g2/tia_channel/base/``. This revision is placed at both levels
-but neither routed nor signed off, so the views marked "not built yet" do not exist. There is no single
-target yet that builds every view.
+``make`` builds the hand-off views from a checkout and writes them to ``build/handoff/`` (the
+variable ``BUILD`` moves ``build/``). They come from the routed tile after its setup ECO, whose results
+are in ``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/``. ``make signoff`` builds both levels
+to that point first. Each Liberty view is written in an OpenROAD session that loads only its own
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 30 28
+   :widths: 30 70
 
-   * - View
-     - Target
-     - File
-     - State
-   * - Tile GDS
-     - ``make tia_tile-gds``
-     - ``6_final.gds`` in the tile results folder
-     - Not built yet. The target merges the partition's GDS, which exists once the partition is routed.
-   * - Tile netlist
-     - ``make tia_tile-final``
-     - ``6_final.v`` in the tile results folder
-     - Not built yet. Each partition is an instance of ``tia_channel``, whose netlist is the
+   * - File
+     - Contents
+   * - ``tia_tile.gds``
+     - Tile layout, with the partitions' and SRAMs' layouts merged
+   * - ``tia_tile.lef``
+     - Tile abstract, supply pins on TopMetal2
+   * - ``tia_tile_slow.lib``, ``tia_tile_typ.lib``, ``tia_tile_fast.lib``
+     - Tile timing views at the three corners, from the extracted layout
+   * - ``tia_tile.v``
+     - Tile netlist. Each partition is an instance of ``tia_channel``, whose netlist is the
        partition's own ``6_final.v``.
-   * - Tile SPEF
-     - ``make tia_tile-final``
-     - ``6_final.spef`` in the tile results folder
-     - Not built yet. It covers the tile's own nets, and the partition's ``6_final.spef`` covers the
-       inside of each partition.
-   * - Constraints
-     -
-     - ``constraints/tia_tile.sdc``
-     - Committed. See Clocks and constraints below.
-   * - Tile abstract (LEF)
-     - none
-     -
-     - Not built yet. No target writes it.
-   * - Tile Liberty, slow, typical and fast
-     - none
-     -
-     - Not built yet. No target writes it.
-   * - Partition abstract and Liberty, slow, typical and fast
-     - ``make tia_channel-views``
-     - ``tia_channel.lef`` and ``tia_channel_slow.lib``, ``_typ.lib``, ``_fast.lib`` in
-       ``build/views/tia_channel/``
-     - Built from the partition's latest stage. Views of a placed partition have ideal clocks.
-   * - Partition GDS
-     - ``make tia_channel-views``
-     - ``tia_channel.gds`` in ``build/views/tia_channel/``
-     - Not built yet. The target copies it once the partition is routed.
+   * - ``tia_tile.spef``
+     - Parasitics of the tile's own nets. The partition's ``6_final.spef`` covers the inside of each
+       partition.
+   * - ``tia_tile_func.sdc``, ``tia_tile_shift.sdc``
+     - Constraints of the functional and scan shift modes
+
+The partition's own abstract, timing views and GDS are built by ``make tia_channel-views`` into
+``build/views/tia_channel/``.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −40 C, with the SRAM's
 view at −55 C). Timing is closed at slow, and hold also at fast.
 
-Once both levels are routed, ``make tia_tile-flat`` times setup and hold across the hierarchy in both
+``make tia_tile-flat`` times setup and hold across the hierarchy in both
 modes at slow and fast, on both levels' netlists and SPEF. ``make tia_tile-clocks`` reports core clock
 insertion and skew, and ``make tia_tile-lanes`` the skew, insertion and data spread of every lane.
 
@@ -112,8 +91,8 @@ revision's partition (870.24 by 1296.54 um) the north strip is 309.96 um and the
      - none
      -
 
-North pins stand 1.92 um apart. Take exact pin positions from the tile's DEF (``6_final.def`` in the
-tile results folder) or its abstract once either exists.
+North pins stand 1.92 um apart. Take exact pin positions from the tile's abstract
+(``build/handoff/tia_tile.lef``).
 
 Lane pin order
 --------------

@@ -343,7 +343,10 @@ Tile. The four partitions stand in a row with channels of 20.16 um (30 um at mos
 (30.24 um) along the south edge holds one buffer for each lane port, directly under its partition's
 lane group, with the ``fwd_clkI`` buffer in its middle. A strip along the north edge holds the top's
 logic and its two SRAMs, centred with pins facing south. Its height is the larger of the SRAM height
-with halo plus a 100 um logic band and the top's cell area at 40% over the strip's width.
+with halo plus a 160 um logic band and the top's cell area at 40% over the strip's width. The band is
+sized by its horizontal tracks, because every bus between the top and the partitions runs east and
+west through it and the TopMetal1 straps' via stacks take tracks in each row. A 100 um band overflowed
+by one track at each strap column after the repairs, and its detailed routing did not converge.
 
 Clock budgets. ``core_clk`` may take 5.1 ns at the slow corner from the tile pin to any flop or SRAM
 clock pin. Of that, 2.0 ns is for the tile's trunk to the partition pins, 2.7 ns for the partition's own
@@ -398,7 +401,7 @@ The RTL is frozen at commit 2795c55. Every routed layout from run P5 on is built
 change to ``rtl/`` needs a reason from a report, a review or a failing test, which the commit message
 gives.
 
-The outline at freeze follows from the routed areas of P7 (partition) and T3 (tile), measured by
+The outline at freeze follows from the routed areas of P7 (partition) and T6 (tile, after its ECO), measured by
 ``scripts/floorplan_figures.tcl``. Cells count without fill.
 
 .. list-table::
@@ -409,22 +412,22 @@ The outline at freeze follows from the routed areas of P7 (partition) and T3 (ti
      - Tile
    * - Standard cells after routing
      - 304,496 um2 (18,222 cells)
-     - 245,858 um2 (12,855 top cells)
+     - 286,200 um2 (14,960 top cells)
    * - SRAMs
      - 288,800 um2 (3)
      - 192,533 um2 (2)
    * - Core as built
      - 850.08 by 1,273.86 um, 54.79% utilized
-     - 3,541.44 by 1,576.26 um
+     - 3,541.44 by 1,636.74 um
    * - Die as built
      - 870.24 by 1,296.54 um
-     - 3,561.60 by 1,598.94 um
+     - 3,561.60 by 1,659.42 um
    * - Core at 52% and 2:3 from the routed area
      - 872.14 by 1,308.22 um
-     - 3,629.70 by 1,610.62 um with such partitions
+     - 3,629.70 by 1,671.10 um with such partitions
    * - Die at 52% and 2:3
      - 892.30 by 1,330.90 um
-     - 3,649.86 by 1,633.30 um
+     - 3,649.86 by 1,693.78 um
 
 The built partition lies 2.8 points above the 52% target, within the 3 points that the floorplan check
 allows, so the outline was kept. A partition grown to the 52% outline widens the tile by 88 um and
