@@ -35,6 +35,7 @@ module tia_tile_tb;
   localparam logic [7:0] OP_READ_DROPS = 8'h18;
   localparam logic [7:0] OP_FIGURE_LOST = 8'h19;
   localparam logic [7:0] OP_READ_RECORDS = 8'h1A;
+  localparam logic [7:0] OP_READ_SINCE = 8'h1B;
   localparam logic [7:0] OP_START = 8'h20;
   localparam logic [7:0] OP_TB_SYNC_NOW = 8'h21;
   localparam logic [7:0] OP_READY = 8'h30;
@@ -825,6 +826,23 @@ module tia_tile_tb;
                          records_received[a]));
         end
       end
+      OP_READ_SINCE: begin
+        // A bin that was not cleared holds an unknown count, which sums[a] keeps from an earlier
+        // read. The hits since then add to it up to saturation. With d set the hits still arrive,
+        // so the read may fall anywhere between the kept count and the final one.
+        longint unsigned kept;
+        longint unsigned final_count;
+        read_register(b[15:0], data);
+        kept = sums[a];
+        final_count = kept + c;
+        if (final_count > 64'hFFFF_FFFF) final_count = 64'hFFFF_FFFF;
+        if (d[0] ? (data < kept || data > final_count) : (data != final_count)) begin
+          fail($sformatf("read %04h: %08h, expected %08h to %08h after %0d hits on %08h", b[15:0], data,
+                         d[0] ? kept : final_count, final_count, c, kept));
+        end else begin
+          $display("tile bench: read %04h: %08h after %0d hits on %08h", b[15:0], data, c, kept);
+        end
+      end
       OP_FIGURE_LOST: begin
         int lost;
         lost = 0;
@@ -950,6 +968,14 @@ module tia_tile_tb;
     longint sync_edge;
     now = edge_now();
     release_count = release_value;
+
+    // Put back the markers that an earlier segment moved. The first new marked word comes at
+    // least 8 slots ahead of the new segment, so every entry is written in step before the read.
+    for (int p = 0; p < 4; p++) begin
+      extra_marker_slot[p] = -1;
+      slip_slot[p] = 1 << 40;
+      marker_phase[p] = 0;
+    end
     slot = now + release_value + 12 + reset_lead;
     slot = (slot + 7) / 8 * 8;
     sync_edge = slot + READ_AIM - 1 - release_value - RELEASE_STAGES;

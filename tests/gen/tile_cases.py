@@ -47,6 +47,7 @@ READ_TIME = 0x17
 READ_DROPS = 0x18
 FIGURE_LOST = 0x19
 READ_RECORDS = 0x1A
+READ_SINCE = 0x1B
 START = 0x20
 TB_SYNC_NOW = 0x21
 READY = 0x30
@@ -1023,7 +1024,64 @@ def run_registers(rng):
     case.step(READ_TIME, 0, restart & ONES, restart >> 32)
     case.read(TB_STATUS, 3)
     case.read(TB_NOW_HIGH, 0)
+    uncleared_hits(case, rng)
     return case
+
+
+def uncleared_hits(case, rng):
+    """Hits on bins that no clear has reached since power-up.
+
+    Such a bin holds an unknown count, which each hit raises by one up to saturation, and a core
+    reset keeps it. Pin 3 is its own skew reference, so each of its edges hits bin 128 of the rise
+    or the fall histogram. One transition a word, rising at one index and falling in turn, hits
+    those bins and period bin 128 (a period of two words above a minimum of one word) in every
+    second cycle, and a read of the fall bin enters in the cycle after a hit on it.
+    """
+    period = [0, 0, 0, 128 << 8]
+    kept = [(0, FALL, 128), (1, RISE, 128), (2, channel(3, PERIOD), 128)]
+    for number, base, b in kept:
+        case.write(base + HIST_ADDR, b)
+        case.step(READ_ADD, number, base + HIST_DATA)
+
+    # Core reset, then one segment with the skew unit and the period minimum set before pin 3's
+    # first record
+    lead = 120
+    wave = Wave()
+    wave.idle(lead)
+    for k in range(400):
+        wave.word((12,) if k % 2 == 0 else (rng.randrange(6, 26),))
+    wave.idle(24)
+    lanes = [[0] * len(wave.words)] * 3 + [wave.words]
+    case.step(MODE, 0xF, EXACT)
+    case.step(CORE_RESET, 2700)
+    case.step(WAIT_CYCLES, 8)
+    seg = case.start(lanes, 0, reset_lead=6)
+    case.write(SKEW_CONTROL, 1 | (3 << 4) | (3 << 8))
+    case.write(channel(3, PERIOD_CONFIG), period[3])
+    case.step(WAIT_SLOT, lead - 8, 1)
+    results = seg.simulate([3] * 4, period, [0] * 4)
+    seg.no_drops()
+    for p in range(4):
+        case.expect(p, seg.stream(p, 3))
+    rise, fall = tm.skew_hits([r.dispatches for r in results], 3, 3, 0)
+    periods = histogram_of(results[3].dispatches, "period")
+    hits = {FALL: fall.get(128, 0), RISE: rise.get(128, 0), channel(3, PERIOD): periods.get(128, 0)}
+    if set(fall) != {128} or set(rise) != {128} or set(periods) != {128} or min(hits.values()) < 150:
+        raise SystemExit("registers run: pin 3 must hit only the kept bins, each often")
+    case.notes.append("hits on bins kept from power-up %s" % sorted(hits.items()))
+
+    # Reads while the bins are hit, then the final counts
+    for slot in (lead + 120, lead + 260):
+        case.step(WAIT_SLOT, slot)
+        case.write(FALL + HIST_ADDR, 128)
+        case.step(READ_SINCE, 0, FALL + HIST_DATA, hits[FALL], 1)
+    case.step(WAIT_SLOT, seg.n + STREAM_LAG)
+    case.step(WAIT_QUIET, 30)
+    case.step(CHECK_DONE)
+    for number, base, b in kept:
+        case.write(base + HIST_ADDR, b)
+        case.step(READ_SINCE, number, base + HIST_DATA, hits[base])
+    case.read(channel(3, STATUS), status_of(results[3]))
 
 
 def pulses(rng, count, level=0):
