@@ -836,9 +836,11 @@ module tia_tile_tb;
         kept = sums[a];
         final_count = kept + c;
         if (final_count > 64'hFFFF_FFFF) final_count = 64'hFFFF_FFFF;
-        if (d[0] ? (data < kept || data > final_count) : (data != final_count)) begin
-          fail($sformatf("read %04h: %08h, expected %08h to %08h after %0d hits on %08h", b[15:0], data,
-                         d[0] ? kept : final_count, final_count, c, kept));
+        if (d[0] && (data < kept || data > final_count)) begin
+          fail($sformatf("read %04h: %08h, expected %08h to %08h while %0d hits add to %08h", b[15:0], data,
+                         kept, final_count, c, kept));
+        end else if (!d[0] && data != final_count) begin
+          fail($sformatf("read %04h: %08h, expected %08h after %0d hits on %08h", b[15:0], data, final_count, c, kept));
         end else begin
           $display("tile bench: read %04h: %08h after %0d hits on %08h", b[15:0], data, c, kept);
         end
