@@ -541,7 +541,8 @@ of 32-bit counts and the same five registers, at offsets 0 to 4 of its block.
      - Clears all 256 bins. The write is acknowledged when the last bin is cleared. ``ADDR`` is unchanged.
 
 Counts saturate at 0xFFFF_FFFF. The bins hold no defined value after power-up, so clear a histogram
-before you use it.
+before you use it. A bin keeps whatever count it holds until a hit or a clear writes it, and no reset
+changes it, so hits on a bin that was never cleared count on from its power-up value.
 
 Each histogram retires its hits and its register operations in one order. A read returns the count of
 every hit that entered the histogram unit before the read, and no later one. A clear removes exactly the
