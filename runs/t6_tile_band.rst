@@ -170,6 +170,42 @@ On the ECO's layout (``make tia_tile-clocks``, ``-lanes``, ``-flat``, ``-check-f
 The tile's core skew grew from T3's 0.359 ns because the top's sinks now spread over a 160 um band
 (top skew 0.423 ns); it stays within the limit.
 
+Antenna probe
+-------------
+
+Sign-off's antenna check cannot see the nets into the partitions, whose abstract carries no antenna
+values. A stricter copy of the kit's antenna deck, in which a driver that only a higher metal joins does
+not protect a gate, was run once by hand on the ECO's GDS (klayout, 17 minutes). It is not part of
+``make``. It flagged six gates against the limit of 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Net
+     - Worst cumulative ratio
+   * - ``hold9338``, ``hold8847`` (``sg13g2_dlygate4sd3_1``, top)
+     - ``channel_csr_rdata[46]``, ``[48]`` (partition 1's output)
+     - 385.1, 378.0
+   * - ``hold8880`` (top)
+     - ``channel_csr_rdata[72]`` (partition 2's output)
+     - 377.7
+   * - ``hold9050`` (top)
+     - ``channel_csr_rdata[6]`` (partition 0's output)
+     - 376.4
+   * - an input gate inside ``u_channel2`` at x 1,849.6, y 1,320.0 um
+     - a net from the top
+     - 269.8
+   * - an input gate inside ``u_channel0`` at x 79.8, y 1,267.1 um
+     - a net from the top
+     - 200.5
+
+The four hold cells were inserted by the repair after global routing, after ``antennas.tcl`` had placed
+a diode beside every gate that a partition drives, so none of them has one. Placing diodes beside the
+gates that the partitions drive once more after that repair, and beside the partitions' inputs on the
+nets it changed, is the next step; it was not made, since it changes the layout that the sign-off run
+below judged.
+
 Sign-off
 --------
 

@@ -12,22 +12,19 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_channel_routed.png" alt="Routed partition" width="210">
 
-The pictures show each level after routing (T3 and P8): the tile's four partitions in a row under the
+The pictures show each level after routing (T6 and P8): the tile's four partitions in a row under the
 north strip with the two skew SRAMs and the core clock trunk, and one partition with its three SRAM
 strips against the north edge and the lane group on the south edge.
 
 The partition is **signed off**: P8, built by `make signoff` in a clean clone with an empty build
 folder, ended `SIGNOFF PASS tia_channel` (28 checks passed; setup +0.230 ns, hold +0.045 ns), and the
-project's own checks on it passed. The tile is **not signed off**. Its latest whole sign-off run, T3,
-was built on the earlier partition P5: it passed setup, hold, grid, IR drop, DRC, LVS and
-equivalence, and stayed open on clock slew behind its balance buffers, on slew and capacitance of
-long nets, and on `levels`. T4 (to GDS on P7's views, without a sign-off run) showed the clock fix
-holding (89.5 ps at typical, read with the flow's extraction) and the causes of the other two items,
-which the committed flow now repairs. The tile on P8's views (T5) passed global routing with no
-overflow and +0.01 ns of setup in the global-route view, but its detailed routing stopped
-converging (84 violations, then 35 minutes on one guide-tile pass) and was stopped; no tile run with
-these fixes has reached the sign-off command, so the tile's items stay open.
-`signoff/pending` lists every open item with its figure and cause, T3's among them.
+project's own checks on it passed. The tile: T6, built on P8's views with a 160 um logic band under the
+SRAMs and a setup ECO on its routed database, is **not signed off yet**: its whole sign-off run had
+passed every check but DRC when this was written, and DRC was still running. Its timing group passed
+(setup +0.033 ns, hold +0.0997 ns), as did LVS, routing, antennas, grid, IR drop, power, electrical
+rules, clock slew and `levels`, and the project's own checks on it passed. `make signoff` in a clean
+clone of commit 16909ee rebuilt both levels to the same layouts (identical netlists and DEFs, and GDS
+geometry) and passed the partition's sign-off run.
 
 ## RTL freeze
 
@@ -51,36 +48,57 @@ script, which reads the flow's extraction.
 | Partition shift mode | 0 ns | setup +18.18 ns, hold +0.045 ns | P8 |
 | Partition slew, capacitance, fanout | Liberty | met; worst 272.4 fF against 300 (P7: 313 fF) | P8 |
 | Partition clock slew | 150 ps | 106.55 ps | P8 |
-| Tile setup and hold, both modes, every corner | 0 ns | setup +0.317 ns slow, hold +0.076 ns fast | T3 |
-| Tile clock slew | 150 ps | 315.5 ps on 118 of 1,986 pins (open) | T3 |
-| Tile slew and capacitance | Liberty | 9 slew and 5 capacitance misses (open) | T3 |
-| DRC and LVS | clean | clean at both levels | P8, T3 |
-| Static IR drop | 2.0% partition, 1.0% tile | 0.10% partition, 0.17% tile | P8, T3 |
+| Tile setup and hold, both modes, every corner | 0 ns | setup +0.033 ns slow (−0.358 ns before the ECO), hold +0.0997 ns fast | T6 |
+| Tile clock slew | 150 ps | met (T3: 315.5 ps) | T6 |
+| Tile slew and capacitance | Liberty | met (T3: 9 slew and 5 capacitance misses) | T6 |
+| DRC and LVS | clean | clean at the partition; LVS clean at the tile, DRC running | P8, T6 |
+| Static IR drop | 2.0% partition, 1.0% tile | 0.10% partition; met at the tile | P8, T6 |
 | Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,329 placed, `TRANSITIONS` = 3 | P8 |
-| Tile own cells (estimate 14,000) | informative | 5,319 logic cells | T3 |
+| Tile own cells (estimate 14,000) | informative | 5,319 logic cells, 14,960 placed | T6 |
 | Partition utilization | 52% | 54.99% after routing (own script) | P8 |
 | Partition outline | 2:3 | core aspect 1.4985 (own script) | P8 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | T3 |
-| Forwarded clock skew at the capture flops, all four instances | 0.2 ns | 0.013 ns slow, 0.007 ns fast (own script) | T3 |
-| Forwarded clock insertion, all four instances | 2.7 ns | 1.357 ns slow, 0.595 ns fast (own script) | T3 |
-| Lane data spread, all four instances | 0.4 ns | at most 0.068 ns slow, 0.028 ns fast (own script) | T3 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 3.577 ns slow (own script) | T3 |
-| Core skew across the tile | 0.8 ns | 0.359 ns slow (own script) | T3 |
-| Core skew inside a partition | 0.5 ns | 0.285 ns slow, 0.174 ns fast (own script) | P8 |
-| Core clock to the partition pins | 2.0 ns | 1.644 to 1.653 ns slow (own script) | T3 |
-| Flat timing across the hierarchy | 0 ns | −0.118 ns setup at slow inside each partition (P5's miss), all else met (own script, open) | T3 |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains pass (own script) | P8, T3 |
-| Four-state simulation after reset | no unknown control output | RTL, synthesized and scan netlists pass at both levels (own script) | P8, T3 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | T6 |
+| Forwarded clock skew at the capture flops, all four instances | 0.2 ns | 0.017 ns slow, 0.009 ns fast (own script) | T6 |
+| Forwarded clock insertion, all four instances | 2.7 ns | 1.340 ns slow, 0.597 ns fast (own script) | T6 |
+| Lane data spread, all four instances | 0.4 ns | at most 0.053 ns slow, 0.022 ns fast (own script) | T6 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 3.786 ns slow (own script) | T6 |
+| Core skew across the tile | 0.8 ns | 0.569 ns slow (own script) | T6 |
+| Core skew inside a partition | 0.5 ns | 0.285 ns slow, 0.174 ns fast (own script); 0.285 ns slow in each placed copy | P8, T6 |
+| Core clock to the partition pins | 2.0 ns | 1.587 to 1.622 ns slow (own script) | T6 |
+| Flat timing across the hierarchy | 0 ns | register paths met in both modes at both corners: setup +0.218 ns slow, hold +0.034 ns fast (own script, flow's extraction) | T6 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains pass (own script) | P8, T6 |
+| Four-state simulation after reset | no unknown control output | RTL, synthesized and scan netlists pass at both levels (own script) | P8, T6 |
 | Pin to record latency | at most 10 cycles | 8 cycles | bench |
 | Edges per pin per cycle | at least 1.0 | 1.0 | bench |
 | Burst edges lost | 0 | 0 | bench |
 | Latency spread across pins | 0 cycles | 0 | bench |
 | Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | bench |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% partition, 26 of 30 and 18 of 20 tile | bench |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 at both levels (T6's sign-off run, on the bench before its kept-bin check, read 26 of 30 at the tile) | bench |
 
 The bench rows come from `make test` and the sign-off command's bench, coverage and mutant checks. The
 power figures of P5 (13.3 mW at the slow corner, on the sustained workload) rest on the sign-off
 command's power check.
+
+Known weaknesses:
+
+- Six mutants survive. Four make a flop that is never reset (tile: `u_interval_calc.period_valid`,
+  `u_channel_csr.jitter_start`; partition: `u_edge_stamper.marker_valid`,
+  `u_edge_fifo.stream_enable_previous`). Every internal reset lasts across at least one `core_clk` edge,
+  at which each of these flops takes its reset value through its own logic, so no port shows them. For
+  the two partition mutants, the partition's reset case with the core reset cut to one edge matched the
+  good design exactly. One is equivalent
+  (`u_record_queue` slot 12's wrap compare, since the tail never passes 15). One needs a jitter bin with
+  its low 26 bits set but not saturated, about 67 million hits from a cleared bin.
+- `make tia_tile-flat` reads six shift-mode output paths (`reg_rdata`) at the fast corner up to 0.010 ns
+  short of their SDC hold budget. It does not judge port paths, whose budgets sign-off times at the tile,
+  where every hold item passed.
+- The partition's abstract carries no antenna values, so sign-off's antenna check does not see the
+  nets into the partitions. A stricter copy of the kit's antenna deck (a driver that only a higher
+  metal joins does not protect the gate), run once by hand on T6's GDS and not part of `make`, flagged
+  six gates against the limit of 200: four `sg13g2_dlygate4sd3_1` hold cells in the top on partitions'
+  `csr_rdata` outputs at ratios of 376 to 385, and two partition inputs at 200.5 and 269.8. The hold
+  cells were added by the repair after global routing, after the flow had placed diodes beside the gates
+  that the partitions drive, so they have none. This is open.
 
 ## Using the repository
 
@@ -92,8 +110,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, benches with mutants, partition flow through placement, floorplan check, early sign-off at both levels |
+| `make test` | What CI runs: lock, benches with coverage and mutants, partition flow through placement, floorplan check, early sign-off at both levels |
 | `make tia_channel-gds`, `make tia_tile-gds` | Each level to GDS |
+| `make tia_tile-eco` | The tile's setup ECO on its routed database, with sign-off's extraction (flow variant `eco`, the tile's final results) |
+| `make pictures` | The layout pictures in `runs/pictures/` |
 | `make tia_channel-lanes`, `-clocks`, `-area`, `-scan-sim`, `-xsim` | The partition's own checks (forwarded and core clock figures, utilization, scan shift, four-state simulation) |
 | `make tia_tile-flat`, `-clocks`, `-lanes`, `-scan-sim`, `-xsim` | The tile's own checks, including flat timing across the hierarchy |
 | `make tia_channel-place` | Partition from RTL through detailed placement |
