@@ -150,11 +150,11 @@ A dash means the stage did not produce that figure.
      - T5 record (t5_tile_on_p8.rst)
    * - T6
      - ``tia_tile`` on P8's views, 160 um logic band, setup ECO on the routed database
-     - GDS, whole sign-off run (DRC running at this writing)
+     - GDS, whole sign-off run, SIGNOFF PASS
      - +0.033 (sign-off, after the ECO; −0.358 before it)
      - 0
      - +0.0997 (fast, sign-off)
      - 0
-     - 0 (router, and after the ECO)
+     - 0 (router, and after the ECO), deck clean
      - 286,200 cells, 192,533 SRAM
      - T6 record (t6_tile_band.rst)

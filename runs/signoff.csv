@@ -14,3 +14,19 @@ tia_channel,setup_slack_ns,0.230132
 tia_channel,synth_cells,13132
 tia_channel,timed_endpoints,10168
 tia_channel,wire_length_um,978451
+tia_tile,bench_burst_edges_lost,0
+tia_tile,bench_edges_per_pin_cycle,1
+tia_tile,bench_latency_spread_cycles,0
+tia_tile,cell_area_um2,286200
+tia_tile,core_area_um2,5.79642e+06
+tia_tile,die_area_um2,5.91019e+06
+tia_tile,excepted_endpoints,194
+tia_tile,exceptions,25
+tia_tile,hold_slack_ns,0.099707
+tia_tile,max_delays_ns,81.818
+tia_tile,period_ns,7.518
+tia_tile,power_mw,74.1666
+tia_tile,setup_slack_ns,0.032839
+tia_tile,synth_cells,5589
+tia_tile,timed_endpoints,10028
+tia_tile,wire_length_um,1.28364e+06

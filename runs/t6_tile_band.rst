@@ -209,4 +209,27 @@ below judged.
 Sign-off
 --------
 
-The whole sign-off run on the ECO's layout is reported below.
+The whole run (``signoff run signoff/tia_tile.toml -j 12 --record``, in the checkout at commit 062f51b,
+beside the own checks and other runs) took 3 hours 32 minutes, 3 hours 22 of them in DRC:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       13 of 13 items passed      slew 93.813 ps (at most 150); 0 of 1986 pins over
+  PASS  electrical   19 of 19 items passed
+  PASS  ir           2 of 2 items passed        VDD 0.10225 % (at most 1), VSS 0.10067 %
+  PASS  lvs          11 of 11 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  mutants      2 of 2 items passed        survivors 0, 10, 22, 28 (all) and 104 (control)
+  figures: setup_slack_ns=0.032839 hold_slack_ns=0.099707 power_mw=74.167 cell_area_um2=2.862e+05
+  SIGNOFF PASS tia_tile: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The tile bench's kept-bin check, added after this run, catches survivors 0 and 22.
+
+``make signoff`` in a clean clone of commit 16909ee, with an empty build folder and 6 threads, then
+rebuilt both levels: the partition to GDS in 62 minutes and the tile with its ECO in 45. Its netlists
+and DEFs equal P8's and T6's byte for byte, its GDS geometry is identical (KLayout's layout compare),
+and its SPEF differs only in the date line. Its partition run ended ``SIGNOFF PASS tia_channel`` with
+P8's figures, and every own check of both levels passed. Its tile run was still in DRC when this record
+was written.

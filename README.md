@@ -19,25 +19,26 @@ strips against the north edge and the lane group on the south edge.
 The partition is **signed off**: P8, built by `make signoff` in a clean clone with an empty build
 folder, ended `SIGNOFF PASS tia_channel` (28 checks passed; setup +0.230 ns, hold +0.045 ns), and the
 project's own checks on it passed. The tile: T6, built on P8's views with a 160 um logic band under the
-SRAMs and a setup ECO on its routed database, is **not signed off yet**: its whole sign-off run had
-passed every check but DRC when this was written, and DRC was still running. Its timing group passed
-(setup +0.033 ns, hold +0.0997 ns), as did LVS, routing, antennas, grid, IR drop, power, electrical
-rules, clock slew and `levels`, and the project's own checks on it passed. `make signoff` in a clean
-clone of commit 16909ee rebuilt both levels to the same layouts (identical netlists and DEFs, and GDS
-geometry) and passed the partition's sign-off run.
+SRAMs and a setup ECO on its routed database, is **signed off**: its whole run ended
+`SIGNOFF PASS tia_tile` (29 checks passed; setup +0.033 ns, hold +0.0997 ns, DRC and LVS clean), and
+the project's own checks on it passed. `signoff/pending` is empty. T6's sign-off run was made in the checkout at commit 062f51b, whose flow, constraints and sign-off
+configuration equal HEAD's; the tile bench gained its kept-bin check after it. `make signoff` in a clean clone of
+commit 16909ee rebuilt both levels to the same layouts (identical netlists and DEFs, identical GDS
+geometry) and its partition run passed again; its tile run was still in DRC when this was written.
+The known weaknesses are listed below the targets.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2795c55, the RTL that P5, P7, P8 and T3 to T5 were built from. A later RTL change
+The RTL is frozen at commit 2795c55, the RTL that P5, P7, P8 and T3 to T6 were built from. A later RTL change
 needs a reason from a report, a review or a failing test. From P7's routed cell area (304,496 um2 of
 cells and 288,800 um2 of SRAM), 52% utilization gives a partition core of 872.14 by 1,308.22 um, and a
-tile die of about 3,650 by 1,633 um with those partitions. The built partition core is 850.08 by
-1,273.86 um (54.79%, aspect 1.4985) and the built tile die 3,561.60 by 1,598.94 um. The
+tile die of about 3,650 by 1,694 um with those partitions. The built partition core is 850.08 by
+1,273.86 um (54.79%, aspect 1.4985) and the built tile die 3,561.60 by 1,659.42 um (T6). The
 specification's RTL freeze section gives the areas.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/runs.rst`). P5, P7, P8 and T3 used the RTL of commit 2795c55. Their
+Each figure names the run that made it (`runs/runs.rst`). P5, P7, P8, T3 and T6 used the RTL of commit 2795c55. Their
 figures come from the sign-off command on extracted parasitics unless the row names the project's own
 script, which reads the flow's extraction.
 
@@ -49,10 +50,10 @@ script, which reads the flow's extraction.
 | Partition slew, capacitance, fanout | Liberty | met; worst 272.4 fF against 300 (P7: 313 fF) | P8 |
 | Partition clock slew | 150 ps | 106.55 ps | P8 |
 | Tile setup and hold, both modes, every corner | 0 ns | setup +0.033 ns slow (−0.358 ns before the ECO), hold +0.0997 ns fast | T6 |
-| Tile clock slew | 150 ps | met (T3: 315.5 ps) | T6 |
-| Tile slew and capacitance | Liberty | met (T3: 9 slew and 5 capacitance misses) | T6 |
-| DRC and LVS | clean | clean at the partition; LVS clean at the tile, DRC running | P8, T6 |
-| Static IR drop | 2.0% partition, 1.0% tile | 0.10% partition; met at the tile | P8, T6 |
+| Tile clock slew | 150 ps | 93.8 ps at typical (T3: 315.5 ps) | T6 |
+| Tile slew and capacitance | Liberty | met, no pin over at any corner (T3: 9 slew and 5 capacitance misses) | T6 |
+| DRC and LVS | clean | clean at both levels | P8, T6 |
+| Static IR drop | 2.0% partition, 1.0% tile | 0.10% partition, 0.102% tile | P8, T6 |
 | Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,329 placed, `TRANSITIONS` = 3 | P8 |
 | Tile own cells (estimate 14,000) | informative | 5,319 logic cells, 14,960 placed | T6 |
 | Partition utilization | 52% | 54.99% after routing (own script) | P8 |
@@ -76,8 +77,8 @@ script, which reads the flow's extraction.
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 at both levels (T6's sign-off run, on the bench before its kept-bin check, read 26 of 30 at the tile) | bench |
 
 The bench rows come from `make test` and the sign-off command's bench, coverage and mutant checks. The
-power figures of P5 (13.3 mW at the slow corner, on the sustained workload) rest on the sign-off
-command's power check.
+power figures (13.6 mW a partition in P8, 74.2 mW for the tile in T6, on the sustained workload) rest on
+the sign-off command's power check.
 
 Known weaknesses:
 
