@@ -10,7 +10,7 @@ CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(CHANNEL_WORK) -f $(FLOW_HOME)/M
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CHANNEL_ROOT)/flow/tia_channel/config.mk \
 	WORK_HOME=$(CHANNEL_WORK) FLOW_VARIANT=base NUM_CORES=$(CHANNEL_CORES)
 
-.PHONY: tia_channel-synth tia_channel-outline tia_channel-floorplan tia_channel-place \
+.PHONY: tia_channel-synth tia_channel-floorplan tia_channel-place \
 	tia_channel-check-floorplan tia_channel-early tia_channel-clean tia_channel-cts \
 	tia_channel-grt tia_channel-route tia_channel-final tia_channel-gds \
 	tia_channel-lanes tia_channel-clocks tia_channel-area
@@ -22,17 +22,7 @@ tia_channel-synth: | $(CHANNEL_WORK)
 	test -s $(CHANNEL_ROOT)/rtl/tia_channel.f
 	$(CHANNEL_ORFS) synth
 
-# Write the outline from the synthesized area, and restart the floorplan when it changes
-tia_channel-outline: tia_channel-synth
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/tia_channel/outline.tcl RUN_LOG_NAME_STEM=1_4_outline
-	if cmp -s $(CHANNEL_WORK)/outline.mk.new $(CHANNEL_WORK)/outline.mk; then \
-		rm $(CHANNEL_WORK)/outline.mk.new; \
-	else \
-		mv $(CHANNEL_WORK)/outline.mk.new $(CHANNEL_WORK)/outline.mk; \
-		$(CHANNEL_ORFS) clean_floorplan; \
-	fi
-
-tia_channel-floorplan: tia_channel-outline
+tia_channel-floorplan: tia_channel-synth
 	$(CHANNEL_ORFS) floorplan
 
 tia_channel-place: tia_channel-floorplan
@@ -92,9 +82,13 @@ tia_channel-clocks: $(CHANNEL_FIGURES)/clocks_slow.rpt $(CHANNEL_FIGURES)/clocks
 	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'sram_clock_pins>=6' 'core_insertion_ns<=2.7' \
 		'core_skew_ns<=0.5'
 
-# Hold the outline to 2:3 and the utilization to 52%, within three points
+# Hold the die to the outline at freeze (892.30 by 1,330.90 um) and the core to
+# 2:3 and 52%, each within what snapping to half a site (0.24 um) and half a
+# row (1.89 um) can move. A row or a column of sites more or less moves the
+# utilization by up to 0.17 points.
 tia_channel-area: $(CHANNEL_FIGURES)/floorplan.rpt
-	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'utilization_pct=52+-3' 'core_aspect=1.5+-0.045'
+	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'die_width_um=892.30+-0.24' 'die_height_um=1330.90+-1.89' \
+		'core_aspect=1.5+-0.003' 'utilization_pct=52+-0.2'
 
 # Hold the placed partition to its floorplan targets in both modes
 tia_channel-check-floorplan:

@@ -42,3 +42,10 @@ max = 10
 [[goal]]
 figure = "bench_edges_per_pin_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 52% utilization of a 2:3 core from the routed cell and
+# SRAM area (593,296 um2), die 892.30 by 1,330.90 um, within 1.5%
+[[goal]]
+figure = "die_area_um2"
+min = 1169700
+max = 1205400

@@ -79,3 +79,10 @@ max = 0
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: four partitions at their 52% outline, three 20 um
+# channels, the south buffer strip and the north strip, die 3,649.86 by
+# 1,693.78 um, at most 2% larger
+[[goal]]
+figure = "die_area_um2"
+max = 6305800

@@ -42,16 +42,13 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 
-# Floorplan outline, written by outline.tcl after synthesis
+# Outline fixed at RTL freeze. P7's routed cells and SRAMs (593,296 um2) fill a
+# 2:3 core of 1,140,900 um2 to 52%. On the cell grid that core is 1,817 sites
+# (872.16 um) by 346 rows (1,307.88 um), inside margins of 21 sites and 3 rows,
+# which gives a die of 892.32 by 1,330.56 um.
 export CORE_TARGET_UTILIZATION = 52
-export CORE_HEIGHT_TO_WIDTH = 1.5
-export CORE_MARGIN_UM = 10
-
-# Expect the tree and repairs to add 18% to the synthesized cells, and SRAM hold repair 350 delay cells
-export GROWTH_AFTER_SYNTHESIS = 0.18
-export HOLD_DELAY_CELLS = 350
-export CHANNEL_OUTLINE = $(WORK_HOME)/outline.mk
--include $(CHANNEL_OUTLINE)
+export DIE_AREA = 0 0 892.32 1330.56
+export CORE_AREA = 10.08 11.34 882.24 1319.22
 
 # Floorplan tracks, routing layers and pins
 export MAKE_TRACKS = $(CHANNEL_ROOT)/flow/platform/make_tracks.tcl
