@@ -61,7 +61,8 @@
       "+test=wrap",
       "+test=backpressure",
       "+test=resets",
-      "+test=bubbles"
+      "+test=bubbles",
+      "+test=powerup"
     ],
     "timescale": "1ns/1ps"
   },

@@ -109,6 +109,7 @@ class Case:
         self.control_schedule = []
         self.variants = ["held"]
         self.status_checks = []
+        self.keep_power_up = 0
 
     def event(self, code, position, argument=0, value=0):
         self.events.append((code, position, argument, value))
@@ -255,6 +256,7 @@ def write_lines(path, lines):
 #   0 format (1)               1 TRANSITIONS            2 lanes (1)
 #   3 words (N)                4 CONTROL                5 PERIOD_CONFIG
 #   6 JITTER_CONFIG            8 lane phase in ps       12 events
+#   13 histograms keep their power-up counts (1) instead of a clear
 #   17 variants (1 or 2)       18 first and 19 last edge of the sustained window
 #   22 expect stream drops     others 0
 # The lane phase is the time from a core rising edge to the forwarded edge
@@ -371,6 +373,7 @@ def write_case(case, out):
     config[6] = case.jitter_config
     config[8] = case.phase
     config[12] = len(events)
+    config[13] = case.keep_power_up
     config[17] = len(case.variants)
     config[18], config[19] = case.window
     config[22] = case.expect_stream_drops
@@ -818,7 +821,29 @@ def run_bubbles(t, rng):
     return case
 
 
-RUNS = [run_workload, run_latency, run_burst, run_histogram, run_wrap, run_backpressure, run_resets, run_bubbles]
+def run_powerup(t, rng):
+    case = Case("powerup", t)
+    case.phase = 1800
+    case.period_config = (0 << 8) | 1
+    case.jitter_config = (256 << 8) | 2
+    case.keep_power_up = 1
+    pin = Pin(rng)
+    pin.idle(16)
+
+    # Rising edges two, three and four words apart, for three busy bins in each histogram
+    for spacing, pulses in ((2, 40), (3, 30), (4, 24)):
+        for _ in range(pulses):
+            pin.word([8, 20])
+            pin.idle(spacing - 1)
+    pin.idle(24)
+    case.words = pin.words
+    case.counts = counts_from(0x0000_0C4A_0000, len(pin.words))
+    case.event(5, 0)
+    return case
+
+
+RUNS = [run_workload, run_latency, run_burst, run_histogram, run_wrap, run_backpressure, run_resets, run_bubbles,
+        run_powerup]
 
 
 def main():

@@ -93,6 +93,8 @@ module tia_channel_tb;
   logic [95:0] taps [0:1][0:MAX_TAPS-1];
   logic [95:0] items [0:1][0:MAX_ITEMS-1];
   logic [95:0] registers [0:15];
+  logic [31:0] power_up [0:1][0:255];
+  bit keep_power_up;
   int word_count;
   int event_count;
   int variants;
@@ -557,6 +559,31 @@ module tia_channel_tb;
   end
 
   // Histogram checks
+  function automatic longint saturated(logic [31:0] start, int hits);
+    longint count;
+    count = longint'(start) + longint'(hits);
+    return count > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : count;
+  endfunction
+
+  // Read what every bin holds before the traffic. A bin keeps its power-up count until a hit or a
+  // clear writes it, so its hits count on from there and may reach saturation.
+  task automatic read_power_up(input logic [7:0] base, input int which);
+    int full;
+    int held;
+    full = 0;
+    held = 0;
+    csr_write(base + HIST_ADDR, 32'h0);
+    for (int b = 0; b < 256; b++) begin
+      csr_read(base + HIST_DATA, power_up[which][b]);
+      if (power_up[which][b] != 0)
+        held++;
+      if (power_up[which][b][25:0] == 26'h3FF_FFFF)
+        full++;
+    end
+    $display("%s histogram uncleared, %0d bins hold a count, %0d with the low 26 bits all ones",
+             which ? "jitter" : "period", held, full);
+  endtask
+
   task automatic read_histogram(input logic [7:0] base, input int which);
     logic [31:0] data;
     csr_write(base + HIST_ADDR, 32'h0);
@@ -564,10 +591,20 @@ module tia_channel_tb;
       int fits;
       csr_read(base + HIST_DATA, data);
       for (int v = 0; v < variants; v++) begin
-        if (data < final_hits[v][which][b] || data > final_hits[v][which][b] + slack_hits[v][which][b])
-          variant_fail(v, $sformatf("%s bin %0d holds %0d, expected %0d (+%0d uncertain)",
-                                    which ? "jitter" : "period", b, data, final_hits[v][which][b],
-                                    slack_hits[v][which][b]));
+        longint low;
+        longint high;
+        low = saturated(power_up[which][b], final_hits[v][which][b]);
+        high = saturated(power_up[which][b], final_hits[v][which][b] + slack_hits[v][which][b]);
+        if (longint'(data) < low || longint'(data) > high) begin
+          if (power_up[which][b] != 0)
+            variant_fail(v, $sformatf("%s bin %0d holds %h, expected %h to %h from %h at power-up and %0d hits",
+                                      which ? "jitter" : "period", b, data, 32'(low), 32'(high), power_up[which][b],
+                                      final_hits[v][which][b]));
+          else
+            variant_fail(v, $sformatf("%s bin %0d holds %0d, expected %0d (+%0d uncertain)",
+                                      which ? "jitter" : "period", b, data, final_hits[v][which][b],
+                                      slack_hits[v][which][b]));
+        end
       end
     end
     csr_expect(base + HIST_ADDR, 32'h0, "histogram address after 256 reads");
@@ -824,6 +861,7 @@ module tia_channel_tb;
     event_count = int'(config_mem[12]);
     variants = int'(config_mem[17]);
     expect_drops = config_mem[22][0];
+    keep_power_up = config_mem[13][0];
     if (word_count < 16 || word_count > MAX_WORDS || variants < 1 || variants > 2) begin
       fail($sformatf("case %s cannot be read", folder));
       $finish;
@@ -878,6 +916,7 @@ module tia_channel_tb;
         for (int b = 0; b < 256; b++) begin
           final_hits[v][h][b] = 0;
           slack_hits[v][h][b] = 0;
+          power_up[h][b] = '0;
         end
     end
     for (int r = 0; r < 16; r++)
@@ -916,8 +955,13 @@ module tia_channel_tb;
     csr_write(PERIOD_CONFIG, config_mem[5]);
     csr_write(JITTER_CONFIG, config_mem[6]);
     csr_expect(PERIOD_CONFIG, config_mem[5] & 32'hFFFF_FF0F, "PERIOD_CONFIG");
-    clear_histogram(PERIOD_BASE, test_name == "histogram");
-    clear_histogram(JITTER_BASE, test_name == "histogram");
+    if (keep_power_up) begin
+      read_power_up(PERIOD_BASE, 0);
+      read_power_up(JITTER_BASE, 1);
+    end else begin
+      clear_histogram(PERIOD_BASE, test_name == "histogram");
+      clear_histogram(JITTER_BASE, test_name == "histogram");
+    end
     csr_write(CONTROL, config_mem[4]);
 
     // Start the lane so that word 0 is the first word taken after the lane reset
