@@ -289,6 +289,9 @@ observes ``tap_*``, ``rec_*`` and ``csr_*``. The tile bench drives all four lane
        after it ends, and a lane reset while that lane's forwarded clock is stopped
    * - bubbles
      - Bubbles on both sides of a word boundary against the model
+   * - powerup
+     - No clear after power-up: every bin is read, hit and read again, and must hold its power-up
+       count plus its hits, saturated at 2^32 - 1, partition
 
 Floorplan and budgets
 ---------------------

@@ -8,9 +8,12 @@ set dbu [$block getDbUnitsPerMicron]
 set row [expr {round([dict get $geometry row_height] * $dbu)}]
 set diode [tile_master sg13g2_antennanp]
 
-# The partition abstract carries no antenna data, so nets that cross its edge
-# are protected here: a diode beside each partition input, and beside each
-# gate that a partition output drives.
+# Protect every net that crosses a partition edge at the top: a diode beside
+# each partition input, and beside each gate that a partition output drives.
+# The router's antenna repair also reads the partition pins' figures in the
+# abstract. The diodes stay because a stricter reading of the kit's rule, in
+# which a driver joined only from the pin's layer up does not protect the
+# layers below, flagged top gates on partition outputs in T6.
 proc add_diode {net x y name} {
   upvar block block diode diode
   set inst [odb::dbInst_create $block $diode $name]

@@ -179,8 +179,10 @@ export TILE_SRAM_INPUT_CELL = sg13g2_buf_1
 # Keep the port buffers, which repair would otherwise take out once they lose their dont-touch
 export SKIP_BUFFER_REMOVAL = 1
 
-# Routing: Metal3 capacity and antenna diodes at the partition pins before global routing
+# Routing: Metal3 capacity before global routing, and antenna diodes at the
+# partition pins after the repair that follows it
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_diodes.tcl
 
 # Let global routing end with single overflows rather than stop (GRT-0116).
 # With the repair buffers that the 250 fF limit adds, the tile's first run

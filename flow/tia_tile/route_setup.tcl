@@ -49,5 +49,7 @@ set_case_analysis 0 [get_ports test_mode]
 set test_mode_net [[[[ord::get_db_block] findInst u_channel0] findITerm test_mode] getNet]
 puts "test_mode reaches u_channel0 over [$test_mode_net getName], [llength [$test_mode_net getITerms]] pins"
 
-# Protect the partition pins, and legalize the diodes and the repair's buffers
-source [file join [file dirname [info script]] antennas.tcl]
+# Legalize the repair's buffers and connect their supplies
+detailed_placement
+check_placement -verbose
+source [file join [file dirname [info script]] connect_supplies.tcl]
