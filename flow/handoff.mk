@@ -8,6 +8,11 @@ HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 HANDOFF_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 HANDOFF_OPENROAD = openroad -no_splash -exit -threads 4
 
+# Wire parasitics of the flow, and the folder for each corner's scaled copy of the SPEF
+HANDOFF_LAYER_RC = $(HANDOFF_ROOT)/flow/platform/layer_rc.tcl
+HANDOFF_CORNER_SPEF = $(HANDOFF_ROOT)/flow/platform/corner_spef.tcl
+HANDOFF_SPEF_DIR ?= $(HANDOFF_ROOT)/$(or $(BUILD),build)/parasitics/tia_tile
+
 # Cells of each corner, with the partition's own view
 HANDOFF_LIBERTY_slow = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAM)_slow_1p08V_125C.lib $(HANDOFF_PARTITION)/tia_channel_slow.lib
 HANDOFF_LIBERTY_typ = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(HANDOFF_SRAM)_typ_1p20V_25C.lib $(HANDOFF_PARTITION)/tia_channel_typ.lib
@@ -42,10 +47,12 @@ $(HANDOFF_DIR)/tia_tile.lef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_ROOT)/flow
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/views/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/tia_tile_lef.log
 
 # Write each corner's timing view in a session of its own
-$(HANDOFF_DIR)/tia_tile_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_ROOT)/flow/views/timing_view.tcl | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/tia_tile_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_ROOT)/flow/views/timing_view.tcl \
+	$(HANDOFF_LAYER_RC) $(HANDOFF_CORNER_SPEF) | $(HANDOFF_DIR)
 	set -o pipefail; VIEW_DATABASE=$< VIEW_DESIGN=tia_tile VIEW_OUTPUT=$@ VIEW_CORNER=$* \
 	VIEW_LIBERTY="$(HANDOFF_LIBERTY_$*)" VIEW_SDC=$(HANDOFF_ROOT)/constraints/tia_tile.sdc \
-	VIEW_CLOCK_TREE=1 VIEW_SPEF=$(HANDOFF_RESULTS)/6_final.spef PLATFORM_DIR=$(HANDOFF_PLATFORM) \
+	VIEW_CLOCK_TREE=1 VIEW_SPEF=$(HANDOFF_RESULTS)/6_final.spef VIEW_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	LAYER_PARASITICS_FILE=$(HANDOFF_LAYER_RC) \
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/views/timing_view.tcl 2>&1 | tee $(HANDOFF_DIR)/tia_tile_$*.log
 	test -s $@
 

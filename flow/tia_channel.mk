@@ -13,7 +13,7 @@ CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(CHANNEL_WORK) -f $(FLOW_HOME)/M
 .PHONY: tia_channel-synth tia_channel-floorplan tia_channel-place \
 	tia_channel-check-floorplan tia_channel-early tia_channel-clean tia_channel-cts \
 	tia_channel-grt tia_channel-route tia_channel-final tia_channel-gds \
-	tia_channel-lanes tia_channel-clocks tia_channel-area
+	tia_channel-lanes tia_channel-clocks tia_channel-area tia_channel-routed-timing
 
 $(CHANNEL_WORK):
 	mkdir -p $@
@@ -58,12 +58,13 @@ CHANNEL_LIBERTY_fast = $(CHANNEL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 CHANNEL_OPENROAD = openroad -no_splash -exit -threads $(CHANNEL_CORES)
 
 # Measure both trees and the lane at one corner a session
-$(CHANNEL_FIGURES)/lanes_%.rpt $(CHANNEL_FIGURES)/clocks_%.rpt: $(CHANNEL_SOURCE) $(CHANNEL_ROOT)/scripts/clock_figures.tcl
+$(CHANNEL_FIGURES)/lanes_%.rpt $(CHANNEL_FIGURES)/clocks_%.rpt: $(CHANNEL_SOURCE) $(CHANNEL_ROOT)/scripts/clock_figures.tcl \
+	$(CHANNEL_ROOT)/flow/platform/layer_rc.tcl $(CHANNEL_ROOT)/flow/platform/corner_spef.tcl
 	@test -n "$(CHANNEL_SOURCE)" || { echo "No placed tia_channel under $(CHANNEL_RESULTS)"; exit 1; }
 	mkdir -p $(CHANNEL_FIGURES)
 	set -o pipefail; FIGURES_DB=$(CHANNEL_SOURCE) FIGURES_SPEF="$(CHANNEL_SPEF)" FIGURES_CORNER=$* \
 	FIGURES_LIBERTY="$(CHANNEL_LIBERTY_$*)" FIGURES_SDC=$(CHANNEL_ROOT)/constraints/tia_channel.sdc \
-	FIGURES_DIR=$(CHANNEL_FIGURES) PLATFORM_DIR=$(CHANNEL_PLATFORM) \
+	FIGURES_DIR=$(CHANNEL_FIGURES) LAYER_PARASITICS_FILE=$(CHANNEL_ROOT)/flow/platform/layer_rc.tcl \
 	$(CHANNEL_OPENROAD) $(CHANNEL_ROOT)/scripts/clock_figures.tcl 2>&1 | tee $(CHANNEL_FIGURES)/clock_figures_$*.log
 
 $(CHANNEL_FIGURES)/floorplan.rpt: $(CHANNEL_SOURCE) $(CHANNEL_ROOT)/scripts/floorplan_figures.tcl
@@ -96,6 +97,20 @@ tia_channel-check-floorplan:
 		$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/scripts/check_placed.tcl \
 			RUN_LOG_NAME_STEM=3_9_check_$$mode SIGNOFF_MODE=$$mode || exit 1; \
 	done
+
+# Time the routed partition as sign-off does, from the flow's own extraction:
+# one corner a session, capacitance scaled as sign-off scales it, the
+# functional mode of the constraints and Liberty's limits
+CHANNEL_ROUTED = $(CHANNEL_WORK)/routed
+$(CHANNEL_ROUTED)/timing_%.rpt: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.spef \
+	$(CHANNEL_ROOT)/scripts/routed_timing.tcl $(CHANNEL_ROOT)/flow/platform/corner_spef.tcl
+	mkdir -p $(CHANNEL_ROUTED)
+	set -o pipefail; ROUTED_DB=$(CHANNEL_RESULTS)/6_final.odb ROUTED_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	ROUTED_CORNER=$* ROUTED_LIBERTY="$(CHANNEL_LIBERTY_$*)" ROUTED_SDC=$(CHANNEL_ROOT)/constraints/tia_channel.sdc \
+	ROUTED_REPORT=$@ $(CHANNEL_OPENROAD) $(CHANNEL_ROOT)/scripts/routed_timing.tcl 2>&1 | tee $(CHANNEL_ROUTED)/timing_$*.log
+
+tia_channel-routed-timing: $(CHANNEL_ROUTED)/timing_slow.rpt $(CHANNEL_ROUTED)/timing_fast.rpt
+	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'setup_ns>=0' 'hold_ns>=0' 'capacitance_slack_pf>=0'
 
 # Judge the constraints on the placed partition
 tia_channel-early:

@@ -20,7 +20,7 @@ TILE_EARLY_INPUT ?= $(or $(wildcard $(TILE_RESULTS)/3_place.odb),$(TILE_RESULTS)
 
 .PHONY: tia_tile-synth tia_tile-outline tia_tile-floorplan tia_tile-place tia_tile-cts tia_tile-grt \
 	tia_tile-route tia_tile-final tia_tile-gds tia_tile-eco tia_tile-stages tia_tile-flat tia_tile-clocks tia_tile-lanes tia_tile-early \
-	tia_tile-check-floorplan tia_tile-clean
+	tia_tile-check-floorplan tia_tile-clean tia_tile-layer-rc tia_tile-routed-timing
 
 $(TILE_WORK):
 	mkdir -p $@
@@ -142,6 +142,37 @@ tia_tile-lanes: | $(TILE_FLAT_DIR)
 
 $(TILE_FLAT_DIR):
 	mkdir -p $@
+
+# Time the routed tile as sign-off does, from the flow's own extraction: one
+# corner a session, capacitance scaled as sign-off scales it, the functional
+# mode of the constraints, Liberty's limits and the partition's timing views.
+# The tile's results are the eco variant's; TILE_ROUTED_VARIANT=base times the first route.
+TILE_ROUTED_VARIANT ?= eco
+TILE_ROUTED_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/$(TILE_ROUTED_VARIANT)
+TILE_ROUTED = $(TILE_WORK)/routed/$(TILE_ROUTED_VARIANT)
+$(TILE_ROUTED)/timing_%.rpt: $(TILE_ROUTED_RESULTS)/6_final.odb $(TILE_ROUTED_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tia_channel_%.lib \
+	$(TILE_ROOT)/scripts/routed_timing.tcl $(TILE_ROOT)/flow/platform/corner_spef.tcl
+	mkdir -p $(TILE_ROUTED)
+	set -o pipefail; ROUTED_DB=$(TILE_ROUTED_RESULTS)/6_final.odb ROUTED_SPEF=$(TILE_ROUTED_RESULTS)/6_final.spef \
+	ROUTED_CORNER=$* ROUTED_LIBERTY="$(TILE_FLAT_LIBERTY_$*) $(TILE_VIEWS_DIR)/tia_channel_$*.lib" \
+	ROUTED_SDC=$(TILE_ROOT)/constraints/tia_tile.sdc ROUTED_REPORT=$@ \
+	openroad -no_splash -exit -threads $(TILE_CORES) $(TILE_ROOT)/scripts/routed_timing.tcl 2>&1 | tee $(TILE_ROUTED)/timing_$*.log
+
+tia_tile-routed-timing: $(TILE_ROUTED)/timing_slow.rpt $(TILE_ROUTED)/timing_fast.rpt
+	tclsh $(TILE_ROOT)/scripts/check_figures.tcl $^ -- 'setup_ns>=0' 'hold_ns>=0' 'capacitance_slack_pf>=0'
+
+# Fit the flow's wire parasitics to sign-off's nominal extraction of both
+# levels, and name the runs they came from (make tia_tile-layer-rc LAYER_RC_LABEL="P8 and T6")
+LAYER_RC_SIGNOFF ?= $(TILE_ROOT)/$(or $(BUILD),build)/signoff
+LAYER_RC_FIT = $(TILE_ROOT)/$(or $(BUILD),build)/layer_rc
+tia_tile-layer-rc:
+	@test -n "$(LAYER_RC_LABEL)" || { echo "tia_tile-layer-rc: name the runs in LAYER_RC_LABEL"; exit 1; }
+	mkdir -p $(LAYER_RC_FIT)
+	$(or $(PYTHON_EXE),python3) $(TILE_ROOT)/scripts/layer_rc_fit.py --label "$(LAYER_RC_LABEL)" \
+		--tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		$(foreach level,tia_channel tia_tile,--run $(level) $(LAYER_RC_SIGNOFF)/$(level)/layout/final.def \
+			$(LAYER_RC_SIGNOFF)/$(level)/parasitics/typ_1p20V_25C.spef) \
+		--output $(TILE_ROOT)/flow/platform/layer_rc.tcl --report $(LAYER_RC_FIT)/fit.rpt
 
 # Hold the placed tile to its floorplan targets
 tia_tile-check-floorplan:

@@ -14,6 +14,11 @@ VIEWS_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(VIEWS_STAGES),$(VIEWS_RE
 VIEWS_CLOCK_TREE = $(if $(filter 3_place,$(basename $(notdir $(VIEWS_SOURCE)))),0,1)
 VIEWS_SPEF = $(wildcard $(basename $(VIEWS_SOURCE)).spef)
 
+# Wire parasitics of the flow, and the folder for each corner's scaled copy of the SPEF
+VIEWS_LAYER_RC = $(VIEWS_ROOT)/flow/platform/layer_rc.tcl
+VIEWS_CORNER_SPEF = $(VIEWS_ROOT)/flow/platform/corner_spef.tcl
+VIEWS_SPEF_DIR ?= $(VIEWS_ROOT)/$(or $(BUILD),build)/parasitics/tia_channel
+
 # Cells of each corner
 VIEWS_LIBERTY_slow = $(VIEWS_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAM_DIR)/$(VIEWS_SRAM)_slow_1p08V_125C.lib
 VIEWS_LIBERTY_typ = $(VIEWS_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM_DIR)/$(VIEWS_SRAM)_typ_1p20V_25C.lib
@@ -46,11 +51,13 @@ $(VIEWS_DIR)/tia_channel.lef: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/abstract.
 
 # Write each corner in a session of its own, since a session with several
 # corners gives every view the slow corner's clock-to-output
-$(VIEWS_DIR)/tia_channel_%.lib: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/timing_view.tcl $(VIEWS_ROOT)/constraints/tia_channel.sdc | $(VIEWS_DIR)
+$(VIEWS_DIR)/tia_channel_%.lib: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/timing_view.tcl $(VIEWS_ROOT)/constraints/tia_channel.sdc \
+	$(VIEWS_LAYER_RC) $(VIEWS_CORNER_SPEF) | $(VIEWS_DIR)
 	@$(VIEWS_CHECK)
 	set -o pipefail; VIEW_DATABASE=$(VIEWS_SOURCE) VIEW_DESIGN=tia_channel VIEW_OUTPUT=$@ VIEW_CORNER=$* \
 	VIEW_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEW_SDC=$(VIEWS_ROOT)/constraints/tia_channel.sdc \
-	VIEW_CLOCK_TREE=$(VIEWS_CLOCK_TREE) VIEW_SPEF="$(VIEWS_SPEF)" PLATFORM_DIR=$(VIEWS_PLATFORM_DIR) \
+	VIEW_CLOCK_TREE=$(VIEWS_CLOCK_TREE) VIEW_SPEF="$(VIEWS_SPEF)" VIEW_SPEF_DIR=$(VIEWS_SPEF_DIR) \
+	LAYER_PARASITICS_FILE=$(VIEWS_LAYER_RC) \
 	$(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views/timing_view.tcl 2>&1 | tee $(VIEWS_DIR)/tia_channel_$*.log
 	test -s $@
 

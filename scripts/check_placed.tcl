@@ -91,7 +91,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::$command {}
   rename ::original_$command ::$command
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 verdict "constraints match" [expr {![llength $unmatched]}] \
   [expr {[llength $unmatched] ? [join $unmatched "; "] : "every query in [file tail $::env(CHANNEL_SDC)] matches"}]
 

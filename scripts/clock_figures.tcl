@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow tia_channel scan.tcl]
 
 # Take the database, corner, Liberty files, parasitics and report folder from the environment
-foreach name {FIGURES_DB FIGURES_CORNER FIGURES_LIBERTY FIGURES_SDC FIGURES_DIR PLATFORM_DIR} {
+foreach name {FIGURES_DB FIGURES_CORNER FIGURES_LIBERTY FIGURES_SDC FIGURES_DIR LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock_figures.tcl: $name is not set"
   }
@@ -21,11 +21,12 @@ read_db $::env(FIGURES_DB)
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(FIGURES_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "extracted ([file tail $spef])"
+  source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
+  read_corner_spef $spef $corner [file join $::env(FIGURES_DIR) parasitics]
+  set parasitics "extracted ([file tail $spef], capacitance scaled to $corner)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

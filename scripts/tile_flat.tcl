@@ -84,12 +84,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
 # Read the tile's wires, and the partition's in each instance
+source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
+set flat_spef_dir [file join [file dirname $::env(FLAT_REPORT)] parasitics]
 if {[flat_require $::env(FLAT_TILE_SPEF) "tile parasitics"]} {
-  read_spef $::env(FLAT_TILE_SPEF)
+  read_corner_spef $::env(FLAT_TILE_SPEF) $::flat_corner $flat_spef_dir/tia_tile
 }
 if {[flat_require $::env(FLAT_CHANNEL_SPEF) "partition parasitics"]} {
   foreach instance $::flat_partitions {
-    read_spef -path $instance $::env(FLAT_CHANNEL_SPEF)
+    read_corner_spef $::env(FLAT_CHANNEL_SPEF) $::flat_corner $flat_spef_dir/tia_channel -path $instance
   }
 }
 set_propagated_clock [all_clocks]

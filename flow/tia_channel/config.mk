@@ -50,6 +50,11 @@ export CORE_TARGET_UTILIZATION = 52
 export DIE_AREA = 0 0 892.32 1330.56
 export CORE_AREA = 10.08 11.34 882.24 1319.22
 
+# Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
+# placement sources the platform's setRC.tcl itself, which the hook redirects.
+export LAYER_PARASITICS_FILE = $(CHANNEL_ROOT)/flow/platform/layer_rc.tcl
+export PRE_DETAIL_PLACE_TCL = $(CHANNEL_ROOT)/flow/platform/detail_place_rc.tcl
+
 # Floorplan tracks, routing layers and pins
 export MAKE_TRACKS = $(CHANNEL_ROOT)/flow/platform/make_tracks.tcl
 export FASTROUTE_TCL = $(CHANNEL_ROOT)/flow/platform/fastroute.tcl

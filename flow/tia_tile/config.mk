@@ -80,6 +80,11 @@ export TILE_NORTH_UTILIZATION = 40
 export GROWTH_AFTER_SYNTHESIS = 0.18
 export TILE_HOLD_DELAY_CELLS = 200
 
+# Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
+# placement sources the platform's setRC.tcl itself, which the hook redirects.
+export LAYER_PARASITICS_FILE = $(TILE_ROOT)/flow/platform/layer_rc.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/platform/detail_place_rc.tcl
+
 # Floorplan tracks, routing layers and pins
 export MAKE_TRACKS = $(TILE_ROOT)/flow/platform/make_tracks.tcl
 export FASTROUTE_TCL = $(TILE_ROOT)/flow/platform/fastroute.tcl

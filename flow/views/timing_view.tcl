@@ -34,10 +34,12 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# Read the extracted wires of a routed partition, else estimate them from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Read the extracted wires of a routed partition, scaled to the corner as
+# sign-off scales them, else estimate them from the placement
+source $::env(LAYER_PARASITICS_FILE)
 if {$::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
+  source [file join [file dirname [info script]] .. platform corner_spef.tcl]
+  read_corner_spef $::env(VIEW_SPEF) $::env(VIEW_CORNER) $::env(VIEW_SPEF_DIR)
 } else {
   estimate_parasitics -placement
 }
