@@ -98,7 +98,8 @@ tia_channel-check-floorplan:
 			RUN_LOG_NAME_STEM=3_9_check_$$mode SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
-# Time the routed partition as sign-off does, from the flow's own extraction:
+# Report the routed partition's timing as sign-off reads it, from the flow's
+# own extraction, as the flow's last report. Sign-off judges it:
 # one corner a session, capacitance scaled as sign-off scales it, the
 # functional mode of the constraints and Liberty's limits
 CHANNEL_ROUTED = $(CHANNEL_WORK)/routed
@@ -110,7 +111,7 @@ $(CHANNEL_ROUTED)/timing_%.rpt: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS
 	ROUTED_REPORT=$@ $(CHANNEL_OPENROAD) $(CHANNEL_ROOT)/scripts/routed_timing.tcl 2>&1 | tee $(CHANNEL_ROUTED)/timing_$*.log
 
 tia_channel-routed-timing: $(CHANNEL_ROUTED)/timing_slow.rpt $(CHANNEL_ROUTED)/timing_fast.rpt
-	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'setup_ns>=0' 'hold_ns>=0' 'capacitance_slack_pf>=0'
+	cat $^
 
 # Judge the constraints on the placed partition
 tia_channel-early:

@@ -143,7 +143,8 @@ tia_tile-lanes: | $(TILE_FLAT_DIR)
 $(TILE_FLAT_DIR):
 	mkdir -p $@
 
-# Time the routed tile as sign-off does, from the flow's own extraction: one
+# Report the routed tile's timing as sign-off reads it, from the flow's own
+# extraction, as the flow's last report. Sign-off judges it: one
 # corner a session, capacitance scaled as sign-off scales it, the functional
 # mode of the constraints, Liberty's limits and the partition's timing views.
 # The tile's results are the eco variant's; TILE_ROUTED_VARIANT=base times the first route.
@@ -159,7 +160,7 @@ $(TILE_ROUTED)/timing_%.rpt: $(TILE_ROUTED_RESULTS)/6_final.odb $(TILE_ROUTED_RE
 	openroad -no_splash -exit -threads $(TILE_CORES) $(TILE_ROOT)/scripts/routed_timing.tcl 2>&1 | tee $(TILE_ROUTED)/timing_$*.log
 
 tia_tile-routed-timing: $(TILE_ROUTED)/timing_slow.rpt $(TILE_ROUTED)/timing_fast.rpt
-	tclsh $(TILE_ROOT)/scripts/check_figures.tcl $^ -- 'setup_ns>=0' 'hold_ns>=0' 'capacitance_slack_pf>=0'
+	cat $^
 
 # Fit the flow's wire parasitics to sign-off's nominal extraction of both
 # levels, and name the runs they came from (make tia_tile-layer-rc LAYER_RC_LABEL="P8 and T6")

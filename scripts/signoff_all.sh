@@ -41,6 +41,7 @@ step channel_views make tia_channel-views
 # The partition's sign-off run and own checks
 channel_branch() {
     step signoff_channel signoff run signoff/tia_channel.toml -j "$CHANNEL_CORES" --record --out "$BUILD/signoff/tia_channel"
+    step channel_routed make tia_channel-routed-timing
     step channel_lanes make tia_channel-lanes
     step channel_clocks make tia_channel-clocks
     step channel_area make tia_channel-area
@@ -52,6 +53,8 @@ channel_branch() {
 # The tile on the partition's views, and the hand-off views
 tile_branch() {
     step tile_gds make NUM_CORES="$CORES" tia_tile-eco
+    step tile_routed_base make TILE_ROUTED_VARIANT=base tia_tile-routed-timing
+    step tile_routed make tia_tile-routed-timing
     step handoff make views
 }
 
@@ -75,8 +78,8 @@ step signoff_tile signoff run signoff/tia_tile.toml -j "$CORES" --record --out "
 wait "$checks_pid"
 
 # Count the steps. Each must have left a result: a missing one is a failure.
-expected="channel_gds channel_views signoff_channel channel_lanes channel_clocks channel_area
-channel_floorplan channel_scan channel_xsim tile_gds handoff tile_floorplan tile_flat tile_clocks
+expected="channel_gds channel_views signoff_channel channel_routed channel_lanes channel_clocks channel_area
+channel_floorplan channel_scan channel_xsim tile_gds tile_routed_base tile_routed handoff tile_floorplan tile_flat tile_clocks
 tile_lanes tile_scan tile_xsim signoff_tile"
 passed=0
 failures=()
