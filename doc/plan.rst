@@ -305,42 +305,12 @@ about 150 um for both histogram datapaths, and ``u_edge_fifo``'s (R0, pins facin
 its pins facing the main logic. All other pins sit on the north edge above the side columns east and
 west of the strips, so their nets run down the columns and not across the macros.
 
-The outline is computed after synthesis by ``flow/tia_channel/outline.tcl``, so that standard cells,
-including what the later steps add, and the three macros fill 52% of a 2:3 core. With
-``TRANSITIONS`` = 3 (synthesis of this revision):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Count
-     - Area (um2)
-   * - Synthesized cells without buffers
-     - 12,171
-     - 198,178
-   * - Clock tree and repairs (18%)
-     -
-     - 35,672
-   * - Scan flip-flops (difference to plain flops)
-     - 2,275 flops
-     - 32,979
-   * - Port buffers
-     - 238
-     - 2,159
-   * - Hold delay cells
-     - 350
-     - 5,715
-   * - SRAMs
-     - 3
-     - 288,800
-   * - Core at 52%
-     -
-     - 1,083,659
-
-The core is 850.08 by 1273.86 um (height to width 1.499). The macro strips and their channel take
-580.9 um of its height, the main region 692.9 um, and each side column is 73.6 um wide. A side column
-must be at least 60 um wide to hold the east group of 104 north pins at the densest pitch, so the
-outline grows past 52% if the logic shrinks.
+The outline is fixed at RTL freeze (see "RTL freeze" below). The routed cells and SRAMs of P7
+(593,296 um2) fill a 2:3 core of 1,140,900 um2 to 52%. On the cell grid (sites of 0.48 um, rows of
+3.78 um) that core is 1,817 sites by 346 rows, 872.16 by 1,307.88 um, and margins of 10.08 and
+11.34 um give a die of 892.32 by 1,330.56 um. The macro strips and their channel take 580.9 um of the
+core's height, the main region 727.0 um, and each side column is 84.7 um wide. A side column must be
+at least 60 um wide to hold the east group of 104 north pins at the densest pitch.
 
 Tile. The four partitions stand in a row with channels of 20.16 um (30 um at most). A strip of 8 rows
 (30.24 um) along the south edge holds one buffer for each lane port, directly under its partition's
@@ -432,6 +402,7 @@ The outline at freeze follows from the routed areas of P7 (partition) and T6 (ti
      - 892.30 by 1,330.90 um
      - 3,649.86 by 1,693.78 um
 
-The built partition lies 2.8 points above the 52% target, within the 3 points that the floorplan check
-allows, so the outline was kept. A partition grown to the 52% outline widens the tile by 88 um and
-raises it by 34 um.
+The partition is built at this outline from P9 on, on the cell grid as given above. Its floorplan
+check (``make tia_channel-area``) holds the die to 892.30 by 1,330.90 um within half a site and half a
+row, and the utilization to 52% within 0.2 points, about the change that one more row and one more
+column of sites make (0.18 points). The tile follows from four such partitions.
