@@ -1,7 +1,8 @@
 # Routed timing at one corner
 
-# Take the database, parasitics, corner, Liberty files, constraints and report from the environment
-foreach name {ROUTED_DB ROUTED_SPEF ROUTED_CORNER ROUTED_LIBERTY ROUTED_SDC ROUTED_REPORT} {
+# Take the database, parasitics, corner, Liberty files, constraints and report from the environment.
+# Without ROUTED_SPEF, wires are estimated from the global routes with the layer file ROUTED_LAYER_RC.
+foreach name {ROUTED_DB ROUTED_CORNER ROUTED_LIBERTY ROUTED_SDC ROUTED_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "routed_timing.tcl: $name is not set"
   }
@@ -20,8 +21,16 @@ read_db $::env(ROUTED_DB)
 
 # Read the flow's extraction with sign-off's capacitance scale for the corner,
 # ahead of the constraints, whose port budgets take the clock arrival at read time
-source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
-read_corner_spef $::env(ROUTED_SPEF) $corner [file join [file dirname $::env(ROUTED_REPORT)] parasitics]
+set spef [expr {[info exists ::env(ROUTED_SPEF)] ? $::env(ROUTED_SPEF) : ""}]
+if {$spef ne ""} {
+  source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
+  read_corner_spef $spef $corner [file join [file dirname $::env(ROUTED_REPORT)] parasitics]
+  set parasitics "[file tail $spef] scaled to the $corner corner"
+} else {
+  source $::env(ROUTED_LAYER_RC)
+  estimate_parasitics -global_routing
+  set parasitics "global routes estimated with [file tail $::env(ROUTED_LAYER_RC)]"
+}
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(ROUTED_SDC)
@@ -58,7 +67,7 @@ puts "Worst capacitance slack $slack pF: $load pF against $limit pF at $pin ($dr
 
 # Write the figures, and what they came from
 set output [open $::env(ROUTED_REPORT) w]
-puts $output "# [file tail $::env(ROUTED_DB)] with [file tail $::env(ROUTED_SPEF)] scaled to the $corner corner, mode $mode"
+puts $output "# [file tail $::env(ROUTED_DB)] with $parasitics, mode $mode"
 puts $output [format "%-24s %s" setup_ns $setup]
 puts $output [format "%-24s %s" hold_ns $hold]
 puts $output [format "%-24s %s" capacitance_slack_pf $slack]

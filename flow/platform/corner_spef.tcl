@@ -15,8 +15,16 @@ proc read_corner_spef {spef corner directory args} {
   file mkdir $directory
   set copy [file join $directory [file rootname [file tail $spef]]_$corner.spef]
 
-  # Write the copy unless a newer one exists
-  if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+  # Write the copy unless one exists of this very file at this scale
+  set origin [list [file normalize $spef] [file size $spef] [file mtime $spef] $scale]
+  set stamp $copy.origin
+  set current ""
+  if {[file exists $copy] && [file exists $stamp]} {
+    set input [open $stamp]
+    set current [string trim [read $input]]
+    close $input
+  }
+  if {$current ne $origin} {
     puts "Scaling the capacitance of $spef by $scale for the $corner corner into $copy"
     set source [open $spef]
     set partial $copy.[pid]
@@ -46,6 +54,10 @@ proc read_corner_spef {spef corner directory args} {
     close $source
     close $target
     file rename -force $partial $copy
+    set output [open $stamp.[pid] w]
+    puts $output $origin
+    close $output
+    file rename -force $stamp.[pid] $stamp
   }
   read_spef {*}$args $copy
 }
