@@ -293,6 +293,21 @@ def main():
              f"{r if r is not None else float('nan'):10.4f}  "
              + (f"{old[0] * 1e3:18.4f}  {old[1] * 1e3:19.4f}" if old else f"{'-':>18}  {'-':>19}")
              + f"  {lef[layer][0] * 1e3:13.4f}  {lef[layer][1]:14.4f}")
+    # Spread on nets routed mostly on one layer
+    emit("layer      nets_80pct  capacitance extracted/fitted p10 p50 p90  resistance p10 p50 p90")
+    lengths = numpy.array(rows)
+    net_totals = lengths.sum(axis=1)
+    c_values = numpy.array([sample[3] for sample in plain])
+    r_values = numpy.array([sample[4] - ohms for sample, ohms in zip(plain, via_ohms)])
+    for index, layer in enumerate(LAYERS):
+        mostly = lengths[:, index] >= 0.8 * net_totals
+        if mostly.sum() < 10:
+            emit(f"{layer:10} {int(mostly.sum()):10d}  too few")
+            continue
+        c_ratio = c_values[mostly] / c_predicted[mostly]
+        r_ratio = r_values[mostly] / numpy.maximum(r_predicted[mostly], 1e-30)
+        emit(f"{layer:10} {int(mostly.sum()):10d}  " + " ".join(f"{numpy.percentile(c_ratio, q):.3f}" for q in (10, 50, 90))
+             + "  " + " ".join(f"{numpy.percentile(r_ratio, q):.3f}" for q in (10, 50, 90)))
     emit("capacitance by level alone (fF/um), R^2 last")
     for name, (coefficients, r_squared, _, _) in level_fits.items():
         emit(f"{name:10} " + " ".join(f"{layer} {coefficients[layer] * 1e3:.4f}" for layer in LAYERS
