@@ -18,16 +18,17 @@ foreach library $::env(FIGURES_LIBERTY) {
   read_liberty -corner $corner $library
 }
 read_db $::env(FIGURES_DB)
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(FIGURES_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
   read_corner_spef $spef $corner [file join $::env(FIGURES_DIR) parasitics]
   set parasitics "extracted ([file tail $spef], capacitance scaled to $corner)"
-} else {
+}
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(FIGURES_SDC)
+set_propagated_clock [all_clocks]
+if {$spef eq ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -78,12 +78,8 @@ foreach instance $::flat_partitions {
 }
 puts "Linked [llength [get_cells -hierarchical *]] cells"
 
-# Read the constraints in the chosen mode, with the trees built
-set ::SIGNOFF_MODE $::flat_mode
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-
-# Read the tile's wires, and the partition's in each instance
+# Read the tile's wires, and the partition's in each instance, ahead of the
+# constraints as sign-off does
 source [file join [file dirname [info script]] .. flow platform corner_spef.tcl]
 set flat_spef_dir [file join [file dirname $::env(FLAT_REPORT)] parasitics]
 if {[flat_require $::env(FLAT_TILE_SPEF) "tile parasitics"]} {
@@ -94,6 +90,12 @@ if {[flat_require $::env(FLAT_CHANNEL_SPEF) "partition parasitics"]} {
     read_corner_spef $::env(FLAT_CHANNEL_SPEF) $::flat_corner $flat_spef_dir/tia_channel -path $instance
   }
 }
+
+# Read the constraints in the chosen mode, with the trees built
+set ::SIGNOFF_MODE $::flat_mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
 set_propagated_clock [all_clocks]
 
 # Apply the partition's own crossing bounds in every instance. The tile's

@@ -47,6 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 # (872.16 um) by 346 rows (1,307.88 um), inside margins of 21 sites and 3 rows,
 # which gives a die of 892.32 by 1,330.56 um.
 export CORE_TARGET_UTILIZATION = 52
+export CORE_HEIGHT_TO_WIDTH = 1.5
 export DIE_AREA = 0 0 892.32 1330.56
 export CORE_AREA = 10.08 11.34 882.24 1319.22
 

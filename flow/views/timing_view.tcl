@@ -8,6 +8,17 @@ foreach library $::env(VIEW_LIBERTY) {
   read_liberty -corner $::env(VIEW_CORNER) $library
 }
 
+# Read the extracted wires of a routed partition ahead of the constraints, as
+# sign-off does, scaled to the corner as sign-off scales them, else estimate
+# them from the placement
+source $::env(LAYER_PARASITICS_FILE)
+if {$::env(VIEW_SPEF) ne ""} {
+  source [file join [file dirname [info script]] .. platform corner_spef.tcl]
+  read_corner_spef $::env(VIEW_SPEF) $::env(VIEW_CORNER) $::env(VIEW_SPEF_DIR)
+} else {
+  estimate_parasitics -placement
+}
+
 # Leave the clock ports undriven while the constraints are read, because
 # write_timing_model counts a clock port's driving cell into every arc
 rename set_driving_cell sdc_set_driving_cell
@@ -33,16 +44,6 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-
-# Read the extracted wires of a routed partition, scaled to the corner as
-# sign-off scales them, else estimate them from the placement
-source $::env(LAYER_PARASITICS_FILE)
-if {$::env(VIEW_SPEF) ne ""} {
-  source [file join [file dirname [info script]] .. platform corner_spef.tcl]
-  read_corner_spef $::env(VIEW_SPEF) $::env(VIEW_CORNER) $::env(VIEW_SPEF_DIR)
-} else {
-  estimate_parasitics -placement
-}
 
 # Propagate clocks once a tree exists
 if {$::env(VIEW_CLOCK_TREE)} {
