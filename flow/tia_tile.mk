@@ -134,11 +134,20 @@ tia_tile-clocks: | $(TILE_FLAT_DIR)
 	$(TILE_JUDGE) -limit 'insertion_ns <= 5.1' -limit 'skew_ns <= 0.8' -limit 'u_channel*_skew_ns <= 0.5' \
 		-limit 'u_channel*_pin_ns <= 2.0' -- $(TILE_FLAT_DIR)/clocks_func_slow.rpt
 
-# Forwarded-clock skew, insertion and data spread of every lane at both corners
+# Forwarded-clock skew, insertion and data spread of every lane at both corners,
+# with a table of every lane bit and its summary for the integration notes
+TILE_LANE_SKEW_LIMIT = 0.2
+TILE_LANE_INSERTION_LIMIT = 2.7
+TILE_LANE_SPREAD_LIMIT = 0.4
+TILE_LANES_RUN ?= build $(or $(BUILD),build)
 tia_tile-lanes: | $(TILE_FLAT_DIR)
-	script=tile_lanes.tcl stem=lanes modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
-	$(TILE_JUDGE) -limit 'lane*_capture_skew_ns <= 0.2' -limit 'lane*_insertion_ns <= 2.7' \
-		-limit 'lane*_data_spread_ns <= 0.4' -- $(TILE_FLAT_DIR)/lanes_func_slow.rpt $(TILE_FLAT_DIR)/lanes_func_fast.rpt
+	rm -f $(TILE_FLAT_DIR)/lanes_func_*_bits.rpt $(TILE_FLAT_DIR)/lanes_table.rst
+	export LANE_SKEW_LIMIT=$(TILE_LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(TILE_LANE_INSERTION_LIMIT) \
+		LANE_SPREAD_LIMIT=$(TILE_LANE_SPREAD_LIMIT); script=tile_lanes.tcl stem=lanes modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
+	$(TILE_JUDGE) -limit 'lane*_capture_flops == 33' -limit 'lane*_capture_skew_ns <= $(TILE_LANE_SKEW_LIMIT)' \
+		-limit 'lane*_insertion_ns <= $(TILE_LANE_INSERTION_LIMIT)' -limit 'lane*_data_spread_ns <= $(TILE_LANE_SPREAD_LIMIT)' -- $(TILE_FLAT_DIR)/lanes_func_slow.rpt $(TILE_FLAT_DIR)/lanes_func_fast.rpt
+	tclsh $(TILE_ROOT)/scripts/lane_table.tcl -run "$(TILE_LANES_RUN)" -out $(TILE_FLAT_DIR)/lanes_table.rst \
+		$(TILE_FLAT_DIR)/lanes_func_slow_bits.rpt $(TILE_FLAT_DIR)/lanes_func_fast_bits.rpt
 
 $(TILE_FLAT_DIR):
 	mkdir -p $@
