@@ -16,7 +16,7 @@ HANDOFF_LIBERTY_fast = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 HANDOFF_FILES = tia_tile.gds tia_tile.lef tia_tile_slow.lib tia_tile_typ.lib tia_tile_fast.lib \
 	tia_tile.v tia_tile.spef tia_tile_func.sdc tia_tile_shift.sdc
 
-.PHONY: views handoff-clean
+.PHONY: views handoff-compare handoff-clean
 
 views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	@echo "Hand-off views in $(HANDOFF_DIR)"
@@ -55,6 +55,47 @@ $(HANDOFF_DIR)/tia_tile_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_ROOT)/co
 	HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_slow)" HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/tia_tile.sdc \
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/handoff/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/tia_tile_$*_sdc.log
 	test -s $@
+
+# Compare the views with the layout that they come from. Each timing view is
+# held to flat timing at its corner on the ports with least slack, the abstract
+# to the block pins, and the lane pins are listed with the partition pins that
+# they feed. A view error counts against the 0.05 ns hold uncertainty, the only
+# margin that an integrator's hold analysis keeps at the tile's ports, so the
+# tolerance is under half of it.
+HANDOFF_COMPARE_DIR ?= $(HANDOFF_ROOT)/$(or $(BUILD),build)/handoff_compare
+HANDOFF_CHANNEL_RESULTS = $(HANDOFF_ROOT)/$(or $(BUILD),build)/flow/tia_channel/results/ihp-sg13g2/tia_channel/base
+HANDOFF_COMPARE_LEF ?= $(HANDOFF_DIR)/tia_tile.lef
+HANDOFF_COMPARE_VIEW_slow ?= $(HANDOFF_DIR)/tia_tile_slow.lib
+HANDOFF_COMPARE_VIEW_typ ?= $(HANDOFF_DIR)/tia_tile_typ.lib
+HANDOFF_COMPARE_VIEW_fast ?= $(HANDOFF_DIR)/tia_tile_fast.lib
+HANDOFF_COMPARE_PORTS = 3
+HANDOFF_TOLERANCE = 0.020
+HANDOFF_JUDGE = tclsh $(HANDOFF_ROOT)/scripts/tile_judge.tcl
+
+# Time the flat tile at one corner, with the cells and SRAM of that corner only
+HANDOFF_TIMING_SESSION = FLAT_MODE=func FLAT_CORNER=$(1) FLAT_LIBERTY="$(wordlist 1,2,$(HANDOFF_LIBERTY_$(1)))" \
+	FLAT_SDC=$(HANDOFF_ROOT)/constraints/tia_tile.sdc FLAT_REPORT=$(HANDOFF_COMPARE_DIR)/timing_$(1).rpt \
+	FLAT_TILE_NETLIST=$(HANDOFF_RESULTS)/6_final.v FLAT_TILE_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
+	FLAT_CHANNEL_NETLIST=$(HANDOFF_CHANNEL_RESULTS)/6_final.v FLAT_CHANNEL_SPEF=$(HANDOFF_CHANNEL_RESULTS)/6_final.spef \
+	COMPARE_VIEW=$(HANDOFF_COMPARE_VIEW_$(1)) COMPARE_TABLE=$(HANDOFF_COMPARE_DIR)/timing_$(1).tsv \
+	COMPARE_PORTS=$(HANDOFF_COMPARE_PORTS) COMPARE_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	sta -no_splash -exit $(HANDOFF_ROOT)/flow/handoff/compare_timing.tcl > $(HANDOFF_COMPARE_DIR)/timing_$(1).log 2>&1; \
+	echo "compare_timing.tcl $(1): exit $$? ($(HANDOFF_COMPARE_DIR)/timing_$(1).log)";
+
+handoff-compare: $(HANDOFF_DIR)/tia_tile.lef $(foreach corner,slow typ fast,$(HANDOFF_DIR)/tia_tile_$(corner).lib)
+	rm -rf $(HANDOFF_COMPARE_DIR)
+	mkdir -p $(HANDOFF_COMPARE_DIR)
+	$(foreach corner,slow typ fast,$(call HANDOFF_TIMING_SESSION,$(corner)))
+	HANDOFF_DATABASE=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_DESIGN=tia_tile COMPARE_LEF=$(HANDOFF_COMPARE_LEF) \
+	COMPARE_SUPPLY_LAYER=TopMetal2 COMPARE_REPORT=$(HANDOFF_COMPARE_DIR)/abstract.rpt \
+	PIN_ORDER_TABLE=$(HANDOFF_COMPARE_DIR)/lane_pins.tsv \
+	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/handoff/compare_abstract.tcl > $(HANDOFF_COMPARE_DIR)/abstract.log 2>&1; \
+	echo "compare_abstract.tcl: exit $$? ($(HANDOFF_COMPARE_DIR)/abstract.log)"
+	status=0; \
+	$(HANDOFF_JUDGE) -limit '*_arcs >= 1' -limit '*_difference_ns <= $(HANDOFF_TOLERANCE)' -- \
+		$(foreach corner,slow typ fast,$(HANDOFF_COMPARE_DIR)/timing_$(corner).rpt) || status=1; \
+	$(HANDOFF_JUDGE) -limit 'abstract_mismatches == 0' -limit 'lane_pins == 140' -- $(HANDOFF_COMPARE_DIR)/abstract.rpt || status=1; \
+	exit $$status
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
