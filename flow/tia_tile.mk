@@ -139,7 +139,7 @@ tia_tile-clocks: | $(TILE_FLAT_DIR)
 TILE_LANE_SKEW_LIMIT = 0.2
 TILE_LANE_INSERTION_LIMIT = 2.7
 TILE_LANE_SPREAD_LIMIT = 0.4
-TILE_LANES_RUN ?= build $(or $(BUILD),build)
+TILE_LANES_RUN ?= the build in $(or $(BUILD),build)
 tia_tile-lanes: | $(TILE_FLAT_DIR)
 	rm -f $(TILE_FLAT_DIR)/lanes_func_*_bits.rpt $(TILE_FLAT_DIR)/lanes_table.rst
 	export LANE_SKEW_LIMIT=$(TILE_LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(TILE_LANE_INSERTION_LIMIT) \
