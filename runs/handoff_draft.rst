@@ -178,7 +178,13 @@ Lanes 1 to 3 give the same figures as lane 0 within 1 ps. On every lane the view
 setup and 26 ps less hold than flat timing at slow, as if the capture clock arrived 26 ps earlier in the
 view. The view's hold figure is therefore optimistic by more than half the hold uncertainty. The chain
 inputs of the partitions need up to 43 ps less setup in the view, and the chain output of partition 2
-leaves 24 ps earlier. Where these differences arise inside the partition's views has not been traced.
+leaves 24 ps earlier. The lane case was traced in two further sessions at slow without derates, one of the flat tile and
+one of the partition alone with its own constraints. From the input of the forwarded-clock test mux to
+the capture flop of ``lane_data[10]`` the clock takes 0.704 ns in the partition alone, where the clock
+pin is undriven as in its timing view (slew 0.3 ps at the mux), and 0.725 ns inside the tile, where the
+tile's port buffer drives it (slew 41 ps). The data path from the partition's input buffer to the flop
+differs by 1 to 3 ps. Most of the lane difference is therefore the partition's view counting its clock from
+an ideal edge. The chain ports were not traced.
 
 The check was seen to fail on a wrong view. With the slow view given as the fast one, the fast session
 found differences of up to 0.385 ns in setup (``scan_in[11]``), 1.384 ns in hold (``scan_in[18]``) and
