@@ -46,13 +46,14 @@ $(HANDOFF_DIR)/tia_tile.lef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_ROOT)/flow
 	VIEW_BLOCKED_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" VIEW_SUPPLY_LAYER=TopMetal2 \
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/views/abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/tia_tile_lef.log
 
-# Write each corner's timing view in a session of its own
+# Write each corner's timing view in a session of its own, from an ideal clock edge at
+# the tile's pins
 $(HANDOFF_DIR)/tia_tile_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_ROOT)/flow/views/timing_view.tcl \
 	$(HANDOFF_LAYER_RC) $(HANDOFF_CORNER_SPEF) | $(HANDOFF_DIR)
 	set -o pipefail; VIEW_DATABASE=$< VIEW_DESIGN=tia_tile VIEW_OUTPUT=$@ VIEW_CORNER=$* \
 	VIEW_LIBERTY="$(HANDOFF_LIBERTY_$*)" VIEW_SDC=$(HANDOFF_ROOT)/constraints/tia_tile.sdc \
 	VIEW_CLOCK_TREE=1 VIEW_SPEF=$(HANDOFF_RESULTS)/6_final.spef VIEW_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
-	LAYER_PARASITICS_FILE=$(HANDOFF_LAYER_RC) \
+	VIEW_CLOCK_TRANSITION=0 LAYER_PARASITICS_FILE=$(HANDOFF_LAYER_RC) \
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/views/timing_view.tcl 2>&1 | tee $(HANDOFF_DIR)/tia_tile_$*.log
 	test -s $@
 

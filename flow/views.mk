@@ -49,6 +49,13 @@ $(VIEWS_DIR)/tia_channel.lef: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/abstract.
 	VIEW_BLOCKED_LAYERS="$(VIEWS_BLOCKED_LAYERS)" VIEW_SUPPLY_LAYER=TopMetal1 \
 	$(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/tia_channel_lef.log
 
+# Clock slew at the partition's clock pins in the tile, in ns: T6's core_clk
+# and fwd_clk pins read 0.043 to 0.052 at slow, 0.027 to 0.033 at typical and
+# 0.018 to 0.022 at fast
+VIEWS_CLOCK_TRANSITION_slow = 0.045
+VIEWS_CLOCK_TRANSITION_typ = 0.029
+VIEWS_CLOCK_TRANSITION_fast = 0.020
+
 # Write each corner in a session of its own, since a session with several
 # corners gives every view the slow corner's clock-to-output
 $(VIEWS_DIR)/tia_channel_%.lib: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/timing_view.tcl $(VIEWS_ROOT)/constraints/tia_channel.sdc \
@@ -57,7 +64,7 @@ $(VIEWS_DIR)/tia_channel_%.lib: $(VIEWS_SOURCE) $(VIEWS_ROOT)/flow/views/timing_
 	set -o pipefail; VIEW_DATABASE=$(VIEWS_SOURCE) VIEW_DESIGN=tia_channel VIEW_OUTPUT=$@ VIEW_CORNER=$* \
 	VIEW_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEW_SDC=$(VIEWS_ROOT)/constraints/tia_channel.sdc \
 	VIEW_CLOCK_TREE=$(VIEWS_CLOCK_TREE) VIEW_SPEF="$(VIEWS_SPEF)" VIEW_SPEF_DIR=$(VIEWS_SPEF_DIR) \
-	LAYER_PARASITICS_FILE=$(VIEWS_LAYER_RC) \
+	VIEW_CLOCK_TRANSITION=$(VIEWS_CLOCK_TRANSITION_$*) LAYER_PARASITICS_FILE=$(VIEWS_LAYER_RC) \
 	$(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views/timing_view.tcl 2>&1 | tee $(VIEWS_DIR)/tia_channel_$*.log
 	test -s $@
 

@@ -45,6 +45,20 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Give the clock ports the slew that the tile's clock buffers drive them with.
+# Written from an ideal edge, the view left out the 21 ps that T6's 43 ps slew
+# at fwd_clk added to the lane's capture clock.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      lappend clock_ports [get_ports [get_full_name $source]]
+    }
+  }
+}
+set_input_transition $::env(VIEW_CLOCK_TRANSITION) $clock_ports
+puts "Clock ports [lsort -unique [lmap port $clock_ports {get_full_name $port}]] at $::env(VIEW_CLOCK_TRANSITION) ns slew"
+
 # Propagate clocks once a tree exists
 if {$::env(VIEW_CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
