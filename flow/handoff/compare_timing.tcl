@@ -139,11 +139,16 @@ proc worst_path {check port clock edge} {
   return ""
 }
 
-# Rank each checked port by its slack under the tile's own constraints
+# Rank each checked port by its slack under the tile's own constraints. The
+# scan ports are left out: the views are written in the functional mode, in
+# which scan_en holds every chain in capture and the scan ports carry no data.
 set slacks {}
 dict for {key value} $view {
   lassign $key port_name clock check edge
   if {$edge ne "rise" || [dict exists $slacks [list $check $clock $port_name]]} {
+    continue
+  }
+  if {[string match scan_* $port_name]} {
     continue
   }
   set port [get_ports -quiet $port_name]
