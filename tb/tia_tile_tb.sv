@@ -7,7 +7,8 @@ module tia_tile_tb;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_ITEMS = 65536;
   localparam int MAX_STEPS = 4096;
-  localparam int MAX_EPOCHS = 4;
+  localparam int MAX_EPOCHS = 8;
+  localparam int MAX_LATENCY_WORDS = 256;
   localparam int MAX_PRINTED = 24;
   localparam int CFG_TIMEOUT = 4000;
 
@@ -18,6 +19,16 @@ module tia_tile_tb;
   // plus four register stages.
   localparam int READ_AIM = 6;
   localparam int RELEASE_STAGES = 4;
+
+  // Latency study. The release rule puts the first read at the first core edge whose arrival at the
+  // read register is at least RULE_GAP_NS after the latest lane's write of entry 0. The time base
+  // starts LATENCY_LEAD edges before the launch of the marked word, and RELEASE_COUNT follows from the
+  // rule as the integration notes show. The tap is sampled TAP_MARGIN_NS before the next core edge, so
+  // that a tap that changes late after its edge, as with clock insertion, still counts for that edge.
+  localparam real RULE_GAP_NS = 4.7;
+  localparam int LATENCY_LEAD = 5;
+  localparam int LATENCY_LIMIT = 10;
+  localparam real TAP_MARGIN_NS = 0.3;
 
   // Step codes
   localparam logic [7:0] OP_END = 8'h00;
@@ -54,6 +65,9 @@ module tia_tile_tb;
   localparam logic [7:0] OP_REQUEST = 8'h50;
   localparam logic [7:0] OP_REQUEST_WAIT = 8'h51;
   localparam logic [7:0] OP_NO_ACK = 8'h52;
+  localparam logic [7:0] OP_LATENCY_PHASES = 8'h60;
+  localparam logic [7:0] OP_LATENCY_START = 8'h61;
+  localparam logic [7:0] OP_LATENCY_REPORT = 8'h62;
   localparam logic [7:0] OP_PHASES = 8'h70;
 
   // Item flags of the expectation file
@@ -142,6 +156,9 @@ module tia_tile_tb;
   longint watchdog_cycles;
   bit settings_done = 1'b0;
   bit trace;
+  real core_insertion_ns;
+  real fwd_insertion_ns;
+  logic [31:0] latency_sets;
 
   // Case data
   logic [127:0] lane_words [MAX_WORDS];
@@ -150,9 +167,12 @@ module tia_tile_tb;
   int step_total;
 
   // Expected items by pin and epoch
-  int unsigned expect_item [4][MAX_EPOCHS][$];
-  byte unsigned expect_flags [4][MAX_EPOCHS][$];
-  longint unsigned expect_time [4][MAX_EPOCHS][$];
+  // Items of one pin and epoch lie together in flat arrays, since Icarus has no arrays of queues.
+  logic [31:0] expect_item_at [MAX_ITEMS];
+  logic [3:0] expect_flags_at [MAX_ITEMS];
+  longint unsigned expect_time_at [MAX_ITEMS];
+  int expect_first [4][MAX_EPOCHS];
+  int expect_size [4][MAX_EPOCHS];
 
   // Stream progress by pin
   int pointer [4];
@@ -160,15 +180,16 @@ module tia_tile_tb;
   int gaps_left [4];
   int epoch;
   bit stream_checking;
-  longint unsigned receiver_high [4];
-  longint unsigned receiver_low [4];
+  longint unsigned receiver_high [5];
+  longint unsigned receiver_low [5];
   bit marker_since_record [4];
   int skipped_records [4];
   int records_received [4];
   int items_received [4];
   longint first_record_edge [4];
   longint last_record_edge [4];
-  longint arrival [4][$];
+  longint arrival [4][MAX_ITEMS];
+  int arrival_count [4];
   longint last_beat_edge;
   bit hold_pending;
   logic [127:0] held_data;
@@ -183,6 +204,19 @@ module tia_tile_tb;
   longint slip_slot [4];
   int marker_phase [4];
   bit lane_hold [4];
+
+  // Latency study state
+  bit latency_on;
+  int latency_set;
+  int latency_kind;
+  int latency_read_offset;
+  int latency_release;
+  logic [22:0] latency_first_count;
+  longint latency_edge [4][MAX_LATENCY_WORDS];
+  logic [22:0] latency_last_count [4];
+  real latency_tap_ns [4];
+  realtime tap_change_time [4];
+  int taps_seen;
 
   // Register port state
   int ready_mode;
@@ -238,6 +272,9 @@ module tia_tile_tb;
     if (!$value$plusargs("data_max_ns=%f", data_delay_max_ns)) data_delay_max_ns = 3.0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 150000;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns)) core_insertion_ns = 0.0;
+    if (!$value$plusargs("fwd_insertion_ns=%f", fwd_insertion_ns)) fwd_insertion_ns = 0.0;
+    if (!$value$plusargs("latency_sets=%h", latency_sets)) latency_sets = '1;
     case_folder = {"tests/cases/tile_bench/", test_name};
     $display("tile bench: run %s, core period %0.3f ns, cfg period %0.3f ns", test_name, period_ns, cfg_period_ns);
 
@@ -278,49 +315,90 @@ module tia_tile_tb;
 
   // Sort expected items by pin and epoch, with the receiver's full times
   task automatic load_items();
-    longint unsigned high;
-    longint unsigned low;
     int pin;
     int group;
     int total;
+    int lines;
+    int next;
+    int filled [4][MAX_EPOCHS];
+
+    // Count the items of each pin and epoch, then place them in order
     total = 0;
-    for (int i = 0; i < MAX_ITEMS; i++) begin
-      if (item_lines[i][63:60] == 4'hF) break;
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < MAX_EPOCHS; g++) begin
+        expect_size[p][g] = 0;
+        filled[p][g] = 0;
+      end
+    end
+    lines = 0;
+    while (lines < MAX_ITEMS && item_lines[lines][63:60] != 4'hF) lines++;
+    for (int i = 0; i < lines; i++) begin
+      group = item_lines[i][55:52];
+      if (group >= MAX_EPOCHS) fail("expectation epoch out of range");
+      else expect_size[item_lines[i][61:60]][group]++;
+    end
+    next = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < MAX_EPOCHS; g++) begin
+        expect_first[p][g] = next;
+        next += expect_size[p][g];
+      end
+    end
+    for (int i = 0; i < lines; i++) begin
       pin = item_lines[i][61:60];
       group = item_lines[i][55:52];
-      if (group >= MAX_EPOCHS) begin
-        fail("expectation epoch out of range");
-        continue;
-      end
-      expect_item[pin][group].push_back(item_lines[i][31:0]);
-      expect_flags[pin][group].push_back(item_lines[i][59:56]);
+      if (group >= MAX_EPOCHS) continue;
+      expect_item_at[expect_first[pin][group] + filled[pin][group]] = item_lines[i][31:0];
+      expect_flags_at[expect_first[pin][group] + filled[pin][group]] = item_lines[i][59:56];
+      filled[pin][group]++;
       total++;
     end
     for (int p = 0; p < 4; p++) begin
       for (int g = 0; g < MAX_EPOCHS; g++) begin
-        high = 0;
-        low = 0;
-        foreach (expect_item[p][g][k]) begin
-          expect_time[p][g].push_back(receive(high, low, expect_item[p][g][k]));
+        receiver_high[4] = 0;
+        receiver_low[4] = 0;
+        for (int k = 0; k < expect_size[p][g]; k++) begin
+          expect_time_at[expect_first[p][g] + k] = receive(4, expected_item(p, g, k));
         end
       end
     end
     $display("tile bench: %0d steps, %0d expected items", step_total, total);
   endtask
 
+  // Expected item, flag and full time of a pin and epoch
+  function automatic logic [31:0] expected_item(int p, int g, int k);
+    return expect_item_at[expect_first[p][g] + k];
+  endfunction
+
+  function automatic bit expected_record(int p, int g, int k);
+    logic [31:0] item;
+    item = expect_item_at[expect_first[p][g] + k];
+    return !item[31];
+  endfunction
+
+  function automatic bit expected_flag(int p, int g, int k, int flag);
+    logic [3:0] flags;
+    flags = expect_flags_at[expect_first[p][g] + k];
+    return flags[flag];
+  endfunction
+
+  function automatic longint unsigned expected_time(int p, int g, int k);
+    return expect_time_at[expect_first[p][g] + k];
+  endfunction
+
   // Receiver rule for full time; returns the full count of a record
-  function automatic longint unsigned receive(inout longint unsigned high, inout longint unsigned low,
-                                              input logic [31:0] item);
+  // Receiver r follows pin r of the stream, and receiver 4 gives the expected times.
+  function automatic longint unsigned receive(int r, logic [31:0] item);
     longint unsigned count;
     if (item[31]) begin
-      high = item[24:0];
-      low = longint'(item[25]) << 22;
+      receiver_high[r] = item[24:0];
+      receiver_low[r] = longint'(item[25]) << 22;
       return 0;
     end
     count = item[30:8];
-    if (count < low) high = (high + 1) & 64'h1FF_FFFF;
-    low = count;
-    return (high << 23) | count;
+    if (count < receiver_low[r]) receiver_high[r] = (receiver_high[r] + 1) & 64'h1FF_FFFF;
+    receiver_low[r] = count;
+    return (receiver_high[r] << 23) | count;
   endfunction
 
   // Core clock
@@ -347,14 +425,17 @@ module tia_tile_tb;
 
   // Forwarded clocks, launch and data of each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // Rise at the next launch of the lane's phase, which a latency set may change
     initial begin
+      realtime rise;
       fwd_clk[lane] = 0;
       wait (settings_done);
-      #(period_ns / 2.0 + fwd_phase_ns[lane]);
       forever begin
+        rise = edge_time(longint'($floor(($realtime - period_ns / 2.0 - fwd_phase_ns[lane]) / period_ns)) + 1) +
+               fwd_phase_ns[lane];
+        #(rise - $realtime);
         fwd_clk[lane] = !lane_hold[lane];
         #(period_ns / 2.0) fwd_clk[lane] = 0;
-        #(period_ns / 2.0);
       end
     end
 
@@ -432,7 +513,7 @@ module tia_tile_tb;
     int size;
     int found;
     int skipped;
-    size = expect_item[p][epoch].size();
+    size = expect_size[p][epoch];
     items_received[p]++;
     if (check_mode[p] == MODE_IGNORE) return;
 
@@ -443,23 +524,23 @@ module tia_tile_tb;
         pointer[p]++;
         return;
       end
-      if (item != expect_item[p][epoch][pointer[p]]) begin
+      if (item != expected_item(p, epoch, pointer[p])) begin
         fail($sformatf("pin %0d item %0d: %08h, expected %08h%s", p, pointer[p], item,
-                       expect_item[p][epoch][pointer[p]], describe(item, expect_item[p][epoch][pointer[p]])));
+                       expected_item(p, epoch, pointer[p]), describe(item, expected_item(p, epoch, pointer[p]))));
       end
       accept(p, item, taken_at);
       return;
     end
 
     // Expected item in place
-    if (pointer[p] < size && item == expect_item[p][epoch][pointer[p]]) begin
+    if (pointer[p] < size && item == expected_item(p, epoch, pointer[p])) begin
       accept(p, item, taken_at);
       return;
     end
 
     // Marker that the expectation lacks
     if (item[31]) begin
-      void'(receive(receiver_high[p], receiver_low[p], item));
+      void'(receive(p, item));
       marker_since_record[p] = 1;
       return;
     end
@@ -468,7 +549,7 @@ module tia_tile_tb;
     found = -1;
     skipped = 0;
     for (int k = pointer[p]; k < size; k++) begin
-      if (expect_item[p][epoch][k] == item) begin
+      if (expected_item(p, epoch, k) == item) begin
         found = k;
         break;
       end
@@ -477,17 +558,17 @@ module tia_tile_tb;
       fail($sformatf("pin %0d: record %08h is not among the expected records from item %0d", p, item, pointer[p]));
       return;
     end
-    for (int k = pointer[p]; k < found; k++) if (!expect_item[p][epoch][k][31]) skipped++;
+    for (int k = pointer[p]; k < found; k++) if (expected_record(p, epoch, k)) skipped++;
     if (check_mode[p] == MODE_DROPS) begin
       if (skipped > 0 && !marker_since_record[p]) begin
         fail($sformatf("pin %0d: record %08h follows %0d lost records without a full marker ahead of it", p, item, skipped));
       end
     end else begin
       if (gaps_left[p] <= 0) fail($sformatf("pin %0d: more gaps than the resets explain before record %08h", p, item));
-      if (!expect_flags[p][epoch][pointer[p]][FLAG_CUT]) begin
+      if (!expected_flag(p, epoch, pointer[p], FLAG_CUT)) begin
         fail($sformatf("pin %0d: records lost from item %0d, where no reset can have cut the lane", p, pointer[p]));
       end
-      if (!expect_flags[p][epoch][found][FLAG_RESUME]) begin
+      if (!expected_flag(p, epoch, found, FLAG_RESUME)) begin
         fail($sformatf("pin %0d: records resume at item %0d (%08h), not at the first marked word after the reset", p, found, item));
       end
       gaps_left[p]--;
@@ -501,23 +582,24 @@ module tia_tile_tb;
   // Take an item as matched and check its full time
   function automatic void accept(int p, logic [31:0] item, longint taken_at);
     longint unsigned full;
-    full = receive(receiver_high[p], receiver_low[p], item);
-    if (pointer[p] < expect_flags[p][epoch].size() && expect_flags[p][epoch][pointer[p]][FLAG_LOSE]) begin
+    full = receive(p, item);
+    if (pointer[p] < expect_size[p][epoch] && expected_flag(p, epoch, pointer[p], FLAG_LOSE)) begin
       fail($sformatf("pin %0d item %0d: record %08h of a word that the lane reset must have lost", p, pointer[p], item));
     end
     if (item[31]) begin
       marker_since_record[p] = 1;
     end else begin
-      if (pointer[p] < expect_time[p][epoch].size() && full != expect_time[p][epoch][pointer[p]]) begin
+      if (pointer[p] < expect_size[p][epoch] && full != expected_time(p, epoch, pointer[p])) begin
         fail($sformatf("pin %0d item %0d: receiver full count %012h, expected %012h", p, pointer[p], full,
-                       expect_time[p][epoch][pointer[p]]));
+                       expected_time(p, epoch, pointer[p])));
       end
       marker_since_record[p] = 0;
       records_received[p]++;
       if (first_record_edge[p] < 0) first_record_edge[p] = taken_at;
       last_record_edge[p] = taken_at;
     end
-    arrival[p].push_back(taken_at);
+    if (arrival_count[p] < MAX_ITEMS) arrival[p][arrival_count[p]] = taken_at;
+    arrival_count[p]++;
     pointer[p]++;
   endfunction
 
@@ -538,7 +620,7 @@ module tia_tile_tb;
       receiver_high[p] = 0;
       receiver_low[p] = 0;
       marker_since_record[p] = 1;
-      arrival[p].delete();
+      arrival_count[p] = 0;
       records_received[p] = 0;
       items_received[p] = 0;
       skipped_records[p] = 0;
@@ -662,6 +744,8 @@ module tia_tile_tb;
     stream_checking = 0;
     port_checking = 0;
     segment_on = 0;
+    latency_on = 0;
+    taps_seen = 0;
     tb_sync_edge = -1;
     release_count = 16;
     ready_mode = 0;
@@ -736,7 +820,17 @@ module tia_tile_tb;
     begin_epoch(0);
     $display("tile bench: resets released at core cycle %0d", edge_now());
 
-    for (int i = 0; i < step_total; i++) run_step(steps[i]);
+    for (int i = 0; i < step_total; i++) begin
+      // Skip the latency sets that +latency_sets leaves out, up to the next set
+      if (steps[i][127:120] == OP_LATENCY_PHASES && !latency_sets[steps[i][103:96]]) begin
+        $display("tile bench: latency set %0d left out by +latency_sets", steps[i][103:96]);
+        i++;
+        while (i < step_total && steps[i][127:120] != OP_LATENCY_PHASES) i++;
+        i--;
+        continue;
+      end
+      run_step(steps[i]);
+    end
     finish_run();
   end
 
@@ -887,6 +981,17 @@ module tia_tile_tb;
       end
       OP_FIGURE_SPREAD: begin
         figure_spread();
+      end
+
+      // Latency study
+      OP_LATENCY_PHASES: begin
+        latency_phases(a[7:0], a[15:8], b, c, d[3:0]);
+      end
+      OP_LATENCY_START: begin
+        latency_start(a, b, c, d);
+      end
+      OP_LATENCY_REPORT: begin
+        latency_report();
       end
 
       // Resets
@@ -1053,9 +1158,9 @@ module tia_tile_tb;
   task automatic check_done(bit prefix);
     int size;
     for (int p = 0; p < 4; p++) begin
-      size = expect_item[p][epoch].size();
+      size = expect_size[p][epoch];
       if (check_mode[p] == MODE_DROPS) begin
-        for (int k = pointer[p]; k < size; k++) if (!expect_item[p][epoch][k][31]) skipped_records[p]++;
+        for (int k = pointer[p]; k < size; k++) if (expected_record(p, epoch, k)) skipped_records[p]++;
       end else if (check_mode[p] != MODE_IGNORE && !prefix && pointer[p] != size) begin
         fail($sformatf("pin %0d: %0d of %0d expected items arrived", p, pointer[p], size));
       end
@@ -1083,20 +1188,254 @@ module tia_tile_tb;
     $display("FIGURE edges_per_pin_cycle %0.4f", lowest);
   endtask
 
+  // Lane that launches last, the lowest number among equals
+  function automatic int latest_lane();
+    int latest;
+    latest = 0;
+    for (int p = 1; p < 4; p++) if (fwd_phase_ns[p] > fwd_phase_ns[latest]) latest = p;
+    return latest;
+  endfunction
+
+  // Edges from the launch of the marked word to the first read by the release rule. The latest lane's
+  // entry is written two forwarded edges after the launch, at the forwarded insertion, and the read
+  // edge arrives at the read register at the core insertion.
+  function automatic int rule_read_offset();
+    real write_ns;
+    write_ns = fwd_phase_ns[latest_lane()] + 2.0 * period_ns + fwd_insertion_ns;
+    return int'($ceil((write_ns + RULE_GAP_NS - core_insertion_ns) / period_ns - 1.0e-6));
+  endfunction
+
+  // Phase of the latest lane at which its write plus RULE_GAP_NS meets a core edge at the read register
+  function automatic real rule_boundary_ns();
+    real boundary;
+    boundary = core_insertion_ns - fwd_insertion_ns - RULE_GAP_NS;
+    return boundary - period_ns * $floor(boundary / period_ns);
+  endfunction
+
+  // Stop the lanes and the core, move the forwarded clocks to the phases of a set, and restart
+  // A lane marked in relative gives its phase as an offset from the rule's boundary.
+  task automatic latency_phases(int set, int kind, logic [31:0] low, logic [31:0] high, logic [3:0] relative);
+    real phase [4];
+    phase[0] = $signed(low[15:0]) / 1000.0;
+    phase[1] = $signed(low[31:16]) / 1000.0;
+    phase[2] = $signed(high[15:0]) / 1000.0;
+    phase[3] = $signed(high[31:16]) / 1000.0;
+    for (int p = 0; p < 4; p++) begin
+      if (relative[p]) phase[p] += rule_boundary_ns();
+      if (phase[p] < 0.1 || phase[p] > period_ns - 0.1) begin
+        fail($sformatf("latency set %0d: lane %0d phase %0.3f ns is not within the core period", set, p, phase[p]));
+        phase[p] = 1.0;
+      end
+    end
+    latency_set = set;
+    latency_kind = kind;
+    latency_on = 0;
+    segment_on = 0;
+
+    // Hold every reset and stop the forwarded clocks while their phases move
+    @(posedge core_clk);
+    #(1.7);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    fwd_rst_n = 4'h0;
+    for (int p = 0; p < 4; p++) lane_hold[p] = 1;
+    repeat (2) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) fwd_phase_ns[p] = phase[p];
+    repeat (2) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) lane_hold[p] = 0;
+    repeat (3) @(posedge core_clk);
+    #(2.3);
+    fwd_rst_n = 4'hF;
+    @(posedge core_clk);
+    #(5.1);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_time = $realtime;
+    $display("tile bench: latency set %0d (%s), forwarded clock phases %0.3f %0.3f %0.3f %0.3f ns, lane %0d latest, rule boundary %0.3f ns",
+             set, kind_name(kind), phase[0], phase[1], phase[2], phase[3], latest_lane(), rule_boundary_ns());
+  endtask
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "spread";
+      1: return "before_edge";
+      2: return "after_edge";
+      3: return "latest_lane";
+      default: return "other";
+    endcase
+  endfunction
+
+  // Set the release count by the rule and start a segment with the marked word at a slot of 8
+  task automatic latency_start(int first, int count, logic [31:0] first_count, int group);
+    longint now;
+    longint slot;
+    latency_read_offset = rule_read_offset();
+    latency_release = latency_read_offset + LATENCY_LEAD - RELEASE_STAGES;
+    if (latency_release < 0) fail($sformatf("latency set %0d: release count %0d", latency_set, latency_release));
+    write_register(16'h0002, first_count - latency_release);
+    write_register(16'h0001, latency_release);
+    release_count = latency_release;
+    for (int p = 0; p < 4; p++) begin
+      extra_marker_slot[p] = -1;
+      slip_slot[p] = 1 << 40;
+      marker_phase[p] = 0;
+      latency_last_count[p] = '1;
+      latency_tap_ns[p] = 0.0;
+      for (int k = 0; k < MAX_LATENCY_WORDS; k++) latency_edge[p][k] = -1;
+    end
+    now = edge_now();
+    slot = (now + LATENCY_LEAD + 4 + 7) / 8 * 8;
+    tb_sync_edge = slot - LATENCY_LEAD - 1;
+    begin_epoch(group);
+    segment_slot = slot;
+    segment_first = first;
+    segment_count = count;
+    segment_on = 1;
+    latency_first_count = first_count[22:0];
+    latency_on = 1;
+    $display("tile bench: latency set %0d, RELEASE_COUNT %0d, marked word at slot %0d, tb_sync sampled high at edge %0d, first read at edge %0d (%0.2f periods after the latest launch)",
+             latency_set, latency_release, slot, tb_sync_edge + 1, slot + latency_read_offset,
+             latency_read_offset - fwd_phase_ns[latest_lane()] / period_ns);
+    while (edge_now() < tb_sync_edge + 2) @(posedge core_clk);
+  endtask
+
+`ifdef LATENCY_TAP
+  // Partition boundary taps, the dispatch registers
+  wire [3:0] tap_valid_at = {dut.u_channel3.tap_valid, dut.u_channel2.tap_valid, dut.u_channel1.tap_valid,
+                             dut.u_channel0.tap_valid};
+  wire [31:0] tap_data_at [4];
+  assign tap_data_at[0] = dut.u_channel0.tap_data;
+  assign tap_data_at[1] = dut.u_channel1.tap_data;
+  assign tap_data_at[2] = dut.u_channel2.tap_data;
+  assign tap_data_at[3] = dut.u_channel3.tap_data;
+
+  for (genvar pin = 0; pin < 4; pin++) begin : g_tap
+    always @(tap_valid_at[pin] or tap_data_at[pin]) tap_change_time[pin] = $realtime;
+  end
+
+  // Take the first record of each word at the edge that loaded it
+  always @(posedge core_clk) begin
+    longint now;
+    now = edge_now();
+    #(period_ns - TAP_MARGIN_NS);
+    if (latency_on && core_rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (tap_valid_at[p] === 1'b1 && tap_data_at[p][31] === 1'b0 && tap_data_at[p][30:8] !== latency_last_count[p]) begin
+          int k;
+          latency_last_count[p] = tap_data_at[p][30:8];
+          k = int'(tap_data_at[p][30:8] - latency_first_count);
+          taps_seen++;
+          if (k < 0 || k >= segment_count || k >= MAX_LATENCY_WORDS) begin
+            fail($sformatf("pin %0d: tap record %08h carries no word of the segment", p, tap_data_at[p]));
+          end else begin
+            latency_edge[p][k] = now;
+            if (tap_change_time[p] - edge_time(now) > latency_tap_ns[p]) latency_tap_ns[p] = tap_change_time[p] - edge_time(now);
+          end
+        end else if (tap_valid_at[p] !== 1'b0 && tap_valid_at[p] !== 1'b1) begin
+          fail($sformatf("pin %0d: tap_valid is %b", p, tap_valid_at[p]));
+        end
+      end
+    end
+  end
+`endif
+
+  // Latency of each pin from the launch of a word at its pin to the edge that loads the word's first
+  // record into the dispatch register, in whole core cycles after the launch
+  task automatic latency_report();
+    int cycles_min [4];
+    int cycles_max [4];
+    int words [4];
+    real after_pin [4];
+    real after_latest [4];
+    int common;
+    int lowest;
+    int highest;
+    int latest;
+    string verdict;
+    int errors_before;
+    errors_before = errors;
+    latest = latest_lane();
+    common = 0;
+    for (int p = 0; p < 4; p++) begin
+      cycles_min[p] = 1 << 30;
+      cycles_max[p] = -1;
+      words[p] = 0;
+      after_pin[p] = 0.0;
+      after_latest[p] = 0.0;
+    end
+    for (int k = 0; k < segment_count && k < MAX_LATENCY_WORDS; k++) begin
+      int found;
+      found = 0;
+      for (int p = 0; p < 4; p++) begin
+        realtime launch;
+        int cycles;
+        if (latency_edge[p][k] < 0) continue;
+        found++;
+        words[p]++;
+        launch = edge_time(segment_slot + k) + fwd_phase_ns[p];
+        cycles = int'($ceil((edge_time(latency_edge[p][k]) - launch) / period_ns - 1.0e-6));
+        if (cycles < cycles_min[p]) cycles_min[p] = cycles;
+        if (cycles > cycles_max[p]) cycles_max[p] = cycles;
+        if ((edge_time(latency_edge[p][k]) - launch) / period_ns > after_pin[p]) after_pin[p] = (edge_time(latency_edge[p][k]) - launch) / period_ns;
+        after_latest[p] = (edge_time(latency_edge[p][k]) - edge_time(segment_slot + k) - fwd_phase_ns[latest]) / period_ns;
+
+        // The latency table puts the record in the dispatch register at R + 4
+        if (latency_edge[p][k] != segment_slot + k + latency_read_offset + 4) begin
+          fail($sformatf("latency set %0d pin %0d word %0d: record loaded at edge %0d, the read of the word plus 4 is edge %0d",
+                         latency_set, p, k, latency_edge[p][k], segment_slot + k + latency_read_offset + 4));
+        end
+        if (latency_edge[p][k] != latency_edge[0][k]) begin
+          fail($sformatf("latency set %0d word %0d: pin %0d loads its record at edge %0d, pin 0 at edge %0d",
+                         latency_set, k, p, latency_edge[p][k], latency_edge[0][k]));
+        end
+      end
+      if (found == 4) common++;
+      else if (found > 0) fail($sformatf("latency set %0d word %0d: a record at the tap of %0d pins only", latency_set, k, found));
+    end
+
+    // Same latency on every pin and for every word, within the limit
+    lowest = 1 << 30;
+    highest = -1;
+    for (int p = 0; p < 4; p++) begin
+      if (words[p] == 0) begin
+        fail($sformatf("latency set %0d pin %0d: no record at the tap%s", latency_set, p,
+                       taps_seen == 0 ? " (the bench needs LATENCY_TAP defined to see the taps)" : ""));
+        continue;
+      end
+      if (cycles_min[p] != cycles_max[p]) fail($sformatf("latency set %0d pin %0d: latency varies from %0d to %0d cycles",
+                                                          latency_set, p, cycles_min[p], cycles_max[p]));
+      if (cycles_max[p] > LATENCY_LIMIT) fail($sformatf("latency set %0d pin %0d: latency %0d cycles is over %0d",
+                                                         latency_set, p, cycles_max[p], LATENCY_LIMIT));
+      if (cycles_min[p] < lowest) lowest = cycles_min[p];
+      if (cycles_max[p] > highest) highest = cycles_max[p];
+    end
+    verdict = errors == errors_before ? "PASS" : "FAIL";
+    for (int p = 0; p < 4; p++) begin
+      $display("LATENCY set=%0d kind=%s pin=%0d phase_ns=%0.3f latest=%0d release_count=%0d read_offset=%0d cycles=%0d min=%0d max=%0d words=%0d after_pin=%0.2f after_latest=%0.2f tap_ns=%0.3f",
+               latency_set, kind_name(latency_kind), p, fwd_phase_ns[p], latest, latency_release, latency_read_offset,
+               cycles_max[p], words[p] ? cycles_min[p] : -1, cycles_max[p], words[p], after_pin[p], after_latest[p],
+               latency_tap_ns[p]);
+    end
+    $display("LATENCY set=%0d kind=%s spread=%0d words=%0d verdict=%s", latency_set, kind_name(latency_kind),
+             highest >= lowest ? highest - lowest : -1, common, verdict);
+    latency_on = 0;
+  endtask
+
   // Arrival spread of the same item across the four pins
   task automatic figure_spread();
     int count;
     longint spread;
     longint earliest;
     longint latest;
-    count = arrival[0].size();
-    for (int p = 1; p < 4; p++) if (arrival[p].size() < count) count = arrival[p].size();
+    count = arrival_count[0];
+    for (int p = 1; p < 4; p++) if (arrival_count[p] < count) count = arrival_count[p];
+    if (count > MAX_ITEMS) count = MAX_ITEMS;
     spread = 0;
     for (int k = 0; k < count; k++) begin
       earliest = arrival[0][k];
       latest = arrival[0][k];
       for (int p = 1; p < 4; p++) begin
-        if (expect_item[p][epoch][k] != expect_item[0][epoch][k]) fail("the four pins have different expectations");
+        if (expected_item(p, epoch, k) != expected_item(0, epoch, k)) fail("the four pins have different expectations");
         if (arrival[p][k] < earliest) earliest = arrival[p][k];
         if (arrival[p][k] > latest) latest = arrival[p][k];
       end

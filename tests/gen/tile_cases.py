@@ -66,6 +66,9 @@ LANE_SLIP = 0x47
 REQUEST = 0x50
 REQUEST_WAIT = 0x51
 NO_ACK = 0x52
+LATENCY_PHASES = 0x60
+LATENCY_START = 0x61
+LATENCY_REPORT = 0x62
 PHASES = 0x70
 
 # Stream check modes and item flags
@@ -454,6 +457,54 @@ def run_phases(rng):
     for p in range(4):
         case.read(channel(p, STATUS), status_of(results[p]))
         case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    return case
+
+
+# Latency sets: kind, forwarded clock phases in ps, lanes whose phase is an offset from the release
+# rule's boundary (the latest lane's phase at which its write plus 4.7 ns meets a core edge)
+SPREAD = 0
+BEFORE_EDGE = 1
+AFTER_EDGE = 2
+LATEST_LANE = 3
+LATENCY_SETS = [
+    (SPREAD, [250, 7300, 2600, 4950], 0x0),
+    (SPREAD, [1000, 2900, 4800, 6700], 0x0),
+    (BEFORE_EDGE, [-2500, -1700, -50, -900], 0xF),
+    (AFTER_EDGE, [-2500, -1700, 50, -900], 0xF),
+    (LATEST_LANE, [900, 1700, 2400, 6900], 0x0),
+    (LATEST_LANE, [6900, 1700, 2400, 900], 0x0),
+]
+
+
+def run_latency(rng):
+    """Pin to record latency at the partition taps for several sets of forwarded clock phases.
+
+    Each set restarts the core and the lanes at its phases, and the bench sets RELEASE_COUNT by the
+    release rule. Every word carries at most one transition, so no record waits in the queue and each
+    word's first record gives the latency.
+    """
+    case = Case("latency", [1000, 2500, 4000, 5500])
+    for number, (kind, phases, relative) in enumerate(LATENCY_SETS):
+        plan = close_low([1] * 20 + [0] * 2 + [1] * 6)
+        words = wave_from_plan(rng, plan, spacing=8)
+        first, n = case.add_words([words] * 4)
+        case.epoch += 1
+        first_count = 0x100 + 0x1000 * number
+        seg = Segment(case, first, n, first_count)
+        packed = [p & 0xFFFF for p in phases]
+        case.step(LATENCY_PHASES, number | (kind << 8), packed[0] | (packed[1] << 16), packed[2] | (packed[3] << 16),
+                  relative)
+        case.step(LATENCY_START, first, n, first_count, case.epoch)
+        results = seg.simulate([3] * 4, [0] * 4, [0] * 4)
+        seg.no_drops()
+        for p in range(4):
+            case.expect(p, seg.stream(p, 3))
+        case.step(WAIT_SLOT, n + STREAM_LAG)
+        case.step(WAIT_QUIET, 20)
+        case.step(CHECK_DONE)
+        case.step(LATENCY_REPORT, number)
+        case.notes.append("set %d kind %d phases %s relative %x, %d records a pin" % (
+            number, kind, phases, relative, len(records_of(results[0]))))
     return case
 
 
@@ -1235,7 +1286,7 @@ def run_resets(rng):
 
 
 RUNS = [run_workload, run_phases, run_burst, run_skew, run_wrap, run_backpressure, run_registers,
-        run_resets, run_histogram]
+        run_resets, run_histogram, run_latency]
 
 
 def main():

@@ -1,0 +1,16 @@
+# Pin to record latency study
+
+LATENCY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LATENCY_BUILD = $(LATENCY_ROOT)/$(or $(BUILD),build)
+LATENCY_TILE_RESULTS ?= $(LATENCY_BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco
+LATENCY_CHANNEL_RESULTS ?= $(LATENCY_BUILD)/flow/tia_channel/results/ihp-sg13g2/tia_channel/base
+LATENCY_VIEWS ?= $(LATENCY_BUILD)/views/tia_channel
+LATENCY_ENV = BUILD=$(or $(BUILD),build) LATENCY_TILE_RESULTS=$(LATENCY_TILE_RESULTS) \
+	LATENCY_CHANNEL_RESULTS=$(LATENCY_CHANNEL_RESULTS) LATENCY_VIEWS=$(LATENCY_VIEWS) \
+	LATENCY_SETS=$(LATENCY_SETS) LATENCY_CORES=$(or $(LATENCY_CORES),3)
+
+.PHONY: tia_tile-latency-rtl tia_tile-latency-netlist tia_tile-latency-sdf tia_tile-latency-sdf-files
+
+# Run the latency case on the RTL, in Icarus
+tia_tile-latency-rtl:
+	$(LATENCY_ENV) tclsh $(LATENCY_ROOT)/scripts/latency_sim.tcl rtl
