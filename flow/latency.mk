@@ -14,3 +14,7 @@ LATENCY_ENV = BUILD=$(or $(BUILD),build) LATENCY_TILE_RESULTS=$(LATENCY_TILE_RES
 # Run the latency case on the RTL, in Icarus
 tia_tile-latency-rtl:
 	$(LATENCY_ENV) tclsh $(LATENCY_ROOT)/scripts/latency_sim.tcl rtl
+
+# Run it on the routed tile netlist with the routed partition netlist in each instance, zero-delay
+tia_tile-latency-netlist:
+	$(LATENCY_ENV) tclsh $(LATENCY_ROOT)/scripts/latency_sim.tcl netlist
