@@ -60,6 +60,22 @@ proc routed_netlists {directory tile_results channel_results} {
   return $netlists
 }
 
+# Replace the dots in escaped names by underscores, as latency_sdf.tcl does in the SDF
+proc dotless_names {netlist} {
+  set input [open $netlist]
+  set text [read $input]
+  close $input
+  set count 0
+  while {[set replaced [regsub -all {(\\[^\s.]*)\.} $text {\1_} text]]} {
+    incr count $replaced
+  }
+  set output [open $netlist w]
+  puts -nonewline $output $text
+  close $output
+  puts "Replaced $count dots in the escaped names of [file tail $netlist]"
+  return $netlist
+}
+
 set plusargs [list +test=latency +latency_sets=$sets]
 set defines [list -DLATENCY_TAP]
 set tops [list tia_tile_tb]
@@ -104,10 +120,10 @@ switch $run {
     }
     puts $output "  end\nendmodule"
     close $output
-    set sources [concat $bench_files [routed_netlists $directory $tile_results $channel_results] \
-      [list $directory/latency_sdf.v] $::cell_models $::sram_models]
+    set netlists [lmap netlist [routed_netlists $directory $tile_results $channel_results] {dotless_names $netlist}]
+    set sources [concat $bench_files $netlists [list $directory/latency_sdf.v] $::cell_models $::sram_models]
     lappend tops latency_sdf
-    lappend defines -gspecify
+    lappend defines -gspecify -ginterconnect
   }
 }
 
@@ -125,33 +141,73 @@ proc compile_latency {directory tops sources defines} {
   lappend command {*}$sources
   puts "Compiling [join $tops {, }] from [llength $sources] files"
   set status [catch {exec {*}$command 2>@1} output]
-  set notes 0
+  set kinds [dict create]
   foreach line [split $output "\n"] {
-    if {[regexp {ifnone with an edge-sensitive path} $line]} {
-      incr notes
+    if {[regexp {^[^:]+:[0-9]+: (warning|sorry|note): (.*)$} $line -> level message]} {
+      dict incr kinds "$level: $message"
+    } elseif {[regexp {ifnone with an edge-sensitive path} $line]} {
+      dict incr kinds "ifnone with an edge-sensitive path"
     } elseif {[string trim $line] ne ""} {
       puts $line
     }
   }
-  puts "Compiled at [elapsed] s ($notes notes on specify blocks not shown)"
+  puts "Compiled at [elapsed] s, compiler messages by kind:"
+  dict for {kind count} $kinds {
+    puts [format "%8d %s" $count $kind]
+  }
   if {$status || ![file exists $directory/sim.vvp]} {
     fail "iverilog could not compile [lindex $tops 0]"
   }
 }
 compile_latency $directory $tops $sources $defines
 
-# Run from the repository, where the bench finds its case
+# Run from the repository, where the bench finds its case, with the output line-buffered so that
+# the progress shows while it runs
+proc run_latency {directory arguments limit} {
+  require_tool vvp
+  require_tool stdbuf
+  set log [open $directory/sim.log w]
+  set pipe [open [list | timeout $limit stdbuf -oL vvp -n $directory/sim.vvp {*}$arguments 2>@1] r]
+  set text ""
+  set quiet 0
+  while {[gets $pipe line] >= 0} {
+    puts $log $line
+    append text $line "\n"
+    if {[regexp {^(SDF |ERROR: NULL handle)} $line]} {
+      incr quiet
+    } else {
+      puts $line
+    }
+  }
+  set status [catch {close $pipe} message]
+  close $log
+  if {$status} {
+    if {[string match "*CHILDSTATUS * 124*" $::errorCode]} {
+      fail "simulation stopped after $limit s"
+    }
+    puts "vvp ended with an error: $message"
+  }
+  if {$quiet} {
+    puts "$quiet annotation messages are in $directory/sim.log and counted below"
+  }
+  return $text
+}
 cd $::root
-set text [run_simulation $directory $plusargs $limit]
+puts "Simulating at [elapsed] s"
+set text [run_latency $directory $plusargs $limit]
+puts "Simulated at [elapsed] s"
 
 # Count the warnings of the annotation
 if {[string match sdf_* $run]} {
   set kinds [dict create]
   foreach line [split $text "\n"] {
     if {[regexp {^SDF (WARNING|ERROR): [^:]*:[0-9]+: (.*)$} $line -> level message]} {
-      regsub -all {[0-9]+} $message N kind
+      regsub {^Submodule \S+ } $message {Submodule NAME } kind
+      regsub -all {[0-9]+} $kind N kind
       regsub {in \S+$} $kind {in an instance} kind
       dict incr kinds "$level $kind"
+    } elseif {[regexp {^(SDF )?ERROR: NULL handle passed to vpi_scan} $line]} {
+      dict incr kinds "ERROR NULL handle passed to vpi_scan"
     }
   }
   set output [open $directory/sdf_messages.txt w]

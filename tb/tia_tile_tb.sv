@@ -819,6 +819,7 @@ module tia_tile_tb;
     port_checking = 1;
     begin_epoch(0);
     $display("tile bench: resets released at core cycle %0d", edge_now());
+    $fflush();
 
     for (int i = 0; i < step_total; i++) begin
       // Skip the latency sets that +latency_sets leaves out, up to the next set
@@ -1253,6 +1254,7 @@ module tia_tile_tb;
     core_release_time = $realtime;
     $display("tile bench: latency set %0d (%s), forwarded clock phases %0.3f %0.3f %0.3f %0.3f ns, lane %0d latest, rule boundary %0.3f ns",
              set, kind_name(kind), phase[0], phase[1], phase[2], phase[3], latest_lane(), rule_boundary_ns());
+    $fflush();
   endtask
 
   function automatic string kind_name(int kind);
@@ -1296,6 +1298,7 @@ module tia_tile_tb;
     $display("tile bench: latency set %0d, RELEASE_COUNT %0d, marked word at slot %0d, tb_sync sampled high at edge %0d, first read at edge %0d (%0.2f periods after the latest launch)",
              latency_set, latency_release, slot, tb_sync_edge + 1, slot + latency_read_offset,
              latency_read_offset - fwd_phase_ns[latest_lane()] / period_ns);
+    $fflush();
     while (edge_now() < tb_sync_edge + 2) @(posedge core_clk);
   endtask
 
@@ -1418,6 +1421,7 @@ module tia_tile_tb;
     end
     $display("LATENCY set=%0d kind=%s spread=%0d words=%0d verdict=%s", latency_set, kind_name(latency_kind),
              highest >= lowest ? highest - lowest : -1, common, verdict);
+    $fflush();
     latency_on = 0;
   endtask
 
