@@ -47,28 +47,19 @@ proc scaled_parasitics {source scale output_name} {
   return $output_name
 }
 
-# Copy an SDF for Icarus with the delays of the listed cells only. Icarus reads no COND and no timing
-# check, and its parser stops at the first COND expression with an operator and at a bit-select in an
-# IOPATH port, so conditions, timing checks and the SRAM cells are left out, as are the header's
-# operating conditions, and an empty delay becomes 0. Icarus finds each cell of an SDF by a
-# linear search of its scope, so the full SDF of a flat partition, 31,000 cells, took about 45 minutes
-# for each instance. The copy keeps the registers and the clock network, and the wires between them.
-# Icarus also splits a name at every dot, escaped or not, so each escaped dot becomes an underscore, as
-# in the netlist copies that the simulation reads. The tile's copy leaves out the partition instances'
-# own cells, whose delays are the arcs of the partition's Liberty model, since the partition's SDF gives
-# the delays inside each instance.
-proc icarus_sdf {input_name cells_name output_name} {
-  set kept [dict create]
-  set input [open $cells_name]
-  while {[gets $input line] >= 0} {
-    if {[regexp {^(\S+) (.+)$} $line -> kind name]} {
-      dict set kept [string map {. _} $name] $kind
-    }
-  }
-  close $input
+# Copy an SDF for Icarus. Icarus finds each cell and each wire end of an SDF by a linear search of its
+# scope, and most of a partition's 38,773 wires take less than 10 ps, so those are left out to keep the
+# annotation short. Icarus reads no COND and no timing check, and its parser
+# stops at the first COND expression with an operator and at a bit-select in an IOPATH port, so
+# conditions, timing checks and the SRAM cells are left out, as are the header's operating
+# conditions, and an empty delay becomes 0. It also splits a name at every dot, escaped or not, so
+# each escaped dot becomes an underscore, as in the netlist copies that the simulation reads. The
+# tile's copy leaves out the partition instances' own cells, whose delays are the arcs of the
+# partition's Liberty model, since the partition's SDF gives the delays inside each instance.
+proc icarus_sdf {input_name output_name} {
   set input [open $input_name]
   set output [open $output_name w]
-  set counts [dict create cells 0 cells_kept 0 wires 0 wires_kept 0 partitions 0 srams 0]
+  set counts [dict create cells 0 wires 0 wires_kept 0 wire_left_max_ns 0.0 partitions 0 srams 0]
   set block {}
   set depth 0
   set skip_depth 0
@@ -109,21 +100,14 @@ proc icarus_sdf {input_name cells_name output_name} {
       continue
     }
 
-    # Keep a wire whose ends are ports, partition pins or kept cells
-    if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) } $line -> from to]} {
+    # Keep a wire of 10 ps or more
+    if {[regexp {^\s*\(INTERCONNECT } $line]} {
       dict incr counts wires
-      set keep 1
-      foreach end [list $from $to] {
-        set slash [string last / $end]
-        if {$slash < 0} {
-          continue
+      set longest [tcl::mathfunc::max 0.0 {*}[regsub -all {[^-0-9.]+} [regsub {^\s*\(INTERCONNECT \S+ \S+ } $line ""] " "]]
+      if {$longest < 0.010} {
+        if {$longest > [dict get $counts wire_left_max_ns]} {
+          dict set counts wire_left_max_ns $longest
         }
-        set instance [string map {\\ ""} [string range $end 0 [expr {$slash - 1}]]]
-        if {![dict exists $kept $instance] && ![regexp {^u_channel[0-3]$} $instance]} {
-          set keep 0
-        }
-      }
-      if {!$keep} {
         continue
       }
       dict incr counts wires_kept
@@ -133,7 +117,7 @@ proc icarus_sdf {input_name cells_name output_name} {
       continue
     }
 
-    # Keep the level's own block, the kept cells, and none of the partition instances
+    # Keep the level's own block and every cell but the SRAMs and the partition instances
     set depth 0
     regexp {\(INSTANCE ?([^)]*)\)} [lindex $block 2] -> instance
     set instance [string map {\\ ""} $instance]
@@ -145,18 +129,15 @@ proc icarus_sdf {input_name cells_name output_name} {
       dict incr counts srams
     } else {
       dict incr counts cells
-      if {[dict exists $kept $instance]} {
-        dict incr counts cells_kept
-        puts $output [join $block "\n"]
-      }
+      puts $output [join $block "\n"]
     }
     set block {}
   }
   close $input
   close $output
-  puts "Wrote [file tail $output_name] with [dict get $counts cells_kept] of [dict get $counts cells] cells and\
-    [dict get $counts wires_kept] of [dict get $counts wires] wires, without [dict get $counts srams] SRAMs and\
-    [dict get $counts partitions] partition instances"
+  puts "Wrote [file tail $output_name] with [dict get $counts cells] cells and [dict get $counts wires_kept] of\
+    [dict get $counts wires] wires (the longest left out [dict get $counts wire_left_max_ns] ns), without\
+    [dict get $counts srams] SRAMs and [dict get $counts partitions] partition instances"
   return $counts
 }
 
@@ -177,7 +158,6 @@ foreach {corner scale cells sram} $corners {
     set ::env(SDF_CONSTRAINTS) [require_file $results/6_final.sdc]
     set ::env(SDF_PARASITICS) [scaled_parasitics $results/6_final.spef $scale $directory/${level}_$corner.spef]
     set ::env(SDF_OUTPUT) $directory/${level}_${corner}_sta.sdf
-    set ::env(SDF_CELLS) $directory/${level}_${corner}_cells.txt
     file delete $::env(SDF_OUTPUT)
     if {$corner eq "slow"} {
       set ::env(SDF_INSERTION) $directory/${level}_insertion_slow.txt
@@ -191,8 +171,8 @@ foreach {corner scale cells sram} $corners {
     }
     require_file $::env(SDF_OUTPUT)
     puts "Wrote [file tail $::env(SDF_OUTPUT)] ([file size $::env(SDF_OUTPUT)] bytes)"
-    set counts [icarus_sdf $::env(SDF_OUTPUT) $::env(SDF_CELLS) $directory/${level}_$corner.sdf]
-    if {[dict get $counts partitions] != ($level eq "tia_tile" ? 4 : 0) || ![dict get $counts cells_kept]} {
+    set counts [icarus_sdf $::env(SDF_OUTPUT) $directory/${level}_$corner.sdf]
+    if {[dict get $counts partitions] != ($level eq "tia_tile" ? 4 : 0) || ![dict get $counts cells]} {
       fail "unexpected cells in [file tail $::env(SDF_OUTPUT)]: $counts"
     }
     set output [open $directory/${level}_$corner.counts w]

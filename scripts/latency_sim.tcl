@@ -108,7 +108,7 @@ switch $run {
       fail "no insertion in $sdf_directory/insertion_slow.txt"
     }
     puts "Release rule at the slow corner's insertion: core $core_insertion ns, forwarded $fwd_insertion ns"
-    lappend plusargs +core_insertion_ns=$core_insertion +fwd_insertion_ns=$fwd_insertion
+    lappend plusargs +core_insertion_ns=$core_insertion +fwd_insertion_ns=$fwd_insertion +io_delay_ns=$core_insertion
 
     # Annotate the tile's delays on the top and the partition's on each instance
     set output [open $directory/latency_sdf.v w]
@@ -219,6 +219,20 @@ if {[string match sdf_* $run]} {
   dict for {kind count} $kinds {
     puts [format "%8d %s" $count $kind]
   }
+
+  # Say what the annotation leaves out
+  foreach level {tia_tile tia_channel} {
+    set input [open [require_file $sdf_directory/${level}_$corner.counts]]
+    set counts [read -nonewline $input]
+    close $input
+    puts "Annotated $level at $corner: [dict get $counts cells] cells, [dict get $counts wires_kept] of\
+      [dict get $counts wires] wires, none shorter than 10 ps (the longest left out\
+      [dict get $counts wire_left_max_ns] ns), no SRAM ([dict get $counts srams] in the level)"
+  }
+  puts "Not annotated: timing checks and COND paths (Icarus runs none), the SRAMs' SDF delays (their model\
+    keeps its own 1.0 ns clock to output), the wires to antenna diodes (not in the netlist), specify\
+    paths that Icarus drops (ifnone on an edge-sensitive path), and the constraints' 5% derates (nominal\
+    delays). The cell models round each delay to 10 ps."
 }
 
 # Collect one row a pin and set, and the verdict of each set

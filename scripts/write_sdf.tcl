@@ -14,28 +14,6 @@ set_timing_derate -late 1.0
 write_sdf -no_timestamp -include_typ -divider / $::env(SDF_OUTPUT)
 puts "Wrote $::env(SDF_OUTPUT)"
 
-# List the cells whose delays the simulation takes: registers, latches and clock gates, and every
-# cell that drives a clock net
-sta::worst_slack_cmd max
-set kept [dict create]
-foreach cell [all_registers -cells] {
-  dict set kept [get_full_name $cell] register
-}
-foreach cell [get_cells *] {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    if {[sta::is_clock $pin]} {
-      dict set kept [get_full_name $cell] clock
-      break
-    }
-  }
-}
-set output [open $::env(SDF_CELLS) w]
-dict for {name kind} $kept {
-  puts $output "$kind $name"
-}
-close $output
-puts "Listed [dict size $kept] register and clock network cells in $::env(SDF_CELLS)"
-
 # Return the earliest or latest rising arrival over a list of pins, in ns
 proc clock_arrival {pins side} {
   set times {}
@@ -53,6 +31,7 @@ proc clock_arrival {pins side} {
 
 # Report the clock arrivals that the release rule needs, at the level's own pins
 if {[info exists ::env(SDF_INSERTION)]} {
+  sta::worst_slack_cmd max
   set output [open $::env(SDF_INSERTION) w]
   if {[get_cells -quiet u_channel0] ne ""} {
     foreach lane {0 1 2 3} {

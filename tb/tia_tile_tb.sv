@@ -158,6 +158,11 @@ module tia_tile_tb;
   bit trace;
   real core_insertion_ns;
   real fwd_insertion_ns;
+
+  // Drive tb_sync and stream_ready and sample the stream this much later than in the RTL. The tile's
+  // port budgets count from the core clock at its registers, which a netlist with delays reaches only
+  // after the clock insertion.
+  real io_delay_ns;
   logic [31:0] latency_sets;
 
   // Case data
@@ -274,6 +279,7 @@ module tia_tile_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns)) core_insertion_ns = 0.0;
     if (!$value$plusargs("fwd_insertion_ns=%f", fwd_insertion_ns)) fwd_insertion_ns = 0.0;
+    if (!$value$plusargs("io_delay_ns=%f", io_delay_ns)) io_delay_ns = 0.0;
     if (!$value$plusargs("latency_sets=%h", latency_sets)) latency_sets = '1;
     case_folder = {"tests/cases/tile_bench/", test_name};
     $display("tile bench: run %s, core period %0.3f ns, cfg period %0.3f ns", test_name, period_ns, cfg_period_ns);
@@ -466,7 +472,7 @@ module tia_tile_tb;
   always @(posedge core_clk) begin
     longint now;
     now = edge_now();
-    #(1.0);
+    #(1.0 + io_delay_ns);
     tb_sync = (now == tb_sync_edge);
     case (ready_mode)
       0: stream_ready = 1'b1;
@@ -487,6 +493,7 @@ module tia_tile_tb;
   always @(negedge core_clk) begin
     longint now;
     now = edge_now();
+    if (io_delay_ns > 0.0) #(io_delay_ns);
     if (stream_checking) begin
       if (!core_rst_n && stream_valid) fail("stream_valid is high while the core is in reset");
       if (stream_valid !== (|stream_keep)) fail($sformatf("stream_valid %b with stream_keep %b", stream_valid, stream_keep));
