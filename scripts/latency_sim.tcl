@@ -273,6 +273,9 @@ while {[gets $input line] >= 0} {
   }
 }
 close $input
+if {!$wanted} {
+  fail "LATENCY_SETS $sets chooses no set of the case"
+}
 set failed 0
 foreach verdict $verdicts {
   if {[dict get $verdict verdict] ne "PASS"} {
