@@ -200,7 +200,11 @@ puts "Simulated at [elapsed] s"
 # Count the warnings of the annotation
 if {[string match sdf_* $run]} {
   set kinds [dict create]
+  set antenna 0
   foreach line [split $text "\n"] {
+    if {[regexp -nocase {Submodule \S*antenna\S* in port path} $line]} {
+      incr antenna
+    }
     if {[regexp {^SDF (WARNING|ERROR): [^:]*:[0-9]+: (.*)$} $line -> level message]} {
       regsub {^Submodule \S+ } $message {Submodule NAME } kind
       regsub -all {[0-9]+} $kind N kind
@@ -219,6 +223,7 @@ if {[string match sdf_* $run]} {
   dict for {kind count} $kinds {
     puts [format "%8d %s" $count $kind]
   }
+  puts "$antenna of the missing submodules are antenna diodes, which the netlists leave out"
 
   # Say what the annotation leaves out
   foreach level {tia_tile tia_channel} {
