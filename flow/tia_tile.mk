@@ -128,9 +128,10 @@ tia_tile-flat: | $(TILE_FLAT_DIR)
 		-limit 'hold_worst_top_ns >= 0' -limit 'hold_worst_partitions_ns >= 0' -- \
 		$(foreach mode,func shift,$(foreach corner,slow fast,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).rpt))
 
-# Core clock insertion and skew from the tile pin to every flop and SRAM, at the slow corner
+# Core clock insertion and skew from the tile pin to every flop and SRAM, judged
+# at the slow corner and reported at the fast one for the chip's balancing
 tia_tile-clocks: | $(TILE_FLAT_DIR)
-	script=tile_core_clock.tcl stem=clocks modes=func corners=slow; $(TILE_FLAT_SESSIONS)
+	script=tile_core_clock.tcl stem=clocks modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
 	$(TILE_JUDGE) -limit 'insertion_ns <= 5.1' -limit 'skew_ns <= 0.8' -limit 'u_channel*_skew_ns <= 0.5' \
 		-limit 'u_channel*_pin_ns <= 2.0' -- $(TILE_FLAT_DIR)/clocks_func_slow.rpt
 
