@@ -56,6 +56,7 @@ tile_branch() {
     step tile_routed_base make TILE_ROUTED_VARIANT=base tia_tile-routed-timing
     step tile_routed make tia_tile-routed-timing
     step handoff make views
+    step handoff_compare make handoff-compare
 }
 
 channel_branch &
@@ -79,7 +80,7 @@ wait "$checks_pid"
 
 # Count the steps. Each must have left a result: a missing one is a failure.
 expected="channel_gds channel_views signoff_channel channel_routed channel_lanes channel_clocks channel_area
-channel_floorplan channel_scan channel_xsim tile_gds tile_routed_base tile_routed handoff tile_floorplan tile_flat tile_clocks
+channel_floorplan channel_scan channel_xsim tile_gds tile_routed_base tile_routed handoff handoff_compare tile_floorplan tile_flat tile_clocks
 tile_lanes tile_scan tile_xsim signoff_tile"
 passed=0
 failures=()
