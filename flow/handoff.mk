@@ -80,17 +80,20 @@ HANDOFF_COMPARE_PORTS = 3
 HANDOFF_TOLERANCE = 0.020
 HANDOFF_JUDGE = tclsh $(HANDOFF_ROOT)/scripts/tile_judge.tcl
 
-# Time the flat tile at one corner, with the cells and SRAM of that corner only
+# Time the flat tile at one corner, with the cells and SRAM of that corner only,
+# on the netlists with antenna diodes that the flat checks write
+HANDOFF_FLAT_DIR = $(HANDOFF_ROOT)/$(or $(BUILD),build)/flat/tia_tile
 HANDOFF_TIMING_SESSION = FLAT_MODE=func FLAT_CORNER=$(1) FLAT_LIBERTY="$(wordlist 1,2,$(HANDOFF_LIBERTY_$(1)))" \
 	FLAT_SDC=$(HANDOFF_ROOT)/constraints/tia_tile.sdc FLAT_REPORT=$(HANDOFF_COMPARE_DIR)/timing_$(1).rpt \
-	FLAT_TILE_NETLIST=$(HANDOFF_RESULTS)/6_final.v FLAT_TILE_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
-	FLAT_CHANNEL_NETLIST=$(HANDOFF_CHANNEL_RESULTS)/6_final.v FLAT_CHANNEL_SPEF=$(HANDOFF_CHANNEL_RESULTS)/6_final.spef \
+	FLAT_TILE_NETLIST=$(HANDOFF_FLAT_DIR)/tia_tile.v FLAT_TILE_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
+	FLAT_CHANNEL_NETLIST=$(HANDOFF_FLAT_DIR)/tia_channel.v FLAT_CHANNEL_SPEF=$(HANDOFF_CHANNEL_RESULTS)/6_final.spef \
 	COMPARE_VIEW=$(HANDOFF_COMPARE_VIEW_$(1)) COMPARE_TABLE=$(HANDOFF_COMPARE_DIR)/timing_$(1).tsv \
 	COMPARE_PORTS=$(HANDOFF_COMPARE_PORTS) COMPARE_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	sta -no_splash -exit $(HANDOFF_ROOT)/flow/handoff/compare_timing.tcl > $(HANDOFF_COMPARE_DIR)/timing_$(1).log 2>&1; \
 	echo "compare_timing.tcl $(1): exit $$? ($(HANDOFF_COMPARE_DIR)/timing_$(1).log)";
 
-handoff-compare: $(HANDOFF_DIR)/tia_tile.lef $(foreach corner,slow typ fast,$(HANDOFF_DIR)/tia_tile_$(corner).lib)
+handoff-compare: $(HANDOFF_DIR)/tia_tile.lef $(foreach corner,slow typ fast,$(HANDOFF_DIR)/tia_tile_$(corner).lib) \
+	$(HANDOFF_FLAT_DIR)/tia_tile.v $(HANDOFF_FLAT_DIR)/tia_channel.v
 	rm -rf $(HANDOFF_COMPARE_DIR)
 	mkdir -p $(HANDOFF_COMPARE_DIR)
 	$(foreach corner,slow typ fast,$(call HANDOFF_TIMING_SESSION,$(corner)))

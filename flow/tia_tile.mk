@@ -103,9 +103,17 @@ TILE_SRAM_LIB = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/R
 TILE_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 TILE_FLAT_LIBERTY_slow = $(TILE_CELL_LIB)_slow_1p08V_125C.lib $(TILE_SRAM_LIB)_slow_1p08V_125C.lib
 TILE_FLAT_LIBERTY_fast = $(TILE_CELL_LIB)_fast_1p32V_m40C.lib $(TILE_SRAM_LIB)_fast_1p32V_m55C.lib
+TILE_FLAT_NETLISTS = $(TILE_FLAT_DIR)/tia_tile.v $(TILE_FLAT_DIR)/tia_channel.v
 TILE_FLAT_ENV = FLAT_SDC=$(TILE_ROOT)/constraints/tia_tile.sdc FLAT_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
-	FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
-	FLAT_CHANNEL_NETLIST=$(TILE_CHANNEL_RESULTS)/6_final.v FLAT_CHANNEL_SPEF=$(TILE_CHANNEL_RESULTS)/6_final.spef
+	FLAT_TILE_NETLIST=$(TILE_FLAT_DIR)/tia_tile.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
+	FLAT_CHANNEL_NETLIST=$(TILE_FLAT_DIR)/tia_channel.v FLAT_CHANNEL_SPEF=$(TILE_CHANNEL_RESULTS)/6_final.spef
+
+# Write both levels' netlists with their antenna diodes, which the parasitics name
+$(TILE_FLAT_DIR)/tia_tile.v: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ROOT)/scripts/flat_netlist.tcl | $(TILE_FLAT_DIR)
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ openroad -no_splash -exit -threads 2 $(TILE_ROOT)/scripts/flat_netlist.tcl
+
+$(TILE_FLAT_DIR)/tia_channel.v: $(TILE_CHANNEL_RESULTS)/6_final.odb $(TILE_ROOT)/scripts/flat_netlist.tcl | $(TILE_FLAT_DIR)
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ openroad -no_splash -exit -threads 2 $(TILE_ROOT)/scripts/flat_netlist.tcl
 TILE_JUDGE = tclsh $(TILE_ROOT)/scripts/tile_judge.tcl
 
 # Run flat sessions of one script for each mode and corner named in the shell
@@ -122,7 +130,7 @@ TILE_FLAT_SESSIONS = for mode in $$modes; do for corner in $$corners; do \
 # Setup and hold in every mode at both corners, judged on the paths between
 # registers. Port paths are reported too, but their budgets count from the
 # tile's own registers, which sign-off judges at the tile.
-tia_tile-flat: | $(TILE_FLAT_DIR)
+tia_tile-flat: $(TILE_FLAT_NETLISTS) | $(TILE_FLAT_DIR)
 	script=tile_flat_timing.tcl stem=timing modes="func shift" corners="slow fast"; $(TILE_FLAT_SESSIONS)
 	$(TILE_JUDGE) -limit 'setup_worst_top_ns >= 0' -limit 'setup_worst_partitions_ns >= 0' \
 		-limit 'hold_worst_top_ns >= 0' -limit 'hold_worst_partitions_ns >= 0' -- \
@@ -130,7 +138,7 @@ tia_tile-flat: | $(TILE_FLAT_DIR)
 
 # Core clock insertion and skew from the tile pin to every flop and SRAM, judged
 # at the slow corner and reported at the fast one for the chip's balancing
-tia_tile-clocks: | $(TILE_FLAT_DIR)
+tia_tile-clocks: $(TILE_FLAT_NETLISTS) | $(TILE_FLAT_DIR)
 	script=tile_core_clock.tcl stem=clocks modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
 	$(TILE_JUDGE) -limit 'insertion_ns <= 5.1' -limit 'skew_ns <= 0.8' -limit 'u_channel*_skew_ns <= 0.5' \
 		-limit 'u_channel*_pin_ns <= 2.0' -- $(TILE_FLAT_DIR)/clocks_func_slow.rpt
@@ -141,7 +149,7 @@ TILE_LANE_SKEW_LIMIT = 0.2
 TILE_LANE_INSERTION_LIMIT = 2.7
 TILE_LANE_SPREAD_LIMIT = 0.4
 TILE_LANES_RUN ?= the build in $(or $(BUILD),build)
-tia_tile-lanes: | $(TILE_FLAT_DIR)
+tia_tile-lanes: $(TILE_FLAT_NETLISTS) | $(TILE_FLAT_DIR)
 	rm -f $(TILE_FLAT_DIR)/lanes_func_*_bits.rpt $(TILE_FLAT_DIR)/lanes_table.rst
 	export LANE_SKEW_LIMIT=$(TILE_LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(TILE_LANE_INSERTION_LIMIT) \
 		LANE_SPREAD_LIMIT=$(TILE_LANE_SPREAD_LIMIT); script=tile_lanes.tcl stem=lanes modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
