@@ -58,9 +58,9 @@ computed after synthesis of the top by ``flow/tia_tile/outline.tcl`` from the pa
 core is four partition widths plus three channels wide, and the south strip, one partition height and
 the north strip high. The north strip is the larger of the SRAM height with its halo plus a 160 um logic
 band and the top's cell area at 40% utilization over the core width. The band is set by routing, not by
-cell area, because every bus between the top and the partitions runs east and west through it. With this
-revision's partition (870.24 by 1296.54 um) the north strip is 309.96 um and the die is 3561.60 by
-1659.42 um.
+cell area, because every bus between the top and the partitions runs east and west through it. With the
+partition at its outline of RTL freeze (892.32 by 1,330.56 um) the north strip is 309.96 um and the die
+is 3,649.92 by 1,693.44 um (T7).
 
 .. list-table::
    :header-rows: 1
