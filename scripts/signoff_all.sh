@@ -4,14 +4,15 @@
 # The partition is built first. Its sign-off run and own checks then go beside
 # the tile's flow, and the tile's own checks beside the tile's sign-off run,
 # which waits for the partition's verdict (its levels check reads it).
-# SIGNOFF_CORES threads go to the flows and the tile's run, CHANNEL_SIGNOFF_CORES
-# to the partition's run beside the tile's flow.
+# SIGNOFF_CORES threads go to the flows, TILE_SIGNOFF_CORES to the tile's run
+# and CHANNEL_SIGNOFF_CORES to the partition's run beside the tile's flow.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 CORES=${SIGNOFF_CORES:-8}
 CHANNEL_CORES=${CHANNEL_SIGNOFF_CORES:-6}
+TILE_CORES_SIGNOFF=${TILE_SIGNOFF_CORES:-$CORES}
 LOGS="$BUILD/signoff_all"
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -75,7 +76,7 @@ tile_checks() {
 }
 tile_checks &
 checks_pid=$!
-step signoff_tile signoff run signoff/tia_tile.toml -j "$CORES" --record --out "$BUILD/signoff/tia_tile"
+step signoff_tile signoff run signoff/tia_tile.toml -j "$TILE_CORES_SIGNOFF" --record --out "$BUILD/signoff/tia_tile"
 wait "$checks_pid"
 
 # Count the steps. Each must have left a result: a missing one is a failure.
