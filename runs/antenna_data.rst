@@ -142,41 +142,6 @@ gates that partition outputs drive. The router's antenna repair after detailed r
 the figures, passed (``PASS antenna 1 of 1 items``). A trial tile with the same flow on P8's layout
 (views rewritten with the figures) passed the same check.
 
-Figures against the netlist
----------------------------
-
-Cells on the net of five partition pins, from P8's ``6_final.v`` and database, with each cell pin's area
-from the cell LEF. The netlist leaves out the antenna diodes, which are physical cells; the database
-holds them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Cells on its net
-     - Cell pin areas (um2)
-     - Abstract
-   * - ``lane_data[0]`` (in)
-     - ``input2655`` ``sg13g2_buf_1``/A
-     - gate 0.1807
-     - gate 0.1807
-   * - ``lane_data[17]`` (in)
-     - ``input2663`` ``sg13g2_buf_1``/A
-     - gate 0.1807
-     - gate 0.1807
-   * - ``csr_rdata[5]`` (out)
-     - ``output2766`` ``sg13g2_buf_1``/X
-     - diffusion 0.7086
-     - diffusion 0.7086
-   * - ``tb_count[17]`` (in)
-     - ``input2698`` ``sg13g2_buf_1``/A; ``ANTENNA_69`` and ``ANTENNA_70`` ``sg13g2_antennanp``/A
-     - gate 0.1807; diffusion 2.0154 each
-     - gate 0.1807, diffusion 4.0308
-   * - ``scan_in[1]`` (in)
-     - ``hold8228`` ``sg13g2_dlygate4sd3_1``/A
-     - gate 0.1092
-     - gate 0.1092
-
 Not run or not checked
 ----------------------
 

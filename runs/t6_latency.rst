@@ -1,5 +1,5 @@
-Pin to record latency across forwarded clock phases (draft)
-===========================================================
+Pin to record latency of T6 on P8 across forwarded clock phases
+===============================================================
 
 The requirements ask for a simulation with the four forwarded clocks at different phases that shows
 identical pin-to-record latency. The tile bench's case ``latency`` runs six sets of phases on the RTL,
