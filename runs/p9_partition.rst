@@ -1,9 +1,11 @@
 P9: partition at the outline of RTL freeze
 ==========================================
 
-P9 is the partition of the clean rebuild at commit 8390f9c: ``make signoff`` in a clean clone with an
-empty build folder, 8 threads for the flow and 5 for the sign-off run beside the tile's flow. Against
-P8 it changes three things.
+P9 is the partition of ``make signoff`` in a clean clone with an empty build folder, 8 threads for the
+flow and 5 for the sign-off run beside the tile's flow. It was built twice, from commits 8390f9c and
+6b25d27, which differ in no flow input. The second build gave the same router violation counts at
+every iteration, the same diodes and the same figures in every report and in sign-off, and its figures
+are the ones given here. Against P8 it changes three things.
 
 * The outline is fixed at freeze instead of being derived from synthesis: die 892.32 by 1,330.56 um,
   core 872.16 by 1,307.88 um (1,817 sites by 346 rows), which P7's routed cells and SRAMs fill to 52%.
@@ -17,7 +19,8 @@ P8 it changes three things.
 Flow
 ----
 
-The partition took 57 minutes to GDS, 40 of them in detailed routing.
+The partition took 37 minutes to GDS in the build of 6b25d27 (57 in that of 8390f9c, which shared the
+machine with other runs), most of it in detailed routing.
 
 ::
 
@@ -34,9 +37,9 @@ The partition took 57 minutes to GDS, 40 of them in detailed routing.
 Sign-off
 --------
 
-The whole run ended ``SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt,
-levels, faults, record``. The lock was not compared because the clean clone had no lock folder beside
-it; ``signoff lock`` in that clone passed once the folder was reachable.
+The whole run of 6b25d27 ended ``SIGNOFF PASS tia_channel: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``, with the lock compared, in 40 minutes at 5 threads (DRC 2,408 s). The run of
+8390f9c had ended the same way without the lock, which its clone could not reach.
 
 .. list-table::
    :header-rows: 1
