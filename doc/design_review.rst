@@ -28,8 +28,9 @@ test or run that covers it. Bench runs are named as ``bench/run`` (for example
      - serious
      - The entry-to-read path is bounded at 3.0 ns, and the read comes at the first core edge at least
        4.7 ns after the latest lane's write. A lap bit flags a stale read.
-     - ``tia_tile/test=phases``, ``tia_channel/test=latency``, the 3.0 ns bound in the partition's
-       constraints
+     - ``tia_tile/test=phases``, ``tia_channel/test=latency``, the four-phase latency runs on the RTL,
+       the routed netlist and the routed netlist with SDF (``make tia_tile-latency-rtl``, ``-netlist``,
+       ``-sdf``), the 3.0 ns bound in the partition's constraints
    * - DR-3
      - A register read of a bin hit every cycle met a write of that bin at the same edge, and a clear was
        overwritten one cycle later by a hit that had read the old value.
@@ -68,8 +69,9 @@ test or run that covers it. Bench runs are named as ``bench/run`` (for example
      - serious
      - The capture flops hang on their own ungated branch off the test mux, and the lane bits get
        matched delay.
-     - Lane report at both corners for all four instances (``make tia_tile-lanes``: capture flops at
-       0.917 ns slow, skew 0.013 ns) and the partition's hold at slow and fast (run P5)
+     - Lane report at both corners for all four instances (``make tia_tile-lanes``, run T7: capture
+       flops at 0.940 ns slow, skew 0.025 ns, lane hold +0.227 ns slow) and the partition's hold at slow
+       and fast (runs P5 to P9)
    * - DR-9
      - The lane tile pins fell inside the partition abstracts, and no row was near enough for the buffer
        that each tile port needs.

@@ -335,8 +335,9 @@ SDF on the top and the partition's on each of ``u_channel0`` to ``u_channel3``.
      - no, the diodes are not in the netlists. Each run's annotation errors (994 wires at slow, 940 at
        fast, three messages each) all name such a wire.
    * - SRAM delays
-     - no, the SDF's clock to output of 5.2 to 5.5 ns at slow is not read. The SRAM model keeps its own
-       1.0 ns clock to output.
+     - no, the SDF's clock to output of 5.2 to 5.5 ns at slow is not read. These runs compiled the
+       SRAM model with ``FUNCTIONAL``, whose branch has no clock-to-output delay at all; its 1.0 ns
+       lies in the other branch (T7 latency record).
    * - Timing checks (setup, hold, width, recovery)
      - no, Icarus runs none, so a violation would not show as an X
    * - Conditional paths (COND)

@@ -77,7 +77,7 @@ proc dotless_names {netlist} {
 }
 
 set plusargs [list +test=latency +latency_sets=$sets]
-set defines [list -DLATENCY_TAP]
+set defines [list -DFUNCTIONAL -DLATENCY_TAP]
 set tops [list tia_tile_tb]
 switch $run {
   rtl {
@@ -123,7 +123,11 @@ switch $run {
     set netlists [lmap netlist [routed_netlists $directory $tile_results $channel_results] {dotless_names $netlist}]
     set sources [concat $bench_files $netlists [list $directory/latency_sdf.v] $::cell_models $::sram_models]
     lappend tops latency_sdf
-    lappend defines -gspecify -ginterconnect
+
+    # Leave FUNCTIONAL undefined, so that the SRAM model takes its specify branch with 1.0 ns from
+    # clock to read data. Its FUNCTIONAL branch has no delay, and the edge FIFO's read register,
+    # clocked 80 ps after the macro, took the word of the same edge.
+    set defines [list -DLATENCY_TAP -gspecify -ginterconnect]
   }
 }
 
@@ -134,7 +138,7 @@ proc compile_latency {directory tops sources defines} {
     require_file $source
   }
   file delete $directory/sim.vvp
-  set command [list iverilog -g2012 -DFUNCTIONAL {*}$defines -o $directory/sim.vvp]
+  set command [list iverilog -g2012 {*}$defines -o $directory/sim.vvp]
   foreach top $tops {
     lappend command -s $top
   }
