@@ -11,11 +11,12 @@ specified in "Interface", and the design in "Cascara-TIA tile".
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from a checkout and writes them to ``build/handoff/`` (the
-variable ``BUILD`` moves ``build/``). They come from the routed tile after its setup ECO, whose results
-are in ``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/``. ``make signoff`` builds both levels
-to that point first. Each Liberty view is written in an OpenROAD session that loads only its own
-corner.
+``make`` (target ``views``) writes the hand-off views of the routed tile to ``build/handoff/`` (the
+variable ``BUILD`` moves ``build/``). They come from the tile after its setup ECO, whose results are in
+``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/``. The target does not build the layout.
+``make signoff`` builds both levels to that point and then writes the views. You can also run
+``make tia_channel-gds`` and then ``make tia_tile-eco`` before ``make``. Each Liberty view is written in
+an OpenROAD session that loads only its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,149 @@ corner.
    * - ``tia_tile.gds``
      - Tile layout, with the partitions' and SRAMs' layouts merged
    * - ``tia_tile.lef``
-     - Tile abstract, supply pins on TopMetal2
+     - Tile abstract, all routing layers blocked, supply pins on TopMetal2, antenna figures on the
+       signal pins
    * - ``tia_tile_slow.lib``, ``tia_tile_typ.lib``, ``tia_tile_fast.lib``
-     - Tile timing views at the three corners, from the extracted layout
+     - Tile timing views at the three corners, from the extracted layout in mode ``func``, with each
+       clock counted from an ideal edge at its tile pin
    * - ``tia_tile.v``
      - Tile netlist. Each partition is an instance of ``tia_channel``, whose netlist is the
        partition's own ``6_final.v``.
    * - ``tia_tile.spef``
-     - Parasitics of the tile's own nets. The partition's ``6_final.spef`` covers the inside of each
-       partition.
+     - Parasitics of the tile's own nets, nominal extraction. The partition's ``6_final.spef`` covers
+       the inside of each partition.
    * - ``tia_tile_func.sdc``, ``tia_tile_shift.sdc``
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes, with all computed budgets resolved, so
+       that they need no project script
 
-The partition's own abstract, timing views and GDS are built by ``make tia_channel-views`` into
+The partition's abstract, timing views and GDS are built by ``make tia_channel-views`` into
 ``build/views/tia_channel/``.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −40 C, with the SRAM's
-view at −55 C). Timing is closed at slow, and hold also at fast.
+view at −55 C). Timing is closed at slow, and hold also at fast. Sign-off scales the extracted
+capacitance by 1.12 at slow and 0.88 at fast, with resistance unscaled. The timing views and the flat
+checks below read the SPEF files with the same scales, so apply them too when you time the tile from
+``tia_tile.spef``.
 
-``make tia_tile-flat`` times setup and hold across the hierarchy in both
-modes at slow and fast, on both levels' netlists and SPEF. ``make tia_tile-clocks`` reports core clock
-insertion and skew, and ``make tia_tile-lanes`` the skew, insertion and data spread of every lane.
+Every signal pin of the abstract carries antenna figures, written from the routed database. The gate
+area (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and the diffusion area (``ANTENNADIFFAREA``)
+are summed over the cell pins on the pin's net inside the tile, antenna diodes included. The partial
+metal and cut areas (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``) are given by layer from
+the net's routed wires, without the router's patch rectangles. Your chip's antenna repair and check
+therefore see the gates and diodes behind each tile pin.
+
+``make tia_tile-flat`` times setup and hold across the hierarchy in both modes at slow and fast, on both
+levels' routed netlists (written with their antenna diodes) and their extraction. ``make
+tia_tile-clocks`` gives the core clock figures and ``make tia_tile-lanes`` the lane figures described
+below.
+
+Comparison with the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` holds the views to the layout that they come from and writes its reports to
+``build/handoff_compare/``. Each Liberty view is compared with flat timing of the tile at its corner,
+which is the tile's netlist and parasitics with the routed partition's netlist and parasitics in each of
+the four instances. The partition's views are not used, and the comparison therefore covers them as
+well. For each clock and check, the three ports with least slack under the tile's constraints are
+compared on both data edges. Flat timing is taken as the views are written, in mode ``func``,
+without derates or clock source latency, with the clock pins undriven and the data inputs driven by
+``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - View figure
+     - Flat figure
+   * - Input setup
+     - ``setup_rising`` constraint
+     - Data delay from the pin less clock latency, plus the flop's setup time
+   * - Input hold
+     - ``hold_rising`` constraint
+     - Clock latency less data delay from the pin, plus the flop's hold time
+   * - Clock to output
+     - ``rising_edge`` table at the port's 10 fF load plus the view pin's capacitance
+     - Latest arrival at the port after the clock edge at its pin
+
+A view passes when every compared figure lies within 20 ps of flat timing. The tolerance is under half
+of the 0.05 ns hold uncertainty, because that uncertainty is the only margin that a hold analysis at the
+chip keeps at the tile's ports. The abstract passes when its macro name and size match the die, every
+block pin appears in it with its direction, layer and rectangles, the supply pins lie on TopMetal2 with
+the layout's TopMetal2 rectangles, and it has no pin that the layout lacks. The same target traces the
+140 lane pins (Lane pin order below). The comparison of T7 with P9 in each instance gave the following
+results.
+
+.. Generated by scripts/handoff_tables.tcl from the reports of make handoff-compare
+
+.. list-table:: Timing views of T7 with P9 in each instance against flat timing in mode func, tolerance 0.020 ns
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Arcs compared
+     - Largest difference, view less flat (ns)
+     - At port
+   * - slow
+     - Input setup
+     - 34
+     - +0.0041
+     - ``lane0_data[13]`` (fwd_clk0)
+   * - slow
+     - Input hold
+     - 34
+     - -0.0034
+     - ``lane3_data[10]`` (fwd_clk3)
+   * - slow
+     - Clock to output
+     - 12
+     - -0.0003
+     - ``reg_rdata[0]`` (cfg_clk)
+   * - typical
+     - Input setup
+     - 34
+     - +0.0020
+     - ``lane0_data[13]`` (fwd_clk0)
+   * - typical
+     - Input hold
+     - 34
+     - -0.0015
+     - ``lane2_data[11]`` (fwd_clk2)
+   * - typical
+     - Clock to output
+     - 12
+     - -0.0003
+     - ``reg_rdata[0]`` (cfg_clk)
+   * - fast
+     - Input setup
+     - 34
+     - +0.0015
+     - ``lane0_data[13]`` (fwd_clk0)
+   * - fast
+     - Input hold
+     - 34
+     - -0.0010
+     - ``lane0_data[10]`` (fwd_clk0)
+   * - fast
+     - Clock to output
+     - 12
+     - -0.0003
+     - ``reg_rdata[0]`` (cfg_clk)
+
+The abstract matched the layout with no mismatch. The macro is 3,649.920 by 1,693.440 um, as the die,
+and the comparison covered 404 signal pins and 45 supply shapes on TopMetal2. All 140 lane pins lay
+in their slots. Each figure above is within 5 ps of flat timing, against the 20 ps tolerance.
+
+The comparison leaves out the following:
+
+* the scan ports, since the views are written in mode ``func``, where ``scan_en`` holds every chain in
+  capture and the scan ports carry no data,
+* output hold, since the views carry only the latest clock-to-output delay,
+* paths under a ``set_max_delay`` bound (the resets and the crossings), which are held to the bound
+  and not to a clock edge,
+* every port beyond the three with least slack for each clock and check,
+* the antenna figures of the abstract,
+* the shift-mode constraints, the GDS, the netlist and the SPEF.
 
 Outline and pins
 ----------------
@@ -54,13 +177,18 @@ Outline and pins
 The four partitions stand in a row, partition 0 (``u_channel0``) at the west, all in orientation R0 and
 separated by channels of 20.16 um. A strip of 8 rows (30.24 um) along the south edge holds the lane
 port buffers, and a strip along the north edge holds the top's logic and its two SRAMs. The outline is
-computed after synthesis of the top by ``flow/tia_tile/outline.tcl`` from the partition's abstract. The
-core is four partition widths plus three channels wide, and the south strip, one partition height and
-the north strip high. The north strip is the larger of the SRAM height with its halo plus a 160 um logic
-band and the top's cell area at 40% utilization over the core width. The band is set by routing, not by
-cell area, because every bus between the top and the partitions runs east and west through it. With the
-partition at its outline of RTL freeze (892.32 by 1,330.56 um) the north strip is 309.96 um and the die
-is 3,649.92 by 1,693.44 um (T7).
+computed after synthesis of the top. ``make tia_tile-outline`` runs ``flow/tia_tile/outline.tcl``,
+which reads the partition's size from its abstract and the top's cells from the synthesized netlist, and
+writes the die and core boxes to ``outline.mk`` in the tile's work folder (``build/flow/tia_tile/``).
+The tile's flow settings read that file, and a changed outline restarts the floorplan. The core is four
+partition widths plus three channels wide, and the south strip, one partition height and the north
+strip high. The north strip takes the larger of two heights, rounded up to whole rows. One is the SRAM
+height with its halo plus a 160 um logic band. The other is the height at which the top's expected cells
+(synthesized cells plus 18% for trees and repairs, scan flops, port buffers and 200 hold cells) fill
+the strip beside the SRAMs to 40%. The band is set by routing, not by cell area, because every bus
+between the top and the partitions runs east and west through it. Margins of 10.08 um (whole sites) and
+11.34 um (whole rows) surround the core. With the partition at its outline of RTL freeze (892.32 by
+1,330.56 um) the north strip is 309.96 um and the die is 3,649.92 by 1,693.44 um (T7).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +260,159 @@ so the partition's order is the same.
 
 Data bit b sits in slot b + 1 for b up to 15, and in slot b + 2 from 16 on. The slot s lies
 (s − 17) x 3.36 um from the forwarded clock pin.
+
+``make handoff-compare`` traces each lane pin of the layout through its port buffer to the partition
+pin that it feeds, checks its slot, and writes all 140 lane pins west to east to
+``build/handoff_compare/lane_pins.tsv``. The table below is generated from that file for T7. It gives
+each pin's port, its layer, the position of its centre from the die's lower left corner (x and y in um),
+the partition instance and pin that it feeds, and its slot in the group.
+
+.. Generated by scripts/handoff_tables.tcl from the reports of make handoff-compare
+
+======================  =======  =========  =======  ================  ===================  ====
+Port                    Layer    x (um)     y (um)   Partition         Partition pin        Slot
+======================  =======  =========  =======  ================  ===================  ====
+``lane0_marker``        Metal2   399.360    0.500    ``u_channel0``    ``lane_marker``      0
+``lane0_data[0]``       Metal2   402.720    0.500    ``u_channel0``    ``lane_data[0]``     1
+``lane0_data[1]``       Metal2   406.080    0.500    ``u_channel0``    ``lane_data[1]``     2
+``lane0_data[2]``       Metal2   409.440    0.500    ``u_channel0``    ``lane_data[2]``     3
+``lane0_data[3]``       Metal2   412.800    0.500    ``u_channel0``    ``lane_data[3]``     4
+``lane0_data[4]``       Metal2   416.160    0.500    ``u_channel0``    ``lane_data[4]``     5
+``lane0_data[5]``       Metal2   419.520    0.500    ``u_channel0``    ``lane_data[5]``     6
+``lane0_data[6]``       Metal2   422.880    0.500    ``u_channel0``    ``lane_data[6]``     7
+``lane0_data[7]``       Metal2   426.240    0.500    ``u_channel0``    ``lane_data[7]``     8
+``lane0_data[8]``       Metal2   429.600    0.500    ``u_channel0``    ``lane_data[8]``     9
+``lane0_data[9]``       Metal2   432.960    0.500    ``u_channel0``    ``lane_data[9]``     10
+``lane0_data[10]``      Metal2   436.320    0.500    ``u_channel0``    ``lane_data[10]``    11
+``lane0_data[11]``      Metal2   439.680    0.500    ``u_channel0``    ``lane_data[11]``    12
+``lane0_data[12]``      Metal2   443.040    0.500    ``u_channel0``    ``lane_data[12]``    13
+``lane0_data[13]``      Metal2   446.400    0.500    ``u_channel0``    ``lane_data[13]``    14
+``lane0_data[14]``      Metal2   449.760    0.500    ``u_channel0``    ``lane_data[14]``    15
+``lane0_data[15]``      Metal2   453.120    0.500    ``u_channel0``    ``lane_data[15]``    16
+``fwd_clk0``            Metal2   456.480    0.500    ``u_channel0``    ``fwd_clk``          17
+``lane0_data[16]``      Metal2   459.840    0.500    ``u_channel0``    ``lane_data[16]``    18
+``lane0_data[17]``      Metal2   463.200    0.500    ``u_channel0``    ``lane_data[17]``    19
+``lane0_data[18]``      Metal2   466.560    0.500    ``u_channel0``    ``lane_data[18]``    20
+``lane0_data[19]``      Metal2   469.920    0.500    ``u_channel0``    ``lane_data[19]``    21
+``lane0_data[20]``      Metal2   473.280    0.500    ``u_channel0``    ``lane_data[20]``    22
+``lane0_data[21]``      Metal2   476.640    0.500    ``u_channel0``    ``lane_data[21]``    23
+``lane0_data[22]``      Metal2   480.000    0.500    ``u_channel0``    ``lane_data[22]``    24
+``lane0_data[23]``      Metal2   483.360    0.500    ``u_channel0``    ``lane_data[23]``    25
+``lane0_data[24]``      Metal2   486.720    0.500    ``u_channel0``    ``lane_data[24]``    26
+``lane0_data[25]``      Metal2   490.080    0.500    ``u_channel0``    ``lane_data[25]``    27
+``lane0_data[26]``      Metal2   493.440    0.500    ``u_channel0``    ``lane_data[26]``    28
+``lane0_data[27]``      Metal2   496.800    0.500    ``u_channel0``    ``lane_data[27]``    29
+``lane0_data[28]``      Metal2   500.160    0.500    ``u_channel0``    ``lane_data[28]``    30
+``lane0_data[29]``      Metal2   503.520    0.500    ``u_channel0``    ``lane_data[29]``    31
+``lane0_data[30]``      Metal2   506.880    0.500    ``u_channel0``    ``lane_data[30]``    32
+``lane0_data[31]``      Metal2   510.240    0.500    ``u_channel0``    ``lane_data[31]``    33
+``fwd_rst_n0``          Metal2   513.600    0.500    ``u_channel0``    ``fwd_rst_n``        34
+``lane1_marker``        Metal2   1311.840   0.500    ``u_channel1``    ``lane_marker``      0
+``lane1_data[0]``       Metal2   1315.200   0.500    ``u_channel1``    ``lane_data[0]``     1
+``lane1_data[1]``       Metal2   1318.560   0.500    ``u_channel1``    ``lane_data[1]``     2
+``lane1_data[2]``       Metal2   1321.920   0.500    ``u_channel1``    ``lane_data[2]``     3
+``lane1_data[3]``       Metal2   1325.280   0.500    ``u_channel1``    ``lane_data[3]``     4
+``lane1_data[4]``       Metal2   1328.640   0.500    ``u_channel1``    ``lane_data[4]``     5
+``lane1_data[5]``       Metal2   1332.000   0.500    ``u_channel1``    ``lane_data[5]``     6
+``lane1_data[6]``       Metal2   1335.360   0.500    ``u_channel1``    ``lane_data[6]``     7
+``lane1_data[7]``       Metal2   1338.720   0.500    ``u_channel1``    ``lane_data[7]``     8
+``lane1_data[8]``       Metal2   1342.080   0.500    ``u_channel1``    ``lane_data[8]``     9
+``lane1_data[9]``       Metal2   1345.440   0.500    ``u_channel1``    ``lane_data[9]``     10
+``lane1_data[10]``      Metal2   1348.800   0.500    ``u_channel1``    ``lane_data[10]``    11
+``lane1_data[11]``      Metal2   1352.160   0.500    ``u_channel1``    ``lane_data[11]``    12
+``lane1_data[12]``      Metal2   1355.520   0.500    ``u_channel1``    ``lane_data[12]``    13
+``lane1_data[13]``      Metal2   1358.880   0.500    ``u_channel1``    ``lane_data[13]``    14
+``lane1_data[14]``      Metal2   1362.240   0.500    ``u_channel1``    ``lane_data[14]``    15
+``lane1_data[15]``      Metal2   1365.600   0.500    ``u_channel1``    ``lane_data[15]``    16
+``fwd_clk1``            Metal2   1368.960   0.500    ``u_channel1``    ``fwd_clk``          17
+``lane1_data[16]``      Metal2   1372.320   0.500    ``u_channel1``    ``lane_data[16]``    18
+``lane1_data[17]``      Metal2   1375.680   0.500    ``u_channel1``    ``lane_data[17]``    19
+``lane1_data[18]``      Metal2   1379.040   0.500    ``u_channel1``    ``lane_data[18]``    20
+``lane1_data[19]``      Metal2   1382.400   0.500    ``u_channel1``    ``lane_data[19]``    21
+``lane1_data[20]``      Metal2   1385.760   0.500    ``u_channel1``    ``lane_data[20]``    22
+``lane1_data[21]``      Metal2   1389.120   0.500    ``u_channel1``    ``lane_data[21]``    23
+``lane1_data[22]``      Metal2   1392.480   0.500    ``u_channel1``    ``lane_data[22]``    24
+``lane1_data[23]``      Metal2   1395.840   0.500    ``u_channel1``    ``lane_data[23]``    25
+``lane1_data[24]``      Metal2   1399.200   0.500    ``u_channel1``    ``lane_data[24]``    26
+``lane1_data[25]``      Metal2   1402.560   0.500    ``u_channel1``    ``lane_data[25]``    27
+``lane1_data[26]``      Metal2   1405.920   0.500    ``u_channel1``    ``lane_data[26]``    28
+``lane1_data[27]``      Metal2   1409.280   0.500    ``u_channel1``    ``lane_data[27]``    29
+``lane1_data[28]``      Metal2   1412.640   0.500    ``u_channel1``    ``lane_data[28]``    30
+``lane1_data[29]``      Metal2   1416.000   0.500    ``u_channel1``    ``lane_data[29]``    31
+``lane1_data[30]``      Metal2   1419.360   0.500    ``u_channel1``    ``lane_data[30]``    32
+``lane1_data[31]``      Metal2   1422.720   0.500    ``u_channel1``    ``lane_data[31]``    33
+``fwd_rst_n1``          Metal2   1426.080   0.500    ``u_channel1``    ``fwd_rst_n``        34
+``lane2_marker``        Metal2   2224.320   0.500    ``u_channel2``    ``lane_marker``      0
+``lane2_data[0]``       Metal2   2227.680   0.500    ``u_channel2``    ``lane_data[0]``     1
+``lane2_data[1]``       Metal2   2231.040   0.500    ``u_channel2``    ``lane_data[1]``     2
+``lane2_data[2]``       Metal2   2234.400   0.500    ``u_channel2``    ``lane_data[2]``     3
+``lane2_data[3]``       Metal2   2237.760   0.500    ``u_channel2``    ``lane_data[3]``     4
+``lane2_data[4]``       Metal2   2241.120   0.500    ``u_channel2``    ``lane_data[4]``     5
+``lane2_data[5]``       Metal2   2244.480   0.500    ``u_channel2``    ``lane_data[5]``     6
+``lane2_data[6]``       Metal2   2247.840   0.500    ``u_channel2``    ``lane_data[6]``     7
+``lane2_data[7]``       Metal2   2251.200   0.500    ``u_channel2``    ``lane_data[7]``     8
+``lane2_data[8]``       Metal2   2254.560   0.500    ``u_channel2``    ``lane_data[8]``     9
+``lane2_data[9]``       Metal2   2257.920   0.500    ``u_channel2``    ``lane_data[9]``     10
+``lane2_data[10]``      Metal2   2261.280   0.500    ``u_channel2``    ``lane_data[10]``    11
+``lane2_data[11]``      Metal2   2264.640   0.500    ``u_channel2``    ``lane_data[11]``    12
+``lane2_data[12]``      Metal2   2268.000   0.500    ``u_channel2``    ``lane_data[12]``    13
+``lane2_data[13]``      Metal2   2271.360   0.500    ``u_channel2``    ``lane_data[13]``    14
+``lane2_data[14]``      Metal2   2274.720   0.500    ``u_channel2``    ``lane_data[14]``    15
+``lane2_data[15]``      Metal2   2278.080   0.500    ``u_channel2``    ``lane_data[15]``    16
+``fwd_clk2``            Metal2   2281.440   0.500    ``u_channel2``    ``fwd_clk``          17
+``lane2_data[16]``      Metal2   2284.800   0.500    ``u_channel2``    ``lane_data[16]``    18
+``lane2_data[17]``      Metal2   2288.160   0.500    ``u_channel2``    ``lane_data[17]``    19
+``lane2_data[18]``      Metal2   2291.520   0.500    ``u_channel2``    ``lane_data[18]``    20
+``lane2_data[19]``      Metal2   2294.880   0.500    ``u_channel2``    ``lane_data[19]``    21
+``lane2_data[20]``      Metal2   2298.240   0.500    ``u_channel2``    ``lane_data[20]``    22
+``lane2_data[21]``      Metal2   2301.600   0.500    ``u_channel2``    ``lane_data[21]``    23
+``lane2_data[22]``      Metal2   2304.960   0.500    ``u_channel2``    ``lane_data[22]``    24
+``lane2_data[23]``      Metal2   2308.320   0.500    ``u_channel2``    ``lane_data[23]``    25
+``lane2_data[24]``      Metal2   2311.680   0.500    ``u_channel2``    ``lane_data[24]``    26
+``lane2_data[25]``      Metal2   2315.040   0.500    ``u_channel2``    ``lane_data[25]``    27
+``lane2_data[26]``      Metal2   2318.400   0.500    ``u_channel2``    ``lane_data[26]``    28
+``lane2_data[27]``      Metal2   2321.760   0.500    ``u_channel2``    ``lane_data[27]``    29
+``lane2_data[28]``      Metal2   2325.120   0.500    ``u_channel2``    ``lane_data[28]``    30
+``lane2_data[29]``      Metal2   2328.480   0.500    ``u_channel2``    ``lane_data[29]``    31
+``lane2_data[30]``      Metal2   2331.840   0.500    ``u_channel2``    ``lane_data[30]``    32
+``lane2_data[31]``      Metal2   2335.200   0.500    ``u_channel2``    ``lane_data[31]``    33
+``fwd_rst_n2``          Metal2   2338.560   0.500    ``u_channel2``    ``fwd_rst_n``        34
+``lane3_marker``        Metal2   3136.800   0.500    ``u_channel3``    ``lane_marker``      0
+``lane3_data[0]``       Metal2   3140.160   0.500    ``u_channel3``    ``lane_data[0]``     1
+``lane3_data[1]``       Metal2   3143.520   0.500    ``u_channel3``    ``lane_data[1]``     2
+``lane3_data[2]``       Metal2   3146.880   0.500    ``u_channel3``    ``lane_data[2]``     3
+``lane3_data[3]``       Metal2   3150.240   0.500    ``u_channel3``    ``lane_data[3]``     4
+``lane3_data[4]``       Metal2   3153.600   0.500    ``u_channel3``    ``lane_data[4]``     5
+``lane3_data[5]``       Metal2   3156.960   0.500    ``u_channel3``    ``lane_data[5]``     6
+``lane3_data[6]``       Metal2   3160.320   0.500    ``u_channel3``    ``lane_data[6]``     7
+``lane3_data[7]``       Metal2   3163.680   0.500    ``u_channel3``    ``lane_data[7]``     8
+``lane3_data[8]``       Metal2   3167.040   0.500    ``u_channel3``    ``lane_data[8]``     9
+``lane3_data[9]``       Metal2   3170.400   0.500    ``u_channel3``    ``lane_data[9]``     10
+``lane3_data[10]``      Metal2   3173.760   0.500    ``u_channel3``    ``lane_data[10]``    11
+``lane3_data[11]``      Metal2   3177.120   0.500    ``u_channel3``    ``lane_data[11]``    12
+``lane3_data[12]``      Metal2   3180.480   0.500    ``u_channel3``    ``lane_data[12]``    13
+``lane3_data[13]``      Metal2   3183.840   0.500    ``u_channel3``    ``lane_data[13]``    14
+``lane3_data[14]``      Metal2   3187.200   0.500    ``u_channel3``    ``lane_data[14]``    15
+``lane3_data[15]``      Metal2   3190.560   0.500    ``u_channel3``    ``lane_data[15]``    16
+``fwd_clk3``            Metal2   3193.920   0.500    ``u_channel3``    ``fwd_clk``          17
+``lane3_data[16]``      Metal2   3197.280   0.500    ``u_channel3``    ``lane_data[16]``    18
+``lane3_data[17]``      Metal2   3200.640   0.500    ``u_channel3``    ``lane_data[17]``    19
+``lane3_data[18]``      Metal2   3204.000   0.500    ``u_channel3``    ``lane_data[18]``    20
+``lane3_data[19]``      Metal2   3207.360   0.500    ``u_channel3``    ``lane_data[19]``    21
+``lane3_data[20]``      Metal2   3210.720   0.500    ``u_channel3``    ``lane_data[20]``    22
+``lane3_data[21]``      Metal2   3214.080   0.500    ``u_channel3``    ``lane_data[21]``    23
+``lane3_data[22]``      Metal2   3217.440   0.500    ``u_channel3``    ``lane_data[22]``    24
+``lane3_data[23]``      Metal2   3220.800   0.500    ``u_channel3``    ``lane_data[23]``    25
+``lane3_data[24]``      Metal2   3224.160   0.500    ``u_channel3``    ``lane_data[24]``    26
+``lane3_data[25]``      Metal2   3227.520   0.500    ``u_channel3``    ``lane_data[25]``    27
+``lane3_data[26]``      Metal2   3230.880   0.500    ``u_channel3``    ``lane_data[26]``    28
+``lane3_data[27]``      Metal2   3234.240   0.500    ``u_channel3``    ``lane_data[27]``    29
+``lane3_data[28]``      Metal2   3237.600   0.500    ``u_channel3``    ``lane_data[28]``    30
+``lane3_data[29]``      Metal2   3240.960   0.500    ``u_channel3``    ``lane_data[29]``    31
+``lane3_data[30]``      Metal2   3244.320   0.500    ``u_channel3``    ``lane_data[30]``    32
+``lane3_data[31]``      Metal2   3247.680   0.500    ``u_channel3``    ``lane_data[31]``    33
+``fwd_rst_n3``          Metal2   3251.040   0.500    ``u_channel3``    ``fwd_rst_n``        34
+======================  =======  =========  =======  ================  ===================  ====
 
 Clocks and constraints
 ----------------------
@@ -222,6 +503,166 @@ at the root of each forwarded clock tree (in the partitions) and of the ``cfg_cl
 then selects ``core_clk``. The shift constraints hold ``fwd_clk0`` to ``fwd_clk3`` at 0, so keep the
 forwarded clocks stopped during shift.
 
+Core clock figures for balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tia_tile-clocks`` times the flat tile in mode ``func`` at the slow and fast corners and writes
+``build/flat/tia_tile/clocks_func_slow.rpt`` and ``clocks_func_fast.rpt``. The sinks are the register
+clock pins that ``core_clk`` reaches, without the clock gates, and the ``A_CLK`` and ``B_CLK`` pins of
+the 14 SRAMs. Insertion is the latest arrival at a sink with the 5% late derate. The earliest and latest
+sinks are taken at their nominal arrival, the mean of the early and late arrival with derates. Skew is
+the spread of nominal arrivals, across the tile and within each partition. The arrival at a partition's
+clock pin is the latest arrival with derates at the first cells behind that pin. The target judges the
+slow corner against 5.1 ns of insertion, 0.8 ns of skew across the tile, 0.5 ns within a partition and
+2.0 ns to the partition pins. The fast corner is reported for balancing and not judged. The typical
+corner is not timed. The figures of T7 with P9 in each instance are as follows.
+
+.. list-table:: Core clock of T7 with P9 in each instance, flat tile in mode func (``make tia_tile-clocks``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ns)
+     - Limit at slow
+     - Slow
+     - Fast
+   * - Insertion to the latest sink, with derates
+     - 5.1
+     - 4.186
+     - 1.723
+   * - Earliest sink, nominal arrival
+     - 
+     - 3.399 (``u_channel1``)
+     - 1.429 (``u_channel1``)
+   * - Latest sink, nominal arrival
+     - 
+     - 3.987 (top)
+     - 1.641 (top)
+   * - Skew across the tile
+     - 0.8
+     - 0.587
+     - 0.211
+   * - Skew within a partition, each instance
+     - 0.5
+     - 0.242
+     - 0.118
+   * - Skew of the top's own sinks
+     - 
+     - 0.424
+     - 0.183
+   * - Arrival at the partition clock pins, ``u_channel0`` to ``u_channel3``
+     - 2.0
+     - 1.879, 1.864, 1.910, 1.914
+     - 0.764, 0.757, 0.775, 0.773
+   * - Nominal arrivals inside ``u_channel0`` to ``u_channel3``
+     - 
+     - 3.399 to 3.683
+     - 1.429 to 1.563
+
+The sinks are 9,730 clock pins, of which 28 are SRAM clock pins (``A_CLK`` and ``B_CLK`` of the 14
+SRAMs). The earliest sinks are record-queue and interpolator registers of ``u_channel1``, and the latest
+are skew-histogram and stream-merge registers in the top.
+
+Forwarded-clock lanes
+---------------------
+
+Each forwarded clock drives a separate tree inside its partition. The 33 capture flops of a lane (32
+data bits and the marker) sit on an ungated branch straight off the test clock mux. In every instance
+and at both corners, the capture flops of a lane must lie within 0.2 ns of each other, the forwarded
+clock's insertion must stay within 2.7 ns, and the pin-to-flop data delay must spread by no more than
+0.4 ns across the lane.
+
+``make tia_tile-lanes`` times the flat tile in mode ``func`` at the slow and fast corners, with the
+routed partition in each of the four instances. The figures are defined as follows.
+
+* Skew is the nominal arrival of the forwarded clock at a capture flop, the mean of its early and late
+  arrival with 5% derates, less the earliest such arrival in the lane.
+* Insertion is the latest arrival with derates, at each capture flop and at the latest sink of the
+  whole forwarded-clock tree.
+* The data delay of a bit runs from its tile pin to the D pin of its capture flop, earliest and latest,
+  with derates.
+* Data spread is the latest data delay of a bit less the earliest data delay in the lane.
+
+The target fails on a lane without 33 capture flops and judges each lane's capture skew, data spread
+and whole-tree insertion against the limits. It writes one row for each instance, lane bit and corner,
+with the bit's hold slack, to ``build/flat/tia_tile/lanes_func_slow_bits.rpt`` and
+``lanes_func_fast_bits.rpt``, the lane summaries to ``lanes_func_slow.rpt`` and ``lanes_func_fast.rpt``,
+and the table below to ``lanes_table.rst``. An excerpt of the bit report is kept with the run records
+in ``runs/``. The table gives the worst lane bit of each figure for T7 with P9 in each instance.
+
+.. Generated by scripts/lane_table.tcl from lanes_func_slow_bits.rpt, lanes_func_fast_bits.rpt
+
+.. list-table:: Forwarded-clock lanes of T7 with P9 in each instance, flat tile in mode func, worst lane bit in parentheses
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Skew (ns), at most 0.2
+     - Insertion at the capture flops (ns), at most 2.7
+     - Earliest data delay (ns)
+     - Latest data delay (ns)
+     - Data spread (ns), at most 0.4
+   * - ``u_channel0``
+     - slow
+     - 0.025 (data[10])
+     - 0.940 (data[6])
+     - 0.201 (data[18])
+     - 0.265 (data[1])
+     - 0.064 (data[1])
+   * - ``u_channel0``
+     - fast
+     - 0.010 (data[7])
+     - 0.381 (data[7])
+     - 0.083 (data[18])
+     - 0.106 (data[1])
+     - 0.023 (data[1])
+   * - ``u_channel1``
+     - slow
+     - 0.025 (data[10])
+     - 0.940 (data[5])
+     - 0.201 (data[18])
+     - 0.265 (data[1])
+     - 0.064 (data[1])
+   * - ``u_channel1``
+     - fast
+     - 0.010 (data[7])
+     - 0.381 (data[7])
+     - 0.083 (data[18])
+     - 0.106 (data[1])
+     - 0.023 (data[1])
+   * - ``u_channel2``
+     - slow
+     - 0.025 (data[10])
+     - 0.940 (data[7])
+     - 0.202 (data[14])
+     - 0.265 (data[1])
+     - 0.063 (data[1])
+   * - ``u_channel2``
+     - fast
+     - 0.010 (data[7])
+     - 0.381 (data[7])
+     - 0.083 (data[21])
+     - 0.106 (data[1])
+     - 0.023 (data[1])
+   * - ``u_channel3``
+     - slow
+     - 0.025 (data[10])
+     - 0.940 (data[5])
+     - 0.201 (data[18])
+     - 0.265 (data[1])
+     - 0.063 (data[1])
+   * - ``u_channel3``
+     - fast
+     - 0.010 (data[7])
+     - 0.381 (data[7])
+     - 0.083 (data[18])
+     - 0.106 (data[1])
+     - 0.023 (data[1])
+
+Each whole forwarded-clock tree of T7 has 321 sinks, and its latest sink is at 1.405 ns at slow and
+0.598 ns at fast in all four instances, against 2.7 ns.
+
+The typical corner is not timed.
+
 Resets and start-up
 -------------------
 
@@ -238,8 +679,9 @@ two-stage synchronizer in the domain. What a reset of one domain alone does is s
      - Release
    * - ``core_rst_n``
      - ``core_clk``, top and all four partitions
-     - Synchronizer in the top, then one register in the top and one in each partition, so the whole
-       core domain leaves reset at one edge
+     - Synchronizer in the top. Each partition's copy then passes one register in the top and one in
+       the partition, and the top's logic passes two more stages, so the whole core domain leaves
+       reset at one edge.
    * - ``cfg_rst_n``
      - Register port front end on ``cfg_clk``
      - Synchronizer in the top
@@ -247,8 +689,9 @@ two-stage synchronizer in the domain. What a reset of one domain alone does is s
      - Lane I capture register and the write side of its crossing FIFO
      - Synchronizer in partition I, on ``fwd_clkI``
 
-The resets may be released in any order, each with its clock running. A register access made while the
-core domain is in reset waits until the reset ends. Start the tile as follows.
+The resets may be released in any order, each with its clock running. While ``cfg_rst_n`` is low the
+register port ignores ``reg_req``. A register access made while the core domain is in reset waits until
+the reset ends. Start the tile as follows.
 
 1. Hold every reset low, with ``test_mode``, ``scan_en`` and ``tb_sync`` at 0, while the clocks start.
 2. Release ``core_rst_n`` and ``cfg_rst_n``. A ``tb_sync`` that is already high when the core reset
@@ -257,7 +700,8 @@ core domain is in reset waits until the reset ends. Start the tile as follows.
    defined value after power-up. Write ``TB_START_LOW``, ``TB_START_HIGH`` and ``RELEASE_COUNT``.
 4. Release each ``fwd_rst_nI`` before its sampler launches the marked word w0 (below), early enough for
    its two-stage synchronizer. After a lane reset nothing is written until the first marked word.
-5. Raise ``tb_sync``. ``TB_STATUS.RELEASED`` shows when the reads have started.
+5. Raise ``tb_sync``. ``TB_STATUS.RELEASED`` reads 1 once ``read_release`` has risen in the
+   partitions.
 
 Time base and release count
 ---------------------------
@@ -269,24 +713,349 @@ its first word, from entry 0, at edge e + ``RELEASE_COUNT`` + 4. That word carri
 lane.
 
 The release rule in "Cascara-TIA tile" (Crossing and release) places that read. Let t be the time at
-which the latest of the four lanes launches the marked word w0 at its pins. The first read must be the
-first core edge at or after t + 2 x 7.518 + 4.7 ns. Program the count as follows.
+which the latest of the four lanes launches the marked word w0 at its pins. Its FIFO entry is written at
+t + 2 x 7.518 ns plus F, the forwarded clock's insertion to the latest FIFO entry. The first read must
+be the first core edge that reaches the read register at or after that write plus 4.7 ns, with C, the
+core clock's insertion to the earliest read register. Both insertions are taken at the slow corner.
+Program the count as follows.
 
 1. Find t from the samplers' start-up against edge e, for the latest lane.
-2. Find the first core edge e + m at or after t + 19.736 ns.
+2. Find the first core edge e + m at the tile pin at or after t + 19.736 ns + F − C.
 3. Write ``RELEASE_COUNT`` = m − 4. If m is below 4, use the next marked word, eight periods later,
    which adds 8 to m.
 
-Worked example. Take edge e at time 0, and let the samplers launch w0 between 35.2 ns (earliest lane)
-and 40.0 ns (latest lane), which lies within one period. Then t + 19.736 ns is 59.736 ns. Edge e + 7
-at 52.626 ns is too early, and edge e + 8 at 60.144 ns is the first read, so ``RELEASE_COUNT`` is 4.
-The read comes 2.68 periods after the latest launch and 3.32 after the earliest, inside the 2.63 to
-3.63 and at most 4.63 periods that the latency budget assumes. The records of w0 carry the count
-``TB_START`` + 4.
+``make tia_tile-latency-sdf-files`` takes F and C from static timing of both routed levels and writes
+them to ``build/latency/sdf/insertion_slow.txt``. For T7 with P9 in each instance they are as follows.
+
+C is 3.542 ns (1.775 ns of trunk and 1.767 ns in the partition to the earliest read register) and F
+is 1.349 ns (0.143 ns of trunk and 1.206 ns to the latest FIFO entry).
+
+In RTL simulation both are zero. Worked example, with zero insertion. Take edge e at time 0, and let the
+samplers launch w0 between 35.2 ns (earliest lane) and 40.0 ns (latest lane), which lies within one
+period. Then t + 19.736 ns is 59.736 ns. Edge e + 7 at 52.626 ns is too early, and edge e + 8 at
+60.144 ns is the first read, so ``RELEASE_COUNT`` is 4. The read comes 2.68 periods after the latest
+launch and 3.32 after the earliest, inside the 2.63 to 3.63 and at most 4.63 periods that the latency
+budget assumes. The records of w0 carry the count ``TB_START`` + 4.
 
 ``RELEASE_COUNT`` is 16 after reset, and it must be written before ``tb_sync`` rises. Once the reads
 have started they run until the next core reset. A later rising edge on ``tb_sync`` restarts the count
 from ``TB_START`` but does not move the reads, so a new release count takes a core reset.
+
+Pin-to-record latency
+---------------------
+
+Latency runs, as in "Cascara-TIA tile" (Latency), from the forwarded edge that launches word k at the
+tile's lane pin to the core edge that loads the first record of word k into the partition's dispatch
+register. It must be at most 10 core cycles and the same on all four pins. The tile bench's case
+``latency`` sees the dispatch register on ``tap_valid`` and ``tap_data`` of ``u_channel0`` to
+``u_channel3`` and counts core edges at the tile's ``core_clk`` pin. A latency is the number of whole
+core cycles from the launch to that edge, rounded up. Each word carries at most one transition, and no
+record waits in the record queue.
+
+The case runs six sets of forwarded-clock phases. Each set stops the core and the lanes, moves the
+forwarded clocks to its phases, restarts them and sets ``RELEASE_COUNT`` by the release rule above. A
+phase is the time from the core edge to the forwarded rising edge at the tile pins. Sets 2 and 3 give
+the phases from the rule's boundary, the phase of the latest lane at which its FIFO write plus 4.7 ns
+meets a core edge at the read register, and their phases therefore move with the clock insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 36 14
+
+   * - Set
+     - Kind
+     - Phases of lanes 0 to 3 (ns)
+     - Latest lane
+   * - 0
+     - Spread over the period
+     - 0.250, 7.300, 2.600, 4.950
+     - 1
+   * - 1
+     - Spread over the period
+     - 1.000, 2.900, 4.800, 6.700
+     - 3
+   * - 2
+     - Latest lane writes 50 ps before the rule's boundary
+     - Boundary −2.500, −1.700, −0.050, −0.900
+     - 2
+   * - 3
+     - Latest lane writes 50 ps after the rule's boundary
+     - Boundary −2.500, −1.700, +0.050, −0.900
+     - 2
+   * - 4
+     - Latest lane 3
+     - 0.900, 1.700, 2.400, 6.900
+     - 3
+   * - 5
+     - Latest lane 0
+     - 6.900, 1.700, 2.400, 0.900
+     - 0
+
+The case is run and collected by the following targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it runs
+   * - ``make tia_tile-latency-rtl``
+     - The case on the RTL in Icarus, with zero clock insertion
+   * - ``make tia_tile-latency-netlist``
+     - The case on the routed tile netlist with the routed partition netlist in each instance, without
+       delays, each flop output delayed by 0.1 ns
+   * - ``make tia_tile-latency-sdf``
+     - The SDF of both routed levels at slow and fast (``make tia_tile-latency-sdf-files``, into
+       ``build/latency/sdf/``), then the case on the routed netlists with the SDF at slow and at fast
+   * - ``make tia_tile-latency-table``
+     - The table below, from each run's ``build/latency/RUN/latency.tsv``, into
+       ``build/latency/latency_table.rst``
+
+Both SDF runs set the release count from the slow corner's insertions F and C, as the rule prescribes.
+The bench checks in each set that the four pins load each word's record at the same core edge, that
+the latency is the same for all words and at most 10 cycles, and that the record is loaded four edges
+after the first read. These targets are not part of ``make signoff``. Run them after it, on its
+build. The latencies of T7 with P9 in each instance, in core cycles, are as follows. Where an SDF run's
+phase differs from the RTL's, the table gives it beside the cycles.
+
+.. Generated by scripts/latency_table.tcl from each run's latency.tsv
+
+.. list-table:: Pin-to-record latency of T7 with P9 in each instance, in core cycles
+   :header-rows: 1
+
+   * - Set
+     - Pin
+     - Phase (ns)
+     - RTL
+     - Netlist
+     - SDF slow
+     - SDF fast
+   * - 0 (spread)
+     - 0
+     - 0.250
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 1
+     - 7.300
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 2
+     - 2.600
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 3
+     - 4.950
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1 (spread)
+     - 0
+     - 1.000
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 1
+     - 2.900
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 2
+     - 4.800
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 3
+     - 6.700
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2 (before_edge)
+     - 0
+     - 0.318
+     - 7
+     - 7
+     - 7 (at 2.511 ns)
+     - 7 (at 2.511 ns)
+   * -
+     - 1
+     - 1.118
+     - 7
+     - 7
+     - 7 (at 3.311 ns)
+     - 7 (at 3.311 ns)
+   * -
+     - 2
+     - 2.768
+     - 7
+     - 7
+     - 7 (at 4.961 ns)
+     - 7 (at 4.961 ns)
+   * -
+     - 3
+     - 1.918
+     - 7
+     - 7
+     - 7 (at 4.111 ns)
+     - 7 (at 4.111 ns)
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 3 (after_edge)
+     - 0
+     - 0.318
+     - 8
+     - 8
+     - 8 (at 2.511 ns)
+     - 8 (at 2.511 ns)
+   * -
+     - 1
+     - 1.118
+     - 8
+     - 8
+     - 8 (at 3.311 ns)
+     - 8 (at 3.311 ns)
+   * -
+     - 2
+     - 2.868
+     - 8
+     - 8
+     - 8 (at 5.061 ns)
+     - 8 (at 5.061 ns)
+   * -
+     - 3
+     - 1.918
+     - 8
+     - 8
+     - 8 (at 4.111 ns)
+     - 8 (at 4.111 ns)
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 4 (latest_lane)
+     - 0
+     - 0.900
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 1
+     - 1.700
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 2
+     - 2.400
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 3
+     - 6.900
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 5 (latest_lane)
+     - 0
+     - 6.900
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 1
+     - 1.700
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 2
+     - 2.400
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - 3
+     - 0.900
+     - 8
+     - 8
+     - 8
+     - 8
+   * -
+     - spread
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+
+Each level's SDF is written by OpenSTA from its routed database and extraction, with capacitance scaled
+by 1.12 at slow and 0.88 at fast. Icarus annotates the tile's SDF on the top and the partition's on each
+of ``u_channel0`` to ``u_channel3``. The annotation leaves out the following:
+
+* timing checks (setup, hold, width, recovery), which Icarus does not run, so a violation does not show
+  as an unknown value,
+* conditional paths (``COND``), so each arc takes its unconditional delay,
+* specify paths with ``ifnone`` on an edge-sensitive path, which Icarus drops,
+* the SRAMs' SDF delays, since the SRAM model keeps a fixed 1.0 ns clock to output,
+* the constraints' 5% derates, since the SDF holds nominal delays,
+* wires of less than 10 ps, to keep the annotation short,
+* wires to antenna diodes, which are not in the netlists,
+* delays finer than 10 ps, since the cell models round each delay to 10 ps.
+
+The typical corner is not simulated, and the case drives the same words on all four pins.
 
 Register port and records
 -------------------------
@@ -312,7 +1081,67 @@ Signals inside the tile route up to TopMetal2, so leave no chip routing over the
 
 The static drop allowed on each rail is 3%, split into 2.0% inside each partition, from its TopMetal1
 pins, and 1.0% in the tile, from its TopMetal2 pins, because the drops add. The drop of the chip's grid
-up to the tile's TopMetal2 pins comes on top of this. Neither figure has been measured yet.
+up to the tile's TopMetal2 pins comes on top of this. Sign-off's static IR-drop check, at the power
+below, gave the following drops in P9 and T7.
+
+.. list-table:: Static IR drop from sign-off's check, ideal supplies at the level's own supply pins
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - ``tia_channel`` (P9), from its TopMetal1 pins
+     - 2.0%
+     - 0.125% (1.50 mV)
+     - 0.141% (1.69 mV)
+   * - ``tia_tile`` (T7), from its TopMetal2 pins
+     - 1.0%
+     - 0.093% (1.12 mV)
+     - 0.089% (1.07 mV)
+
+Power
+~~~~~
+
+Sign-off's power check runs in mode ``func`` at the typical corner, with extracted parasitics, on the
+activity of the final netlist in the bench's sustained workload (the bench run ``+test=workload``). At
+the tile, that run drives all four lanes for 1,500 words each at a sustained one edge per pin per core
+cycle. About one word in ten carries two or three transitions within the traffic envelope, with empty
+words to balance them, and about 15% of the words carry a bubble. ``core_clk`` and the forwarded clocks
+run at 7.518 ns, the forwarded clocks at phases of 1.0, 2.4, 4.1 and 6.2 ns, and ``cfg_clk`` at
+30.30 ns. The period and jitter histograms and the skew unit are enabled, and ``stream_ready`` stays
+high. The partition's figure comes from the partition bench's run of the same name, which drives its
+lane for 1,400 words at one edge per core cycle. The tile's figure counts each of the four partitions
+at the partition's figure.
+
+.. list-table:: Power on the sustained workload, typical corner, from sign-off's power check (mW)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Own cells and SRAMs (internal, switching, leakage)
+     - Of which clock network
+     - Of which SRAMs
+     - Partitions
+     - Workload simulated
+   * - ``tia_channel`` (P9)
+     - 13.64
+     - 13.64 (10.17, 3.47, 0.005)
+     - 7.15
+     - 0.72
+     -
+     - 51.7 us
+   * - ``tia_tile`` (T7)
+     - 71.96
+     - 17.39 (12.86, 4.52, 0.005)
+     - 9.72
+     - 1.05
+     - 54.58 (4 x 13.64)
+     - 22.8 us
+
+The tile counts each partition at the partition's own figure. The activity comes from a simulation
+without cell delays, so glitch power is left out. The figures rest on the kit's typical Liberty views
+and are estimates.
 
 Scan
 ----
@@ -377,7 +1206,3 @@ Known limitations
        changes the next period.
    * - A lane reset in mid-traffic
      - The pin gives no records until the first marked word after the reset has been read.
-   * - Hand-off views
-     - The tile abstract and Liberty are not built, and no routed view exists yet.
-   * - Clock, lane and IR-drop figures
-     - Not measured yet. The README's table lists every target against its result.

@@ -120,8 +120,45 @@ Own checks
 
 The utilization miss stays in ``signoff/pending``. The outline was sized at freeze from P7's routed
 area, 593,296 um2; P9's cells and SRAMs take 596,121 um2, 0.5% more. The repair after global routing
-inserted 75 buffers with the fitted wire figures (P8: 89 with the platform's). The correlation record
-gives the figures that would allow a smaller capacitance margin there, which was not tried.
+inserted 75 buffers for 73 capacitance violations with the fitted wire figures (P8: 89 with the
+platform's).
+
+Trial P9a
+---------
+
+The correlation record shows that, with the fitted wire figures, no net of 0.1 pF or more read more
+than 1.43 times its global-route estimate once routed. P9a restarted P9's flow from its clock-tree
+database with the capacitance margin after global routing at 43% in place of 50%
+(``ROUTE_CAP_MARGIN=43`` on the command line, 4 threads, in a build folder of its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P9
+     - P9a
+   * - Capacitance violations and buffers at global route
+     - 73, 75 buffers
+     - 35, 31 buffers
+   * - Router violations at the end
+     - 0
+     - 0
+   * - Cells, cell area
+     - 18,239, 307,321 um2
+     - 18,207, 306,566 um2
+   * - Utilization
+     - 52.26%
+     - 52.19%
+   * - Sign-off setup at slow, hold at fast
+     - +0.401 ns, +0.0595 ns
+     - +0.439 ns, +0.053 ns
+   * - Worst slew and capacitance at slow
+     - 0.573 ns, 7.0 fF
+     - 0.554 ns, 7.0 fF
+
+Sign-off ran only its parasitics, electrical and slack checks on P9a (``--only``), all passed. P9a
+meets the utilization check by 0.01 points, so it is a candidate for the next rebuild of both levels,
+not a result: no tile was built on it and no whole sign-off run was made.
 
 Not run or not checked: the lock comparison inside this run (above); the partition's own sign-off of
 the tile-level antenna effects, which only the tile's run sees.
