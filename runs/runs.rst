@@ -157,4 +157,46 @@ A dash means the stage did not produce that figure.
      - 0
      - 0 (router, and after the ECO), deck clean
      - 286,200 cells, 192,533 SRAM
-     - T6 record (t6_tile_band.rst)
+     - T6 record (t6_tile_band.rst); hand-off views (t6_handoff_views.rst); latency (t6_latency.rst)
+   * - P9
+     - ``tia_channel`` at the outline of RTL freeze, wire parasitics fitted to sign-off's extraction,
+       antenna figures in the abstract; ``make signoff`` from a clean clone
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.401 (sign-off)
+     - 0
+     - +0.0595 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 307,321 cells, 288,800 SRAM (52.26%)
+     - P9 record (p9_partition.rst)
+   * - P9a
+     - ``tia_channel`` trial from P9's clock-tree database, capacitance margin after global route 43%
+     - GDS, partial sign-off run (parasitics, electrical, slack)
+     - +0.439 (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 306,566 cells, 288,800 SRAM (52.19%)
+     - P9 record (p9_partition.rst)
+   * - T7a
+     - ``tia_tile`` trial of T7's flow on P8's layout, views rewritten with antenna figures
+     - GDS, partial sign-off run (parasitics, antenna, routing, slack, electrical, clocks)
+     - +0.282 (sign-off's extraction in the ECO stage)
+     - 0
+     - −
+     - 0
+     - 0 (router)
+     - −
+     - T7 record (t7_tile.rst)
+   * - T7
+     - ``tia_tile`` on P9's views, fitted wire parasitics, diodes after the repair that follows global
+       route, setup ECO; ``make signoff`` from a clean clone
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.0266 (sign-off, after the ECO; −0.005 before it)
+     - 0
+     - +0.1232 (fast, sign-off)
+     - 0
+     - 0 (router, and after the ECO), deck clean
+     - 286,679 cells, 192,533 SRAM
+     - T7 record (t7_tile.rst); correlation record (correlation.rst); antenna record (antenna_data.rst)
