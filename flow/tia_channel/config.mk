@@ -162,13 +162,13 @@ export ROUTE_METAL4_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
-# estimates. In P7, a register output (u_channel_csr/period_config[26], from
-# the histogram channel to the interval calculation) read 0.18 pF when P7's
-# global-route database was routed globally again, under the 30% margin's
-# 0.21 pF, then 0.28 pF in the flow's final report and 313 fF at sign-off
-# against Liberty's 300: 1.74 times the global-route figure. At 50% a net is
-# repaired above 0.15 pF, which that ratio takes to 261 fF at sign-off.
-export ROUTE_CAP_MARGIN = 50
+# estimates. With the wire figures fitted to sign-off's extraction (correlation
+# record), no net of 0.1 pF or more read more than 1.43 times its global-route
+# estimate once routed, so a net repaired above 57% of its limit stays under
+# 82% of it at sign-off. The 50% taken from P7's 1.74 times (platform wire
+# figures) cost 44 buffers more and 0.07 points of utilization, enough to take
+# the partition past 52.2% (P9 52.26% at 50, trial P9a 52.19% at 43).
+export ROUTE_CAP_MARGIN = 43
 
 # Detailed routing and fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
