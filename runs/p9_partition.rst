@@ -119,9 +119,10 @@ Own checks
      - pass
 
 The utilization miss stays in ``signoff/pending``. The outline was sized at freeze from P7's routed
-area, 593,296 um2; P9's cells and SRAMs take 596,121 um2, 0.5% more. The repair after global routing
-inserted 75 buffers for 73 capacitance violations with the fitted wire figures (P8: 89 with the
-platform's).
+area, 593,296 um2; P9's cells and SRAMs take 596,121 um2, 0.5% more. Global routing repairs twice. The flow's
+own repair, at the placement margins (30% capacitance), inserted 75 buffers for 73 capacitance
+violations. The project's repair that follows it, at 50%, inserted 60 buffers for 62 violations and 6
+hold buffers.
 
 Trial P9a
 ---------
@@ -137,9 +138,9 @@ database with the capacitance margin after global routing at 43% in place of 50%
    * - Figure
      - P9
      - P9a
-   * - Capacitance violations and buffers at global route
-     - 73, 75 buffers
-     - 35, 31 buffers
+   * - Project's repair after global route: capacitance violations, buffers, hold buffers
+     - 62, 60, 6
+     - 35, 31, 1
    * - Router violations at the end
      - 0
      - 0

@@ -166,7 +166,7 @@ export ROUTE_SLEW_MARGIN = 30
 # record), no net of 0.1 pF or more read more than 1.43 times its global-route
 # estimate once routed, so a net repaired above 57% of its limit stays under
 # 82% of it at sign-off. The 50% taken from P7's 1.74 times (platform wire
-# figures) cost 44 buffers more and 0.07 points of utilization, enough to take
+# figures) cost 29 buffers and 5 hold buffers more and 0.07 points, enough to take
 # the partition past 52.2% (P9 52.26% at 50, trial P9a 52.19% at 43).
 export ROUTE_CAP_MARGIN = 43
 
