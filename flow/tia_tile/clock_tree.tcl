@@ -467,6 +467,62 @@ foreach inst [$block getInsts] {
 }
 puts "Gave $isolated shared SRAM inputs a driver of their own"
 
+# Delay each SRAM input that misses hold at its own pin, ahead of the general
+# repair. That repair puts its delay on the first driver of the path whose
+# best load has setup slack to spare, and in T8 it laid the SRAMs' hold of up
+# to 1 ns on the skew histograms' shared increment logic (two delay cells,
+# 1.43 ns, on the worst setup path, 0.26 ns short at sign-off).
+read_constraints flow
+estimate_parasitics -placement
+
+proc pin_slack {pin side} {
+  set ends [find_timing_paths -to $pin -path_delay $side]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend sram_inputs $iterm
+    }
+  }
+}
+
+set delayed 0
+for {set round 0} {$round < $::env(TILE_SRAM_HOLD_ROUNDS)} {incr round} {
+  set short {}
+  foreach iterm $sram_inputs {
+    set pin [pin_of $iterm]
+    if {[pin_slack $pin min] < $::env(HOLD_SLACK_MARGIN) && [pin_slack $pin max] > $::env(TILE_SRAM_HOLD_SETUP_FLOOR)} {
+      lappend short $iterm
+    }
+  }
+  puts "SRAM hold round $round: [llength $short] of [llength $sram_inputs] inputs short of hold"
+  if {![llength $short]} {
+    break
+  }
+  foreach iterm $short {
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - $::env(TILE_SRAM_HALO) - 2 * $row_height}]]
+    insert_buffer -buffer_cell $::env(TILE_SRAM_HOLD_CELL) -load_pins [pin_of $iterm] -location $location -buffer_name sram_hold
+    incr delayed
+  }
+  estimate_parasitics -placement
+}
+puts "Delayed SRAM inputs with $delayed cells of $::env(TILE_SRAM_HOLD_CELL)"
+
 # Repair setup and hold at both corners in the flow's functional mode
 read_constraints flow
 repair_timing_helper

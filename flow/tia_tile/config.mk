@@ -181,6 +181,13 @@ export SETUP_SLACK_MARGIN = 0.2
 # Buffer each shared SRAM input with the smallest buffer before hold repair
 export TILE_SRAM_INPUT_CELL = sg13g2_buf_1
 
+# Delay SRAM inputs at their pins before the general hold repair, up to three
+# cells a pin, where the pin keeps a setup slack of a cell's delay (0.75 ns
+# at slow) beyond the setup margin
+export TILE_SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
+export TILE_SRAM_HOLD_ROUNDS = 3
+export TILE_SRAM_HOLD_SETUP_FLOOR = 0.95
+
 # Keep the port buffers, which repair would otherwise take out once they lose their dont-touch
 export SKIP_BUFFER_REMOVAL = 1
 
@@ -209,3 +216,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Setup ECO on the routed tile, with sign-off's extraction
 export TILE_ECO_SETUP_MARGIN = 0.1
+export TILE_ECO_SETUP_TARGET = 0.02
+export TILE_ECO_ROUNDS = 3
