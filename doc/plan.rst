@@ -401,16 +401,20 @@ The outline at freeze follows from the routed areas of P7 (partition) and T6 (ti
    * - Die at 52% and 2:3
      - 892.30 by 1,330.90 um
      - 3,649.86 by 1,693.78 um
-   * - Die as built at this outline (P9, T7)
+   * - Die as built at this outline (P9 and P10, T7 and T8)
      - 892.32 by 1,330.56 um
      - 3,649.92 by 1,693.44 um
    * - Utilization after routing (P9)
      - 52.26% (cells 307,321 um2, SRAMs 288,800 um2)
+     -
+   * - Utilization after routing (P10)
+     - 52.19% (cells 306,566 um2, SRAMs 288,800 um2)
      -
 
 The partition is built at this outline from P9 on, on the cell grid as given above. Its floorplan
 check (``make tia_channel-area``) holds the die to 892.30 by 1,330.90 um within half a site and half a
 row, and the utilization to 52% within 0.2 points, about the change that one more row and one more
 column of sites make (0.18 points). P9's cells came out 0.5% larger than P7's, which the outline was
-sized on, so its utilization misses that check by 0.06 points. The tile follows from four such
-partitions.
+sized on, so its utilization missed that check by 0.06 points. P10 repairs long nets after global
+routing with a capacitance margin of 43% instead of 50%, which the correlation record supports, and
+comes to 52.19%, within the check by 0.01 points. The tile follows from four such partitions.

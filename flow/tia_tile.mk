@@ -71,7 +71,7 @@ tia_tile-gds: tia_tile-final
 tia_tile-eco: tia_tile-gds
 	$(MAKE) --no-print-directory $(TILE_ECO_RESULTS)/6_final.gds
 
-$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.gds $(TILE_ROOT)/flow/tia_tile/eco_timing.tcl
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.gds $(TILE_ROOT)/flow/tia_tile/eco_timing.tcl $(TILE_ROOT)/flow/tia_tile/eco_extract.tcl
 	signoff run $(TILE_ROOT)/signoff/tia_tile.toml -D variant=base --only parasitics -j $(TILE_CORES) --out $(TILE_ECO_PARASITICS)
 	mkdir -p $(TILE_ECO_RESULTS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tia_tile/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco \

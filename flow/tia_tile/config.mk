@@ -214,7 +214,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Fill with plain filler cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Setup ECO on the routed tile, with sign-off's extraction
+# Setup ECO on the routed tile, with sign-off's extraction, then in rounds on
+# the flow's own extraction, which equalled sign-off's slack on T7 and T8
 export TILE_ECO_SETUP_MARGIN = 0.1
 export TILE_ECO_SETUP_TARGET = 0.02
 export TILE_ECO_ROUNDS = 3
