@@ -132,6 +132,9 @@ the second kept 0.25 ns. The third is a 32-bit increment
 with forwarding in one cycle, which the plan budgets at a full period; it reached -0.005 ns at the first
 route, and the tile's ECO swapped pins on three cells to +0.027 ns. The register decode and the
 stream merge were not moved, and no enable was registered next to its gate, since neither was needed.
+That account of the third class is incomplete. T8 showed that these paths also carry hold delay cells
+for the SRAM inputs (1.40 ns on T7's worst path), which the repair after the tree had put on the
+increment logic. The T8 record gives the cause and the fix.
 
 Margins
 -------

@@ -147,4 +147,45 @@ T8a ran the new ECO stage on T8's routed layout (4 threads):
 
 Sign-off's parasitics, slack, routing, antenna and electrical checks passed on T8a in a partial run
 (setup +0.055 ns at slow, hold +0.114 ns at fast), so the flow's extraction and sign-off's agree here
-as well.
+as well. Its LVS check passed 11 of its 12 items, the comparison of the top included. The twelfth
+needs the partition's own sign-off report, which the trial's build folder did not hold.
+
+Own checks of T8b
+-----------------
+
+The tile's own checks ran on T8b with P10 in each instance, all passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - T8
+     - T8b
+   * - Flat timing, both modes, slow and fast
+     - 0 ns
+     - setup −0.084 ns at slow, every other group met
+     - no violation
+   * - Core insertion, tile pin to any flop or SRAM, slow and fast
+     - 5.1 ns
+     - 4.234 ns, 1.762 ns
+     - 4.295 ns, 1.784 ns
+   * - Core skew across the tile, within a partition, slow
+     - 0.8 ns, 0.5 ns
+     - 0.691 ns, 0.249 ns
+     - 0.676 ns, 0.249 ns
+   * - Core clock at the partition pins, slow
+     - 2.0 ns
+     - 1.809 to 1.902 ns
+     - 1.879 to 1.903 ns
+   * - Forwarded-clock skew, insertion and data spread, four lanes, slow
+     - 0.2, 2.7, 0.4 ns
+     - 0.021, 1.406, 0.064 ns
+     - 0.021, 1.406, 0.064 ns
+   * - Floorplan, scan chains, scan shift, four-state simulation
+     - pass
+     - pass
+     - pass
+
+Not run or not checked on T8b: the hand-off views and their comparison, the lane table and the latency
+runs, which wait for a clean build. T8a ran no own check.
