@@ -187,5 +187,8 @@ The tile's own checks ran on T8b with P10 in each instance, all passing.
      - pass
      - pass
 
-Not run or not checked on T8b: the hand-off views and their comparison, the lane table and the latency
-runs, which wait for a clean build. T8a ran no own check.
+The four-phase latency runs on T8b's routed netlist, and on it with its SDF at slow and at fast, gave 7
+and 8 cycles with the four pins identical in each of the six phase sets, as on T7.
+
+Not run or not checked on T8b: the hand-off views and their comparison and the lane table, which wait
+for a clean build. T8a ran no own check.
