@@ -35,9 +35,9 @@ The ECO judged its repair on the old wires at +0.104 ns and reached -0.084 ns on
 Sign-off
 --------
 
-The whole run in ``make signoff`` (12 threads) failed one item of its slack check. Every check but
-DRC had ended after 14 minutes, and every other one passed. DRC was still running when this record
-was written.
+The whole run in ``make signoff`` (12 threads) ended ``SIGNOFF FAIL tia_tile: 29 passed; failed:
+slack; not applicable: frozen, rebuilt, faults, record`` after 3 h 51 min, nearly all of it in DRC
+(13,871 s, clean). One item of the slack check failed:
 
 ::
 
@@ -45,6 +45,13 @@ was written.
         fail setup/func/slow_1p08V_125C: -0.08411 ns (at least 0),
         u_skew_unit/u_fall_hist/stage2_from_newer$_DFF_P_/Q to u_skew_unit/u_fall_hist/newer_count[30]$_DFF_P_/D;
         2 of 4645 endpoints miss, by 0.1134 ns in all
+  PASS  electrical   worst slew 0.2239 ns (0.5952), capacitance 20.79 fF (64) at slow
+  PASS  clocks       clock slew 80.932 ps at typical (150)
+  PASS  ir           VDD 0.090583 %, VSS 0.086083 % (at most 1)
+  PASS  power        71.77 mW on the run test=workload, mode func, typical
+  PASS  lvs          compared 209992 instances, 13803 nets and 406 ports
+  PASS  drc          ran 862 KLayout rules, clean
+  PASS  goals        die_area_um2 6.1809e+06 (at most 6.3058e+06)
 
 The flat check (``make tia_tile-flat``) failed on the same path (setup -0.084 ns at slow). Every
 other own check of the tile passed.
