@@ -200,3 +200,45 @@ A dash means the stage did not produce that figure.
      - 0 (router, and after the ECO), deck clean
      - 286,679 cells, 192,533 SRAM
      - T7 record (t7_tile.rst); correlation record (correlation.rst); antenna record (antenna_data.rst)
+   * - P10
+     - ``tia_channel`` with the capacitance margin after global route at 43%; ``make signoff`` from a
+       clean clone of 22f0813
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.439 (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 306,566 cells, 288,800 SRAM (52.19%)
+     - P10 record (p10_partition.rst)
+   * - T8
+     - ``tia_tile`` on P10's views, T7's flow; ``make signoff`` from a clean clone of 22f0813
+     - GDS, whole sign-off run, SIGNOFF FAIL (slack)
+     - −0.084 (sign-off, after the ECO; −0.263 before it)
+     - −0.113
+     - +0.114 (fast, sign-off)
+     - 0
+     - 0 (router, and after the ECO), deck clean
+     - 284,447 cells, 192,533 SRAM
+     - T8 record (t8_tile.rst)
+   * - T8a
+     - ``tia_tile`` trial: the ECO in rounds on T8's routed layout
+     - ECO, partial sign-off run (parasitics, slack, routing, antenna, electrical; LVS of the top)
+     - +0.055 (sign-off)
+     - 0
+     - +0.114 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - −
+     - T8 record (t8_tile.rst)
+   * - T8b
+     - ``tia_tile`` trial from T8's placement: SRAM hold delay at the SRAM pins ahead of the general
+       hold repair, working checkout of f5b05e1
+     - GDS, whole sign-off run, every check passed but DRC (still running)
+     - +0.143 (sign-off's extraction, no ECO round needed)
+     - 0
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0 (router), deck running
+     - −
+     - T8 record (t8_tile.rst)
