@@ -24,8 +24,7 @@ tile's hold repair had put the SRAMs' hold delay on the skew histograms' increme
 Commit f5b05e1 delays the SRAM inputs at their own pins instead, and 35af82e repeats the ECO until its
 routed result meets. Run from T8's placement in a working checkout (trial T8b), the tile read
 +0.143 ns before the ECO, and its whole sign-off run passed every check but DRC, which was still
-running when this was written. No clean `make signoff` of
-these commits has run, so release 1.0 is not tagged (Release, below). The build before, of 6b25d27
+running when this was written. No clean `make signoff` of these commits has run, so release 1.0 is not tagged (Release, below). The build before, of 6b25d27
 (P9 and T7), passed the sign-off command at both levels and missed the partition's utilization
 (52.26%).
 
@@ -133,7 +132,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 | `make test` | What CI runs: lock, benches with coverage and mutants, partition flow through placement, floorplan check, early sign-off at both levels |
 | `make signoff` | Every level from RTL to GDS, the tile's ECO, the sign-off command at both levels, the own checks and the hand-off views with their comparison (hours) |
 | `make tia_channel-gds`, `make tia_tile-gds` | Each level to GDS |
-| `make tia_tile-eco` | The tile's setup ECO on its routed database, with sign-off's extraction (flow variant `eco`, the tile's final results) |
+| `make tia_tile-eco` | The tile's setup ECO on its routed database, from sign-off's extraction and then in rounds of repair, routing and extraction (flow variant `eco`, the tile's final results) |
 | `make` (or `make views`) | Hand-off views of the routed tile in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode |
 | `make handoff-compare` | Holds the hand-off views to the layout and to flat timing, and writes the lane pin order |
 | `make tia_channel-lanes`, `-clocks`, `-area`, `-scan-sim`, `-xsim` | The partition's own checks (forwarded and core clock figures, outline and utilization, scan shift, four-state simulation) |
