@@ -234,11 +234,11 @@ A dash means the stage did not produce that figure.
    * - T8b
      - ``tia_tile`` trial from T8's placement: SRAM hold delay at the SRAM pins ahead of the general
        hold repair, working checkout of f5b05e1
-     - GDS, whole sign-off run, every check passed but DRC (still running)
-     - +0.143 (sign-off's extraction, no ECO round needed)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.143 (sign-off; no ECO round needed)
      - 0
      - +0.111 (fast, sign-off)
      - 0
-     - 0 (router), deck running
-     - −
+     - 0 (router), deck clean
+     - 283,041 cells, 192,533 SRAM
      - T8 record (t8_tile.rst)

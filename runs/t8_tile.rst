@@ -157,6 +157,24 @@ Sign-off's parasitics, slack, routing, antenna and electrical checks passed on T
 as well. Its LVS check passed 11 of its 12 items, the comparison of the top included. The twelfth
 needs the partition's own sign-off report, which the trial's build folder did not hold.
 
+Sign-off of T8b
+---------------
+
+A whole run of the sign-off command on T8b (8 threads, its own ``--out``, without ``--record``) ended
+``SIGNOFF PASS tia_tile: 31 passed; not applicable: frozen, rebuilt, faults`` (DRC 14,089 s, clean).
+
+::
+
+  PASS  slack        setup/func/slow_1p08V_125C 0.143 ns, hold/func/fast_1p32V_m40C 0.111 ns;
+                     shift setup +18.14 ns, hold +0.113 ns
+  PASS  electrical   worst slew 0.1916 ns (0.5952), capacitance 20.64 fF (64) at slow
+  PASS  clocks       clock slew 81.241 ps at typical (150)
+  PASS  ir           0.09075 % (at most 1)
+  PASS  power        71.77 mW on the run test=workload, mode func, typical
+  PASS  goals        die_area_um2 6.1809e+06 (at most 6.3058e+06)
+
+It placed 14,072 cells in the top (T8: 14,175), for 283,041 um2.
+
 Own checks of T8b
 -----------------
 

@@ -23,8 +23,8 @@ its utilization at 52.19%. The tile ended `SIGNOFF FAIL tia_tile`, with setup at
 tile's hold repair had put the SRAMs' hold delay on the skew histograms' increment logic (T8 record).
 Commit f5b05e1 delays the SRAM inputs at their own pins instead, and 35af82e repeats the ECO until its
 routed result meets. Run from T8's placement in a working checkout (trial T8b), the tile read
-+0.143 ns before the ECO, and its whole sign-off run passed every check but DRC, which was still
-running when this was written. No clean `make signoff` of these commits has run, so release 1.0 is not tagged (Release, below). The build before, of 6b25d27
++0.143 ns before the ECO, and its whole sign-off run ended `SIGNOFF PASS tia_tile` (31 checks
+passed, DRC clean). No clean `make signoff` of these commits has run, so release 1.0 is not tagged (Release, below). The build before, of 6b25d27
 (P9 and T7), passed the sign-off command at both levels and missed the partition's utilization
 (52.26%).
 
@@ -39,7 +39,7 @@ flow's extraction at sign-off's corner scales. Limits are the specification's.
 | Target | Limit (specification) | Result | Verdict | Run | Commit |
 |---|---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met | P10 | 22f0813 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: slack failed, the 29 other checks passed; trial T8b of f5b05e1: every check passed but DRC, still running | **missed** | T8 (T8b) | 22f0813 (f5b05e1) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: slack failed, the 29 other checks passed; trial T8b of f5b05e1: SIGNOFF PASS, 31 checks passed | **missed** | T8 (T8b) | 22f0813 (f5b05e1) |
 | Partition setup, slow corner, both modes | 0 ns | +0.439 ns (shift +17.99 ns) | met | P10 | 22f0813 |
 | Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P10 | 22f0813 |
 | Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.554 ns against 0.595 at an SRAM data input | met | P10 | 22f0813 |
