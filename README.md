@@ -87,7 +87,8 @@ P9 and T7 on. "Cascara-TIA tile" (RTL freeze) gives the areas.
 ## Known weaknesses
 
 - The tile of the latest clean build misses setup by 0.084 ns at slow (T8, listed in
-  `signoff/pending`). Its fix stands in two trials (T8a, T8b) and no clean build. In T8b the rise
+  `signoff/pending`). Its fix stands in two trials (T8a, T8b) and no clean build, although T8b passed the
+sign-off command as a whole. In T8b the rise
   skew histogram's increment paths still carry two delay cells (1.34 ns) and have +0.27 ns.
 - The partition's utilization (52.19%) meets its check by 0.01 points, so a few more cells in a
   rebuild would miss it again.
