@@ -69,16 +69,16 @@ test or run that covers it. Bench runs are named as ``bench/run`` (for example
      - serious
      - The capture flops hang on their own ungated branch off the test mux, and the lane bits get
        matched delay.
-     - Lane report at both corners for all four instances (``make tia_tile-lanes``, run T7: capture
-       flops at 0.940 ns slow, skew 0.025 ns, lane hold +0.227 ns slow) and the partition's hold at slow
-       and fast (runs P5 to P9)
+     - Lane report at both corners for all four instances (``make tia_tile-lanes``, run T9: capture
+       flops at 0.942 ns slow, skew 0.021 ns, lane hold +0.227 ns slow) and the partition's hold at slow
+       and fast (runs P5 to P11)
    * - DR-9
      - The lane tile pins fell inside the partition abstracts, and no row was near enough for the buffer
        that each tile port needs.
      - serious
      - A strip about 30 um tall along the tile's south edge holds the lane port buffers.
      - Tile floorplan check (``make tia_tile-check-floorplan``: 140 of 140 lane ports buffered in the
-       south strip) and the electrical check at the tile (run T3, open on long nets elsewhere)
+       south strip) and sign-off's electrical check at the tile (run T9)
    * - DR-10
      - The receiver's wrap rule counted a wrap twice when a marker arrived before the next record of an
        idle pin, so every later time was 2^23 cycles late.

@@ -401,13 +401,13 @@ The outline at freeze follows from the routed areas of P7 (partition) and T6 (ti
    * - Die at 52% and 2:3
      - 892.30 by 1,330.90 um
      - 3,649.86 by 1,693.78 um
-   * - Die as built at this outline (P9 and P10, T7 and T8)
+   * - Die as built at this outline (P9 to P11, T7 to T9)
      - 892.32 by 1,330.56 um
      - 3,649.92 by 1,693.44 um
    * - Utilization after routing (P9)
      - 52.26% (cells 307,321 um2, SRAMs 288,800 um2)
      -
-   * - Utilization after routing (P10)
+   * - Utilization after routing (P10 and P11)
      - 52.19% (cells 306,566 um2, SRAMs 288,800 um2)
      -
 
@@ -417,4 +417,5 @@ row, and the utilization to 52% within 0.2 points, about the change that one mor
 column of sites make (0.18 points). P9's cells came out 0.5% larger than P7's, which the outline was
 sized on, so its utilization missed that check by 0.06 points. P10 repairs long nets after global
 routing with a capacitance margin of 43% instead of 50%, which the correlation record supports, and
-comes to 52.19%, within the check by 0.01 points. The tile follows from four such partitions.
+comes to 52.19%, within the check by 0.01 points. P11, the partition of the release build, is the
+same layout. The tile follows from four such partitions.
