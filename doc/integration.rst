@@ -8,6 +8,10 @@ through a register port on ``cfg_clk``. The tile holds four instances of the pin
 (``tia_channel``) and the top's own logic with two SRAMs. Ports, registers and record formats are
 specified in "Interface", and the design in "Cascara-TIA tile".
 
+The figures in these notes come from runs P11 (partition) and T9 (tile), the ``make signoff`` of
+commit 28372be in a clean clone, and from the latency targets run on that build afterwards. The run
+records are in ``runs/``.
+
 Hand-off views
 --------------
 

@@ -417,5 +417,5 @@ row, and the utilization to 52% within 0.2 points, about the change that one mor
 column of sites make (0.18 points). P9's cells came out 0.5% larger than P7's, which the outline was
 sized on, so its utilization missed that check by 0.06 points. P10 repairs long nets after global
 routing with a capacitance margin of 43% instead of 50%, which the correlation record supports, and
-comes to 52.19%, within the check by 0.01 points. P11, the partition of the release build, is the
-same layout. The tile follows from four such partitions.
+comes to 52.19%, within the check by 0.01 points. P11, the partition of the release build (commit
+28372be), is the same layout. The tile follows from four such partitions.
