@@ -242,3 +242,25 @@ A dash means the stage did not produce that figure.
      - 0 (router), deck clean
      - 283,041 cells, 192,533 SRAM
      - T8 record (t8_tile.rst)
+   * - P11
+     - ``tia_channel``, release build; ``make signoff`` from a clean clone of 28372be (layout identical
+       to P10)
+     - GDS, whole sign-off run, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.439 (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 306,566 cells, 288,800 SRAM (52.19%)
+     - release build record (t9_release_build.rst)
+   * - T9
+     - ``tia_tile`` on P11's views, release build; ``make signoff`` from a clean clone of 28372be
+       (layout identical to T8b)
+     - GDS, whole sign-off run, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.143 (sign-off; no ECO round needed)
+     - 0
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 283,041 cells, 192,533 SRAM
+     - release build record (t9_release_build.rst), lane excerpt (t9_lanes.rst)

@@ -17,16 +17,16 @@ tia_channel,wire_length_um,993291
 tia_tile,bench_burst_edges_lost,0
 tia_tile,bench_edges_per_pin_cycle,1
 tia_tile,bench_latency_spread_cycles,0
-tia_tile,cell_area_um2,284447
+tia_tile,cell_area_um2,283041
 tia_tile,core_area_um2,6.06446e+06
 tia_tile,die_area_um2,6.18092e+06
 tia_tile,excepted_endpoints,194
 tia_tile,exceptions,25
-tia_tile,hold_slack_ns,0.114009
+tia_tile,hold_slack_ns,0.110725
 tia_tile,max_delays_ns,81.818
 tia_tile,period_ns,7.518
-tia_tile,power_mw,71.767
-tia_tile,setup_slack_ns,-0.08411
+tia_tile,power_mw,71.7652
+tia_tile,setup_slack_ns,0.143092
 tia_tile,synth_cells,5589
 tia_tile,timed_endpoints,10028
-tia_tile,wire_length_um,1.27551e+06
+tia_tile,wire_length_um,1.27272e+06

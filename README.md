@@ -10,72 +10,67 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of run T7: four partitions in a row under the north strip, which
+The picture shows the routed tile of run T9: four partitions in a row under the north strip, which
 holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/` also has the
-routed partition (P9), with its three SRAM strips against the north edge and the lane group on the
+routed partition (P11), with its three SRAM strips against the north edge and the lane group on the
 south edge.
 
-The design is not signed off as a whole yet. The latest `make signoff`, in a clean
-clone of commit 22f0813 with an empty build folder, built the partition (run P10) and the tile (run
-T8). The partition ended `SIGNOFF PASS tia_channel` (29 checks passed) with every own check passing,
-its utilization at 52.19%. The tile ended `SIGNOFF FAIL tia_tile`, with setup at the slow corner at
-−0.084 ns after the ECO, which the flat check reads too. Every other check of the tile passed. The
-tile's hold repair had put the SRAMs' hold delay on the skew histograms' increment logic (T8 record).
-Commit f5b05e1 delays the SRAM inputs at their own pins instead, and 35af82e repeats the ECO until its
-routed result meets. Run from T8's placement in a working checkout (trial T8b), the tile read
-+0.143 ns before the ECO, and its whole sign-off run ended `SIGNOFF PASS tia_tile` (31 checks
-passed, DRC clean). No clean `make signoff` of these commits has run, so release 1.0 is not tagged (Release, below). The build before, of 6b25d27
-(P9 and T7), passed the sign-off command at both levels and missed the partition's utilization
-(52.26%).
+Release 1.0 is signed off. The `make signoff` of commit 28372be, in a clean clone with an empty build
+folder, built the partition (run P11) and the tile (run T9) and ended `SIGNOFF PASS tia_channel` (29
+checks passed) and `SIGNOFF PASS tia_tile` (30 checks passed), with all 22 of its steps passing, every
+own check of both levels among them. The release runs of the sign-off command on that build passed at
+both levels (Release, below). The tile met setup at the slow corner with +0.143 ns before the ECO,
+which therefore made no change.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` in a clean clone of commit 22f0813 with an empty
-build folder (runs P10 and T8, `runs/runs.rst`), unless its row names another source. "bench" rows
-come from the sign-off command's bench check in that run. Sign-off figures come from the sign-off
-command on its own extraction. Rows marked "own script" come from the project's checks, which read the
-flow's extraction at sign-off's corner scales. Limits are the specification's.
+Every figure below comes from the `make signoff` in a clean clone of commit 28372be with an empty
+build folder (partition run P11, tile run T9, `runs/runs.rst`), or from the latency targets run on its
+build afterwards. "bench" rows come from the sign-off command's bench check in that run. Sign-off
+figures come from the sign-off command on its own extraction. Rows marked "own script" come from the
+project's checks, which read the flow's extraction at sign-off's corner scales. Limits are the
+specification's.
 
 | Target | Limit (specification) | Result | Verdict | Run | Commit |
 |---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met | P10 | 22f0813 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: slack failed, the 29 other checks passed; trial T8b of f5b05e1: SIGNOFF PASS, 31 checks passed | **missed** | T8 (T8b) | 22f0813 (f5b05e1) |
-| Partition setup, slow corner, both modes | 0 ns | +0.439 ns (shift +17.99 ns) | met | P10 | 22f0813 |
-| Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P10 | 22f0813 |
-| Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.554 ns against 0.595 at an SRAM data input | met | P10 | 22f0813 |
-| Partition clock slew | 150 ps | 82.1 ps at typical | met | P10 | 22f0813 |
-| Tile setup, slow corner, both modes | 0 ns | −0.084 ns after the ECO (−0.263 ns before it); trial T8b +0.143 ns, trial T8a (ECO in rounds on T8) +0.055 ns | **missed** | T8 (T8a, T8b) | 22f0813 (35af82e, f5b05e1) |
-| Tile hold, fast corner, both modes | 0 ns | +0.114 ns (shift +0.117 ns) | met | T8 | 22f0813 |
-| Tile slew, capacitance, fanout | Liberty | no pin over at any corner; worst slew 0.224 ns against 0.595, worst capacitance 20.8 fF against 64 | met | T8 | 22f0813 |
-| Tile clock slew | 150 ps | 80.9 ps at typical | met | T8 | 22f0813 |
-| DRC and LVS | clean, no waiver | clean at both levels | met | P10, T8 | 22f0813 |
-| Antennas | kit's rule | sign-off's check passed at both levels, the partition read through its abstract's antenna figures | met | P10, T8 | 22f0813 |
-| Static IR drop | 3% a rail, shared 2.0% partition and 1.0% tile | 0.140% partition, 0.091% tile | met | P10, T8 | 22f0813 |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,187,285 um2 (892.32 by 1,330.56 um) | met | P10 | 22f0813 |
-| Tile die area | at most 6,305,800 um2 | 6,180,921 um2 (3,649.92 by 1,693.44 um) | met | T8 | 22f0813 |
-| Partition outline | about 2:3 | core aspect 1.4996 (own script) | met | P10 | 22f0813 |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.19% after routing (own script) | met | P10 | 22f0813 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T8 | 22f0813 |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.021 ns slow, 0.009 ns fast (own script) | met | T8 | 22f0813 |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.406 ns slow, 0.596 ns fast (own script) | met | T8 | 22f0813 |
-| Lane data spread, all four instances | 0.4 ns | 0.064 ns slow, 0.023 ns fast (own script) | met | T8 | 22f0813 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.234 ns slow, 1.762 ns fast (own script) | met | T8 | 22f0813 |
-| Core skew across the tile | 0.8 ns | 0.691 ns slow (own script) | met | T8 | 22f0813 |
-| Core skew inside a partition | 0.5 ns | 0.249 ns slow, 0.130 ns fast in each placed copy (own script) | met | T8 | 22f0813 |
-| Flat timing across the hierarchy, both modes | 0 ns | setup −0.084 ns at slow on the path that sign-off reads; every other group met (own script); trial T8b: no violation | **missed** | T8 (T8b) | 22f0813 (f5b05e1) |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P10, T8 | 22f0813 |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P10, T8 | 22f0813 |
-| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) | met | T8 | 22f0813 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase runs | met | bench, T7 | 22f0813 (bench), b8a960a (four-phase runs on the build of 6b25d27) |
-| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, T7 | 22f0813 (bench), b8a960a (four-phase runs on the build of 6b25d27) |
-| Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | 22f0813 |
-| Burst edges lost | 0 | 0 | met | bench | 22f0813 |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | met | P10, T8 | 22f0813 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 partition; 28 of 30 (one more proved equivalent) and 19 of 20 tile | met | P10, T8 | 22f0813 |
-| Placed cells (estimate about 78,000) | informative | 87,003: 18,207 in each of four partitions and 14,175 in the top, antenna diodes included and fill aside (own script, flow report) | informative, 12% above the estimate | P10, T8 | 22f0813 |
-| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,207 placed | informative | P10 | 22f0813 |
-| Tile own cells (estimate 14,000) | informative | 5,303 logic cells, 14,175 placed | informative | T8 | 22f0813 |
-| Power on the sustained workload, typical corner | informative | 13.64 mW a partition, 71.77 mW for the tile (typical Liberty only) | informative, estimate | P10, T8 | 22f0813 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release run SIGNOFF PASS, 30 passed | met | P11 | 28372be |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 passed | met | T9 | 28372be |
+| Partition setup, slow corner, both modes | 0 ns | +0.439 ns (shift +17.99 ns) | met | P11 | 28372be |
+| Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P11 | 28372be |
+| Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.554 ns against 0.595 at an SRAM data input | met | P11 | 28372be |
+| Partition clock slew | 150 ps | 82.1 ps at typical | met | P11 | 28372be |
+| Tile setup, slow corner, both modes | 0 ns | +0.143 ns, with no ECO round needed (shift +18.14 ns) | met | T9 | 28372be |
+| Tile hold, fast corner, both modes | 0 ns | +0.111 ns (shift +0.113 ns) | met | T9 | 28372be |
+| Tile slew, capacitance, fanout | Liberty | no pin over at any corner; worst slew 0.192 ns against 0.595, worst capacitance 20.6 fF against 64 | met | T9 | 28372be |
+| Tile clock slew | 150 ps | 81.2 ps at typical | met | T9 | 28372be |
+| DRC and LVS | clean, no waiver | clean at both levels | met | P11, T9 | 28372be |
+| Antennas | kit's rule | sign-off's check passed at both levels, the partition read through its abstract's antenna figures | met | P11, T9 | 28372be |
+| Static IR drop | 3% a rail, shared 2.0% partition and 1.0% tile | 0.140% partition, 0.091% tile | met | P11, T9 | 28372be |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,187,285 um2 (892.32 by 1,330.56 um) | met | P11 | 28372be |
+| Tile die area | at most 6,305,800 um2 | 6,180,921 um2 (3,649.92 by 1,693.44 um) | met | T9 | 28372be |
+| Partition outline | about 2:3 | core aspect 1.4996 (own script) | met | P11 | 28372be |
+| Partition utilization | 52% (own check: within 0.2 points) | 52.19% after routing (own script) | met | P11 | 28372be |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T9 | 28372be |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.021 ns slow, 0.009 ns fast (own script) | met | T9 | 28372be |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.406 ns slow, 0.596 ns fast (own script) | met | T9 | 28372be |
+| Lane data spread, all four instances | 0.4 ns | 0.064 ns slow, 0.023 ns fast (own script) | met | T9 | 28372be |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.295 ns slow, 1.784 ns fast (own script) | met | T9 | 28372be |
+| Core skew across the tile | 0.8 ns | 0.676 ns slow (own script) | met | T9 | 28372be |
+| Core skew inside a partition | 0.5 ns | 0.249 ns slow, 0.130 ns fast in each placed copy (own script) | met | T9 | 28372be |
+| Flat timing across the hierarchy, both modes | 0 ns | no violation; setup +0.143 ns at slow, hold +0.053 ns at fast (own script) | met | T9 | 28372be |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P11, T9 | 28372be |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P11, T9 | 28372be |
+| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) | met | T9 | 28372be |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase runs on the RTL, the routed netlists and the SDF at slow and fast | met | bench, T9 | 28372be |
+| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, T9 | 28372be |
+| Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | 28372be |
+| Burst edges lost | 0 | 0 | met | bench | 28372be |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | met | P11, T9 | 28372be |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 partition; 28 of 30 (one more proved equivalent) and 19 of 20 tile | met | P11, T9 | 28372be |
+| Placed cells (estimate about 78,000) | informative | 86,900: 18,207 in each of four partitions and 14,072 in the top, antenna diodes included and fill aside (sign-off's placement figures) | informative, 11% above the estimate | P11, T9 | 28372be |
+| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,207 placed | informative | P11 | 28372be |
+| Tile own cells (estimate 14,000) | informative | 5,303 logic cells, 14,072 placed | informative | T9 | 28372be |
+| Power on the sustained workload, typical corner | informative | 13.64 mW a partition, 71.77 mW for the tile (typical Liberty only) | informative, estimate | P11, T9 | 28372be |
 
 ## RTL freeze
 
@@ -86,12 +81,10 @@ P9 and T7 on. "Cascara-TIA tile" (RTL freeze) gives the areas.
 
 ## Known weaknesses
 
-- The tile of the latest clean build misses setup by 0.084 ns at slow (T8, listed in
-  `signoff/pending`). Its fix stands in two trials (T8a, T8b) and no clean build, although T8b passed the
-sign-off command as a whole. In T8b the rise
-  skew histogram's increment paths still carry two delay cells (1.34 ns) and have +0.27 ns.
 - The partition's utilization (52.19%) meets its check by 0.01 points, so a few more cells in a
   rebuild would miss it again.
+- In T9 the rise skew histogram's increment paths still carry two hold delay cells (1.34 ns) from the
+  general hold repair, with +0.27 ns of setup slack. The tile's worst setup path has +0.143 ns.
 - Five mutants survive. Four make a flop that is never reset (tile: `u_interval_calc.period_valid`,
   `u_channel_csr.jitter_start`; partition: `u_edge_stamper.marker_valid`,
   `u_edge_fifo.stream_enable_previous`). Every internal reset lasts across at least one `core_clk`
@@ -102,23 +95,24 @@ sign-off command as a whole. In T8b the rise
   extra rules above 10,000 cells, which the whole runs of `make signoff` run.
 - The own checks time the slow and fast corners only. The latency runs with SDF leave out what
   "Integration notes" (Pin-to-record latency) lists.
-- "Integration notes" gives the figures of T7 on P9 (build of 6b25d27), the last build that passed the
-  sign-off command at both levels. Its tables were not written again for T8.
 
 ## Release
 
-There is no release commit yet. A release commit needs a clean `make signoff` with SIGNOFF PASS at both
-levels and every own check passing. The build of 6b25d27 passed the sign-off command at both levels
-and missed the partition's utilization, and its release runs ended `SIGNOFF PASS tia_channel` (30
-passed) and `SIGNOFF PASS tia_tile` (31 passed). The build of 22f0813 passed every own check of the
-partition and missed the tile's setup. The tag `v1.0` is not set. The next step is a clean
-`make signoff` of the commit that holds the two fixes, with the tile's setup row taken out of
-`signoff/pending` first, since the sign-off command fails a check whose pending row has nothing
-failing under it. The release runs at both levels follow, each with its own `--out`, after the whole
-runs have written `runs/signoff.csv`:
+Release 1.0 is commit 28372be, tagged `v1.0`. Its `make signoff`, in a clean clone with an empty build
+folder and 8 flow threads, gave `SIGNOFF PASS` at both levels (runs P11 and T9) and passed every own
+check. Later commits change only the documents and the run records, and `runs/signoff.csv` as that
+run recorded it. On that build, the release runs of the sign-off command, each with its own `--out`,
+ended as follows.
 
-    signoff run signoff/tia_channel.toml --release --out build/signoff/release_tia_channel
-    signoff run signoff/tia_tile.toml --release --out build/signoff/release_tia_tile
+| Level | Command | Verdict |
+|---|---|---|
+| `tia_channel` | `signoff run signoff/tia_channel.toml --release --out build/signoff/release_tia_channel` | SIGNOFF PASS, 30 checks passed |
+| `tia_tile` | `signoff run signoff/tia_tile.toml --release --out build/signoff/release_tia_tile` | SIGNOFF PASS, 31 checks passed |
+
+`signoff/pending` is empty. Nothing of the specification is open. The release runs leave out the kit's
+extra DRC rules, which the whole runs of `make signoff` ran and passed, and the weaknesses above stay
+as listed. The hand-off views come from `make` on the same build (`build/handoff/`), and
+"Integration notes" gives their figures.
 
 ## Using the repository
 
