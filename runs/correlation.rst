@@ -88,10 +88,21 @@ nominal extraction at both corners; "routed report" is the new report.
      - +0.21
      - +0.0266 / +0.1232
      - +0.0266 / +0.1232
+   * - P11 (fit, release build)
+     - +0.26
+     - +0.52
+     - +0.4388 / +0.0530
+     - +0.4388 / +0.0530
+   * - T9 (fit, release build, no ECO round)
+     - +0.06
+     - +0.34
+     - +0.1431 / +0.1107
+     - +0.1431 / +0.1107
 
 The routed report equals sign-off to the tenth of a picosecond wherever both were run. The worst net
 capacitance against its limit agrees as well: P8 272 fF of 300 in both, P9 7.0 fF of 64 at an SRAM
-output in both, T7 16.3 fF of 64 at an SRAM output in both.
+output in both, T7 16.3 fF of 64 at an SRAM output in both, T9 20.6 fF of 64 at an SRAM output in
+both. P11 and T9 are the release build of 28372be (record t9_release_build.rst).
 
 With the fit, the global-route estimate came within 0.14 ns of sign-off at the partition (pessimistic)
 and 0.15 ns at the tile, against 0.015 and 0.09 ns before (T6's figure then came from a repair that
@@ -148,6 +159,6 @@ setup margin stays, since its placement estimate read T6's worst setup 0.40 ns b
 Not run or not checked
 ----------------------
 
-The fit was made once, on P8 and T6, and was not refitted on P9 and T7. The "Global route" figures of
-P9 and T7 are the flow's own reports, while those of P8 and T6 were read again on their global-route
-databases. The hand-off SPEF stays nominal, as the flow wrote it.
+The fit was made once, on P8 and T6, and was not refitted on P9 to P11 and T7 to T9. The "Global
+route" figures of P9 to P11 and T7 to T9 are the flow's own reports, while those of P8 and T6 were read
+again on their global-route databases. The hand-off SPEF stays nominal, as the flow wrote it.
