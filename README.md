@@ -15,10 +15,10 @@ holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictur
 routed partition (P11), with its three SRAM strips against the north edge and the lane group on the
 south edge.
 
-Release 1.0 is signed off. The `make signoff` of commit 28372be, in a clean clone with an empty build
-folder, built the partition (run P11) and the tile (run T9) and ended `SIGNOFF PASS tia_channel` (29
-checks passed) and `SIGNOFF PASS tia_tile` (30 checks passed), with all 22 of its steps passing, every
-own check of both levels among them. The release runs of the sign-off command on that build passed at
+The design is signed off, and release 1.0 is commit 28372be. Its `make signoff`, in a clean clone with
+an empty build folder, built the partition (run P11) and the tile (run T9) and ended
+`SIGNOFF PASS tia_channel` (29 checks passed) and `SIGNOFF PASS tia_tile` (30 checks passed), with all
+22 of its steps passing, every own check of both levels among them. The release runs of the sign-off command on that build passed at
 both levels (Release, below). The tile met setup at the slow corner with +0.143 ns before the ECO,
 which therefore made no change.
 
