@@ -9,6 +9,10 @@ NUM_CORES ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+# The tile's final layout for the own checks and the hand-off views: the
+# revision 1 ECO, or eco for release 1.0
+TILE_FINAL_VARIANT ?= rev1
+
 # Flow, checks and views per level
 -include flow/*.mk
 
@@ -45,6 +49,6 @@ PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
 pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(BUILD)/flow/tia_channel/results/ihp-sg13g2/tia_channel/base/6_final.def \
 		$(PICTURE_LEFS) --layers $(PICTURE_PLATFORM)/sg13g2.lyp --out runs/pictures/tia_channel_routed.png --width 600
-	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/6_final.def \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/$(TILE_FINAL_VARIANT)/6_final.def \
 		$(PICTURE_LEFS) --lef $(BUILD)/views/tia_channel/tia_channel.lef --layers $(PICTURE_PLATFORM)/sg13g2.lyp \
 		--out runs/pictures/tia_tile_routed.png --width 900

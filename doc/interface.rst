@@ -385,8 +385,10 @@ Tile registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x71A0_00TT
-     - Bits 7:0 give ``TRANSITIONS`` (TT).
+     - 0x71A0_01TT
+     - Bits 31:16 identify the tile (0x71A0). Bits 15:8 ``REVISION``, 0x01 in revision 1 and 0x00 in
+       release 1.0 (revision 0). Bits 7:0 give ``TRANSITIONS`` (TT). Identify the tile by bits 31:16
+       alone, since the revision can rise.
    * - 0x01
      - ``RELEASE_COUNT``
      - RW
@@ -414,9 +416,11 @@ Tile registers
      - Bits 15:0 are the bits 47:32 latched by the last read of ``TB_NOW_LOW``.
    * - 0x06
      - ``TB_STATUS``
-     - RO
+     - RO, bit 2 RW1C
      - 0
-     - Bit 0 ``RUNNING``, bit 1 ``RELEASED`` (``read_release`` is high).
+     - Bit 0 ``RUNNING``, bit 1 ``RELEASED`` (``read_release`` is high). Bit 2 ``RESTARTED``
+       (revision 1 and later), sticky, set by a restart of the time base and cleared by writing 1 to
+       it. In revision 0 bit 2 reads 0 and ignores writes, so check ``REVISION`` before you rely on it.
    * - 0x08
      - ``SKEW_CONTROL``
      - RW
@@ -592,6 +596,30 @@ Restarts do not move it. The first word that a partition reads after the release
 at core edge e + ``RELEASE_COUNT`` + 4 and carries the count ``TB_START`` + ``RELEASE_COUNT``. Each later
 read carries the next count of the time base, so word w of every lane carries the same count.
 
+From revision 1, a rising edge that restarts a running time base also sets ``RESTARTED`` (bit 2 of
+``TB_STATUS``), at the core edge at which the count takes ``TB_START``. The first start does not set
+it, and a restart before the release sets it too. The flag stays set through later restarts until you
+write 1 to bit 2, and a write of 0 leaves it. If a restart sets the flag at the core edge at which a
+clearing write is carried out, the flag stays set. That edge is the one at which a read of
+``TB_NOW_LOW`` carried out in the same way samples the count. The core reset clears the flag and the
+register port's reset does not.
+
+The flag tells only that one or more restarts happened since it was last cleared, not where they fall
+in the stream. A restart's first word carries a full marker, which has the same format as a wrap or
+drop marker. A restart also leaves T_prev of the period histograms and the reference times of the
+skew unit as they were, so the first interval of each pin after a restart is taken across it and can
+be counted long after the restart. To measure without mixed time bases, do the following:
+
+1. Write 0 to ``CONTROL.HIST_EN`` in every partition and to ``SKEW_CONTROL.ENABLE``.
+2. Write 1 to ``RESTARTED``.
+3. Set ``HIST_EN`` and ``ENABLE`` again, and clear the histograms.
+4. Measure, read the histograms, and then read ``TB_STATUS``. Discard the whole block of results if
+   ``RESTARTED`` is set.
+
+A core reset clears the flag but not the histogram bins, so treat the histograms as invalid after a
+core reset (``RUNNING`` reads 0) and clear them. After a core reset, keep ``tb_sync`` low for at least
+four core cycles before the first rising edge, so that the edge is taken as the first start.
+
 Resets
 ------
 
@@ -648,6 +676,8 @@ Requests that meet
    * - Register access during a reset
      - As in Register port above.
    * - Write of 1 to a ``STATUS`` flag in the cycle that sets it
+     - The flag stays set.
+   * - Write of 1 to ``RESTARTED`` in the cycle that a restart sets it (revision 1)
      - The flag stays set.
    * - Write to ``RECORD_COUNT`` or a drop counter in the cycle that counts
      - The counter becomes 0 and that cycle's event is not counted.

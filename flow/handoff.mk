@@ -2,7 +2,7 @@
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(or $(BUILD),build)/handoff
-HANDOFF_RESULTS = $(HANDOFF_ROOT)/$(or $(BUILD),build)/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco
+HANDOFF_RESULTS = $(HANDOFF_ROOT)/$(or $(BUILD),build)/flow/tia_tile/results/ihp-sg13g2/tia_tile/$(TILE_FINAL_VARIANT)
 HANDOFF_PARTITION = $(HANDOFF_ROOT)/$(or $(BUILD),build)/views/tia_channel
 HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 HANDOFF_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist

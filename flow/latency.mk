@@ -2,7 +2,7 @@
 
 LATENCY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LATENCY_BUILD = $(LATENCY_ROOT)/$(or $(BUILD),build)
-LATENCY_TILE_RESULTS ?= $(LATENCY_BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco
+LATENCY_TILE_RESULTS ?= $(LATENCY_BUILD)/flow/tia_tile/results/ihp-sg13g2/tia_tile/$(TILE_FINAL_VARIANT)
 LATENCY_CHANNEL_RESULTS ?= $(LATENCY_BUILD)/flow/tia_channel/results/ihp-sg13g2/tia_channel/base
 LATENCY_VIEWS ?= $(LATENCY_BUILD)/views/tia_channel
 LATENCY_ENV = BUILD=$(or $(BUILD),build) LATENCY_TILE_RESULTS=$(LATENCY_TILE_RESULTS) \

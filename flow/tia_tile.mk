@@ -6,6 +6,9 @@ TILE_WORK ?= $(TILE_ROOT)/$(or $(BUILD),build)/flow/tia_tile
 TILE_CORES ?= $(or $(NUM_CORES),4)
 TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/base
 TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/eco
+
+TILE_FINAL_VARIANT ?= rev1
+TILE_FINAL_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/$(TILE_FINAL_VARIANT)
 TILE_ECO_PARASITICS = $(TILE_ROOT)/$(or $(BUILD),build)/signoff/tia_tile_parasitics
 TILE_VIEWS_DIR ?= $(TILE_ROOT)/$(or $(BUILD),build)/views/tia_channel
 TILE_VIEWS = $(foreach view,tia_channel.lef tia_channel_slow.lib tia_channel_typ.lib tia_channel_fast.lib,$(TILE_VIEWS_DIR)/$(view))
@@ -105,11 +108,11 @@ TILE_FLAT_LIBERTY_slow = $(TILE_CELL_LIB)_slow_1p08V_125C.lib $(TILE_SRAM_LIB)_s
 TILE_FLAT_LIBERTY_fast = $(TILE_CELL_LIB)_fast_1p32V_m40C.lib $(TILE_SRAM_LIB)_fast_1p32V_m55C.lib
 TILE_FLAT_NETLISTS = $(TILE_FLAT_DIR)/tia_tile.v $(TILE_FLAT_DIR)/tia_channel.v
 TILE_FLAT_ENV = FLAT_SDC=$(TILE_ROOT)/constraints/tia_tile.sdc FLAT_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
-	FLAT_TILE_NETLIST=$(TILE_FLAT_DIR)/tia_tile.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
+	FLAT_TILE_NETLIST=$(TILE_FLAT_DIR)/tia_tile.v FLAT_TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef \
 	FLAT_CHANNEL_NETLIST=$(TILE_FLAT_DIR)/tia_channel.v FLAT_CHANNEL_SPEF=$(TILE_CHANNEL_RESULTS)/6_final.spef
 
 # Write both levels' netlists with their antenna diodes, which the parasitics name
-$(TILE_FLAT_DIR)/tia_tile.v: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ROOT)/scripts/flat_netlist.tcl | $(TILE_FLAT_DIR)
+$(TILE_FLAT_DIR)/tia_tile.v: $(TILE_FINAL_RESULTS)/6_final.odb $(TILE_ROOT)/scripts/flat_netlist.tcl | $(TILE_FLAT_DIR)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ openroad -no_splash -exit -threads 2 $(TILE_ROOT)/scripts/flat_netlist.tcl
 
 $(TILE_FLAT_DIR)/tia_channel.v: $(TILE_CHANNEL_RESULTS)/6_final.odb $(TILE_ROOT)/scripts/flat_netlist.tcl | $(TILE_FLAT_DIR)
@@ -165,8 +168,8 @@ $(TILE_FLAT_DIR):
 # extraction, as the flow's last report. Sign-off judges it: one
 # corner a session, capacitance scaled as sign-off scales it, the functional
 # mode of the constraints, Liberty's limits and the partition's timing views.
-# The tile's results are the eco variant's; TILE_ROUTED_VARIANT=base times the first route.
-TILE_ROUTED_VARIANT ?= eco
+# The tile's results are the final variant's; TILE_ROUTED_VARIANT=base times the first route.
+TILE_ROUTED_VARIANT ?= $(TILE_FINAL_VARIANT)
 TILE_ROUTED_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/tia_tile/$(TILE_ROUTED_VARIANT)
 TILE_ROUTED = $(TILE_WORK)/routed/$(TILE_ROUTED_VARIANT)
 $(TILE_ROUTED)/timing_%.rpt: $(TILE_ROUTED_RESULTS)/6_final.odb $(TILE_ROUTED_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/tia_channel_%.lib \

@@ -15,8 +15,13 @@ proc elapsed {} {
   return [expr {[clock seconds] - $::start_time}]
 }
 
+# Take the tile from the flow variant in TILE_RESULTS_VARIANT when it is set
 proc results_dir {level} {
-  return $::build/flow/$level/results/ihp-sg13g2/$level/base
+  set variant base
+  if {$level eq "tia_tile" && [info exists ::env(TILE_RESULTS_VARIANT)] && $::env(TILE_RESULTS_VARIANT) ne ""} {
+    set variant $::env(TILE_RESULTS_VARIANT)
+  }
+  return $::build/flow/$level/results/ihp-sg13g2/$level/$variant
 }
 
 proc require_file {name} {

@@ -7,6 +7,7 @@ missing=()
 command -v make >/dev/null || missing+=(make)
 command -v python3 >/dev/null || missing+=(python3)
 command -v rsync >/dev/null || missing+=(rsync)
+command -v patch >/dev/null || missing+=(patch)
 if [ ${#missing[@]} -gt 0 ]; then
     echo "install: ${missing[*]}"
     apt-get update -q
