@@ -119,3 +119,76 @@ test or run that covers it. Bench runs are named as ``bench/run`` (for example
        only, counted and flagged, and a full marker is written before the next record.
      - ``tia_channel/test=backpressure``, ``tia_tile/test=backpressure``, ``tia_channel/test=latency``
        (marker owed when ``STREAM_EN`` returns)
+
+Revision 1
+----------
+
+The change of revision 1 (``RESTARTED`` in ``TB_STATUS`` and ``REVISION`` in ``ID``) was reviewed by
+reading, against the specification and the change alone, before its RTL was written. The cases worked
+were the restart against the first start and ``RELEASE_COUNT``, the clearing write racing a restart,
+each reset alone in mid-access, and an access in the first cycle after each reset ends. Bench runs of
+the patched tile are named ``tia_tile_rev1/run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A period or skew interval taken across a restart is counted when the pin's next edge comes, which
+       can be after software has seen and cleared ``RESTARTED``, so a wrong hit stays without notice.
+     - serious
+     - The histograms stay as released. "Interface" (Time base and release) gives the procedure:
+       disable the histograms, clear the flag, enable and clear them, measure, and read ``TB_STATUS``
+       last.
+     - Not covered by a test. The procedure is software's, and the histogram logic is unchanged.
+   * - DR-16
+     - The flag does not show where a restart falls in the stream, whose restart marker has the
+       format of a wrap or drop marker, so single intervals cannot be discarded.
+     - moderate
+     - The specification states that the flag covers a block of results, which is discarded whole.
+     - Not covered by a test (a statement of what the flag means). ``tia_tile_rev1/test=restart``
+       checks the stream across restarts.
+   * - DR-17
+     - A core reset clears the flag but not the histogram bins, so a hit taken across a restart can
+       outlive the only sign of it.
+     - moderate
+     - The specification makes the histograms invalid after a core reset.
+     - ``tia_tile_rev1/test=restart`` (core reset in mid-traffic clears the flag); the bins' behaviour
+       is release 1.0's (``tia_tile/test=resets``)
+   * - DR-18
+     - "A restart in the same cycle as the clearing write" named no edge that the ports show, so a
+       design in which the clear wins could not be told from one in which the restart wins.
+     - moderate
+     - A write takes effect at its core edge and a read returns the values from just before it, so a
+       ``TB_NOW_LOW`` read with the same port timing finds the write's edge.
+     - ``tia_tile_rev1/test=restart`` (restart one edge before, at and after the write's edge, in two
+       phase windows of ``cfg_clk`` against ``core_clk``)
+   * - DR-19
+     - A rise of ``tb_sync`` near the end of a core reset was not defined, and with a second rise it
+       decides whether ``RESTARTED`` is set.
+     - moderate
+     - ``tb_sync`` must stay low for six core cycles after ``core_rst_n`` rises.
+     - ``tia_tile_rev1/test=restart`` (a level held high from before the reset's end starts nothing,
+       first start after a core reset leaves the flag clear), ``tia_tile/test=resets``
+   * - DR-20
+     - A driver for revision 1 on a release 1.0 tile reads bit 2 as 0 and takes mixed data as good.
+     - moderate
+     - The specification tells software to check ``REVISION`` first.
+     - ``tia_tile_rev1/test=registers`` and ``test=restart`` (``ID`` reads 0x71A0_01TT)
+   * - DR-21
+     - ``ID`` bits 31:16 were not named, and a 1.0 driver that compares the whole word rejects
+       revision 1.
+     - minor
+     - Bits 31:16 are named as the tile's identity, by which software finds the tile.
+     - ``tia_tile_rev1/test=registers``, ``tia_tile_rev1/test=resets``
+   * - DR-22
+     - A restart before the release was not described.
+     - minor
+     - The specification states that it sets the flag too.
+     - Not covered by a test. Every restart in ``tia_tile_rev1/test=restart`` comes after the
+       release, and the flag's logic does not read the release.

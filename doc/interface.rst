@@ -600,8 +600,10 @@ From revision 1, a rising edge that restarts a running time base also sets ``RES
 ``TB_STATUS``), at the core edge at which the count takes ``TB_START``. The first start does not set
 it, and a restart before the release sets it too. The flag stays set through later restarts until you
 write 1 to bit 2, and a write of 0 leaves it. If a restart sets the flag at the core edge at which a
-clearing write is carried out, the flag stays set. That edge is the one at which a read of
-``TB_NOW_LOW`` carried out in the same way samples the count. The core reset clears the flag and the
+clearing write is carried out, the flag stays set. A register access is carried out at one core
+edge. A write takes effect at that edge, and a read returns the values present just before it, so a
+read of ``TB_NOW_LOW`` carried out at the edge of a restart returns the count from before the
+restart. The core reset clears the flag and the
 register port's reset does not.
 
 The flag tells only that one or more restarts happened since it was last cleared, not where they fall
@@ -618,7 +620,7 @@ be counted long after the restart. To measure without mixed time bases, do the f
 
 A core reset clears the flag but not the histogram bins, so treat the histograms as invalid after a
 core reset (``RUNNING`` reads 0) and clear them. After a core reset, keep ``tb_sync`` low for at least
-four core cycles before the first rising edge, so that the edge is taken as the first start.
+six core cycles after ``core_rst_n`` rises, so that its first rising edge is taken as the first start.
 
 Resets
 ------

@@ -76,3 +76,17 @@ tia_tile-rev1:
 
 tia_tile-rev1-clean:
 	rm -rf $(REV1_COPY) $(REV1_BUILD)/stamps/rev1_*.md5 $(REV1_RESULTS) $(REV1_REPORTS)
+
+# Write release 1.0's abstract the same way, and compare it with the revision
+# 1 abstract, pins, antenna figures and lane pin order included
+REV1_LEF_1_0 = $(REV1_BUILD)/handoff_1_0
+.PHONY: tia_tile-rev1-lef-compare
+tia_tile-rev1-lef-compare:
+	$(MAKE) --no-print-directory TILE_FINAL_VARIANT=eco HANDOFF_DIR=$(REV1_LEF_1_0) $(REV1_LEF_1_0)/tia_tile.lef
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/tia_tile.lef
+	@if cmp -s $(REV1_LEF_1_0)/tia_tile.lef $(HANDOFF_DIR)/tia_tile.lef; then \
+		echo "LEF PASS: the revision 1 abstract equals release 1.0's ($(HANDOFF_DIR)/tia_tile.lef)"; \
+	else \
+		diff $(REV1_LEF_1_0)/tia_tile.lef $(HANDOFF_DIR)/tia_tile.lef | head -40; \
+		echo "LEF FAIL: the revision 1 abstract differs from release 1.0's"; exit 1; \
+	fi
