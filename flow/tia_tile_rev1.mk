@@ -72,7 +72,7 @@ $(REV1_RESULTS)/6_final.gds: $(REV1_RESULTS)/6_1_fill.odb
 # GDS again on every call, which would redo its setup ECO too.
 tia_tile-rev1:
 	test -s $(TILE_ECO_RESULTS)/6_final.gds || $(MAKE) --no-print-directory tia_tile-eco
-	$(MAKE) --no-print-directory $(REV1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(REV1_RESULTS)/1_2_yosys.v $(REV1_RESULTS)/6_final.gds
 
 tia_tile-rev1-clean:
 	rm -rf $(REV1_COPY) $(REV1_BUILD)/stamps/rev1_*.md5 $(REV1_RESULTS) $(REV1_REPORTS)
