@@ -8,18 +8,74 @@ through a register port on ``cfg_clk``. The tile holds four instances of the pin
 (``tia_channel``) and the top's own logic with two SRAMs. Ports, registers and record formats are
 specified in "Interface", and the design in "Cascara-TIA tile".
 
-The figures in these notes come from runs P11 (partition) and T9 (tile), the ``make signoff`` of
-commit 28372be in a clean clone, and from the latency targets run on that build afterwards. The run
-records are in ``runs/``.
+The tile is at revision 1, which adds the restart flag described below to release 1.0 by an ECO on
+its routed layout. The figures in these notes come from runs P11 (partition) and T9 (tile), the ``make
+signoff`` of commit 28372be in a clean clone, and from the latency targets run on that build
+afterwards, unless "Revision 1" below gives a revision 1 figure in their place. The run records are in
+``runs/``.
+
+Revision 1
+----------
+
+Revision 1 changes two registers and nothing else at the ports, in the partitions, in the stream, in
+the histograms or in the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Change
+   * - ``ID`` (0x0000)
+     - Bits 15:8 ``REVISION`` read 0x01, so ``ID`` reads 0x71A0_01TT. Release 1.0 reads 0x00 there.
+       Identify the tile by bits 31:16 alone.
+   * - ``TB_STATUS`` (0x0006)
+     - Bit 2 ``RESTARTED`` is set by a rising edge of ``tb_sync`` that restarts a running time base,
+       and cleared by writing 1 to it. Bits 0 and 1 stay read-only.
+
+For software, read ``REVISION`` before you rely on ``RESTARTED``, since a release 1.0 tile reads bit 2
+as 0 whatever happens. A restart does not reset the period histograms' previous edge or the skew
+unit's reference, so follow the procedure in "Interface" (Time base and release) to keep intervals
+taken across a restart out of a block of results. The flag does not say where in the stream the
+restart fell. After a core reset, which clears the flag, keep ``tb_sync`` low for six core cycles.
+
+For integration, the layout is release 1.0's with 18 cells added in the top's register block, placed
+in free sites without moving any cell (``make tia_tile-rev1``, the flow variant ``rev1``). The
+hand-off views come from it. The following was compared with release 1.0's views and flat checks,
+both written from the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View or figure
+     - Revision 1 against release 1.0
+   * - Abstract (``tia_tile.lef``), lane pin order
+     - Identical, byte for byte (``make tia_tile-rev1-lef-compare``), so the pins, their order and their
+       antenna figures are unchanged
+   * - Timing views
+     - Arcs differ by at most 31 ps at slow, 17 ps at typical and 9 ps at fast (the worst is the hold
+       arc of ``reg_wdata[31]``), from the new wiring and the extraction of the nets around it
+   * - Lane figures (skew, insertion, data spread, every bit)
+     - Identical at slow and fast
+   * - Core clock insertion and skew
+     - 4.296 ns and 0.677 ns at slow (release 1.0: 4.295 ns and 0.676 ns). The flag flop is one more
+       sink on a leaf of the core clock tree.
+   * - Scan chains
+     - The flag flop is on chain 16 (``scan_in[16]``), ahead of ``u_tile_csr/access_done``, which
+       lengthens it from 496 to 497 flops. The other chains are unchanged.
+   * - Setup and hold at sign-off
+     - Unchanged at +0.143 ns and +0.111 ns
 
 Hand-off views
 --------------
 
 ``make`` (target ``views``) writes the hand-off views of the routed tile to ``build/handoff/`` (the
-variable ``BUILD`` moves ``build/``). They come from the tile after its setup ECO, whose results are in
-``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/eco/``. The target does not build the layout.
-``make signoff`` builds both levels to that point and then writes the views. You can also run
-``make tia_channel-gds`` and then ``make tia_tile-eco`` before ``make``. Each Liberty view is written in
+variable ``BUILD`` moves ``build/``). They come from the revision 1 tile, whose results are in
+``build/flow/tia_tile/results/ihp-sg13g2/tia_tile/rev1/`` (``TILE_FINAL_VARIANT=eco`` takes release
+1.0's instead). The target does not build the layout. ``make signoff`` builds both levels to that
+point and then writes the views. You can also run ``make tia_channel-gds`` and then ``make
+tia_tile-rev1`` before ``make``. Each Liberty view is written in
 an OpenROAD session that loads only its own corner.
 
 .. list-table::
@@ -743,7 +799,8 @@ budget assumes. The records of w0 carry the count ``TB_START`` + 4.
 
 ``RELEASE_COUNT`` is 16 after reset, and it must be written before ``tb_sync`` rises. Once the reads
 have started they run until the next core reset. A later rising edge on ``tb_sync`` restarts the count
-from ``TB_START`` but does not move the reads, so a new release count takes a core reset.
+from ``TB_START`` but does not move the reads, so a new release count takes a core reset. From revision
+1 the restart also sets ``TB_STATUS.RESTARTED``.
 
 Pin-to-record latency
 ---------------------
@@ -1185,6 +1242,10 @@ shift. The flow stitches the chains after placement and writes each level's chai
 position, instance, kind and clock domain. Every chain ends on a flop with an asynchronous reset and
 never on a synchronizer's first stage, so each ``scan_out`` bit is 0 after reset in the layout as well.
 In the RTL every ``scan_out`` bit is 0.
+
+In revision 1 the chains are traced again from the routed database after the ECO and written to
+``rev1/scan_chains.tsv``. The top chains hold 497, 496, 496 and 496 flops (bits 16 to 19), the
+flag flop among those of bit 16, and the partition chains are as in release 1.0.
 
 Known limitations
 -----------------

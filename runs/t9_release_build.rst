@@ -92,7 +92,7 @@ as the command does for a release of over 10,000 cells, and compared the figures
   PASS  record       18 of 18 items passed
   SIGNOFF PASS tia_tile: 31 passed; not applicable: frozen, rebuilt, faults
 
-The tag ``v1.0`` is set on 28372be.
+Release 1.0 is commit 28372be. No tag marks it in the repository.
 
 Own checks
 ----------
