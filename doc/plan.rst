@@ -292,6 +292,10 @@ observes ``tap_*``, ``rec_*`` and ``csr_*``. The tile bench drives all four lane
    * - powerup
      - No clear after power-up: every bin is read, hit and read again, and must hold its power-up
        count plus its hits, saturated at 2^32 - 1, partition
+   * - restart
+     - Revision 1 only: ``RESTARTED`` across the first start, restarts, writes of 0 and 1, a clearing
+       write one core edge before, at and after a restart's edge, each reset alone, and reads in the
+       first cycle after each reset ends, tile
 
 Floorplan and budgets
 ---------------------
@@ -373,6 +377,10 @@ RTL freeze
 The RTL is frozen at commit 2795c55. Every routed layout from run P5 on is built from it, and a later
 change to ``rtl/`` needs a reason from a report, a review or a failing test, which the commit message
 gives.
+
+Revision 1 leaves ``rtl/`` frozen. Its RTL and bench changes are patches in ``eco/rev1/``, which make
+applies to a copy under the build folder. The change is added to release 1.0's routed tile by an ECO
+(``flow/tia_tile/eco_rev1.tcl``), so the outline and placement below stay as they are.
 
 The outline at freeze follows from the routed areas of P7 (partition) and T6 (tile, after its ECO), measured by
 ``scripts/floorplan_figures.tcl``. Cells count without fill.

@@ -264,3 +264,63 @@ A dash means the stage did not produce that figure.
      - 0 (router), deck clean
      - 283,041 cells, 192,533 SRAM
      - release build record (t9_release_build.rst), lane excerpt (t9_lanes.rst)
+   * - P12
+     - ``tia_channel``, development build of the revision 1 ECO (commit 25c308d and its successors)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.439 (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 306,566 cells, 288,800 SRAM (52.19%)
+     - ECO record (r2_revision1_release.rst)
+   * - T10
+     - ``tia_tile`` release 1.0 on P12's views, development build
+     - GDS, setup ECO (no round needed); not signed off
+     - +0.143 (sign-off extraction)
+     - 0
+     - +0.113 (flow extraction)
+     - 0
+     - 0 (router)
+     - 283,041 cells, 192,533 SRAM
+     - ECO record (r2_revision1_release.rst)
+   * - R1
+     - ``tia_tile`` revision 1, ECO on T10; first attempt failed equivalence (inverted sync samples)
+     - GDS, sign-off run without DRC (DRC stopped), 30 checks passed
+     - +0.143 (sign-off)
+     - 0
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0 (router); DRC not run to its end
+     - 283,284 cells, 192,533 SRAM; 18 cells added
+     - ECO record (r2_revision1_release.rst)
+   * - P13
+     - ``tia_channel``, release build of revision 1; ``make signoff`` from a clean clone of ae2a75b
+     - GDS, whole sign-off run, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.439 (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 306,566 cells, 288,800 SRAM (52.19%)
+     - ECO record (r2_revision1_release.rst)
+   * - T11
+     - ``tia_tile`` release 1.0 on P13's views, release build of revision 1 (layout identical to T10)
+     - GDS, setup ECO (no round needed); the ECO's start, not signed off
+     - +0.143 (sign-off extraction)
+     - 0
+     - +0.113 (flow extraction)
+     - 0
+     - 0 (router)
+     - 283,041 cells (T9), 192,533 SRAM
+     - ECO record (r2_revision1_release.rst)
+   * - R2
+     - ``tia_tile`` revision 1, ECO on T11 (layout identical to R1)
+     - GDS, whole sign-off run, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.143 (sign-off)
+     - 0
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 283,284 cells, 192,533 SRAM; 18 cells added
+     - ECO record (r2_revision1_release.rst)

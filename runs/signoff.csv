@@ -30,3 +30,19 @@ tia_tile,setup_slack_ns,0.143092
 tia_tile,synth_cells,5589
 tia_tile,timed_endpoints,10028
 tia_tile,wire_length_um,1.27272e+06
+tia_tile_rev1,bench_burst_edges_lost,0
+tia_tile_rev1,bench_edges_per_pin_cycle,1
+tia_tile_rev1,bench_latency_spread_cycles,0
+tia_tile_rev1,cell_area_um2,283284
+tia_tile_rev1,core_area_um2,6.06446e+06
+tia_tile_rev1,die_area_um2,6.18092e+06
+tia_tile_rev1,excepted_endpoints,194
+tia_tile_rev1,exceptions,25
+tia_tile_rev1,hold_slack_ns,0.110594
+tia_tile_rev1,max_delays_ns,81.818
+tia_tile_rev1,period_ns,7.518
+tia_tile_rev1,power_mw,71.7746
+tia_tile_rev1,setup_slack_ns,0.143092
+tia_tile_rev1,synth_cells,5553
+tia_tile_rev1,timed_endpoints,10033
+tia_tile_rev1,wire_length_um,1.27782e+06

@@ -10,109 +10,137 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of run T9: four partitions in a row under the north strip, which
-holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/` also has the
-routed partition (P11), with its three SRAM strips against the north edge and the lane group on the
-south edge.
+The picture shows the routed tile of revision 1 (run R2): four partitions in a row under the north
+strip, which holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/` also
+has the routed partition (P13), with its three SRAM strips against the north edge and the lane group on
+the south edge.
 
-The design is signed off, and release 1.0 is commit 28372be. Its `make signoff`, in a clean clone with
-an empty build folder, built the partition (run P11) and the tile (run T9) and ended
-`SIGNOFF PASS tia_channel` (29 checks passed) and `SIGNOFF PASS tia_tile` (30 checks passed), with all
-22 of its steps passing, every own check of both levels among them. The release runs of the sign-off command on that build passed at
-both levels (Release, below). The tile met setup at the slow corner with +0.143 ns before the ECO,
-which therefore made no change.
+The tile is at revision 1 and signed off. Revision 1 adds a sticky restart flag (`TB_STATUS.RESTARTED`)
+and a revision field (`ID.REVISION`) to release 1.0 by a functional ECO on its routed layout, which
+adds 18 cells and moves none. Release 1.1 is commit ae2a75b. Its `make signoff`, in a clean clone
+with an empty build folder, rebuilt the partition (P13), the 1.0 tile (T11) and the ECO'd tile (R2),
+and ended `SIGNOFF PASS tia_channel` and `SIGNOFF PASS tia_tile_rev1`, with the frozen check and every
+own check passing.
+
+## Releases
+
+| Release | Commit | What changed | Runs | Verdicts |
+|---|---|---|---|---|
+| 1.0 | 28372be | First release | P11, T9 (`runs/t9_release_build.rst`) | `make signoff`: SIGNOFF PASS `tia_channel` (29 passed), SIGNOFF PASS `tia_tile` (30 passed); release runs SIGNOFF PASS at both levels (30 and 31 passed) |
+| 1.1 | ae2a75b | Revision 1: `TB_STATUS.RESTARTED` and `ID.REVISION`, by an ECO on the routed 1.0 tile (`eco/rev1/`, `flow/tia_tile/eco_rev1.tcl`) | P13, T11, R2 (`runs/r2_revision1_release.rst`) | `make signoff` (25 of 25 steps): SIGNOFF PASS `tia_channel` (28 passed), SIGNOFF PASS `tia_tile_rev1` (30 passed); release runs SIGNOFF PASS at both levels (29 and 31 passed) |
+
+Release 1.0's tile is rebuilt by every `make signoff` as the ECO's start, and it is not signed off
+again there. The frozen check of `signoff/tia_tile_rev1.toml` ties the two layouts: the same ports,
+pins, pin order, outline and placement, and the same clock tree but for the one added sink. No tag
+marks either release in the repository.
+
+On the release 1.1 build, after the whole runs had written `runs/signoff.csv`, the release runs of the
+sign-off command ended as follows. They leave out the kit's extra DRC rules, which the whole runs ran
+and passed.
+
+| Level | Command | Verdict |
+|---|---|---|
+| `tia_channel` | `signoff run signoff/tia_channel.toml --release --out build/signoff/release_tia_channel` | SIGNOFF PASS, 29 checks passed |
+| `tia_tile` revision 1 | `signoff run signoff/tia_tile_rev1.toml --release --out build/signoff/release_tia_tile_rev1` | SIGNOFF PASS, 31 checks passed |
+
+`signoff/pending` is empty. The hand-off views come from `make` on the same build (`build/handoff/`),
+and "Integration notes" gives their figures and what revision 1 changes.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` in a clean clone of commit 28372be with an empty
-build folder (partition run P11, tile run T9, `runs/runs.rst`), or from the latency targets run on its
-build afterwards. "bench" rows come from the sign-off command's bench check in that run. Sign-off
+Every figure below comes from the `make signoff` in a clean clone of commit ae2a75b with an empty
+build folder (partition P13, release 1.0 tile T11, revision 1 tile R2, `runs/runs.rst`), unless its
+row names another run. "bench" rows come from the sign-off command's bench check in that run. Sign-off
 figures come from the sign-off command on its own extraction. Rows marked "own script" come from the
 project's checks, which read the flow's extraction at sign-off's corner scales. Limits are the
 specification's.
 
 | Target | Limit (specification) | Result | Verdict | Run | Commit |
 |---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release run SIGNOFF PASS, 30 passed | met | P11 | 28372be |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 passed | met | T9 | 28372be |
-| Partition setup, slow corner, both modes | 0 ns | +0.439 ns (shift +17.99 ns) | met | P11 | 28372be |
-| Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P11 | 28372be |
-| Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.554 ns against 0.595 at an SRAM data input | met | P11 | 28372be |
-| Partition clock slew | 150 ps | 82.1 ps at typical | met | P11 | 28372be |
-| Tile setup, slow corner, both modes | 0 ns | +0.143 ns, with no ECO round needed (shift +18.14 ns) | met | T9 | 28372be |
-| Tile hold, fast corner, both modes | 0 ns | +0.111 ns (shift +0.113 ns) | met | T9 | 28372be |
-| Tile slew, capacitance, fanout | Liberty | no pin over at any corner; worst slew 0.192 ns against 0.595, worst capacitance 20.6 fF against 64 | met | T9 | 28372be |
-| Tile clock slew | 150 ps | 81.2 ps at typical | met | T9 | 28372be |
-| DRC and LVS | clean, no waiver | clean at both levels | met | P11, T9 | 28372be |
-| Antennas | kit's rule | sign-off's check passed at both levels, the partition read through its abstract's antenna figures | met | P11, T9 | 28372be |
-| Static IR drop | 3% a rail, shared 2.0% partition and 1.0% tile | 0.140% partition, 0.091% tile | met | P11, T9 | 28372be |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,187,285 um2 (892.32 by 1,330.56 um) | met | P11 | 28372be |
-| Tile die area | at most 6,305,800 um2 | 6,180,921 um2 (3,649.92 by 1,693.44 um) | met | T9 | 28372be |
-| Partition outline | about 2:3 | core aspect 1.4996 (own script) | met | P11 | 28372be |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.19% after routing (own script) | met | P11 | 28372be |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T9 | 28372be |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.021 ns slow, 0.009 ns fast (own script) | met | T9 | 28372be |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.406 ns slow, 0.596 ns fast (own script) | met | T9 | 28372be |
-| Lane data spread, all four instances | 0.4 ns | 0.064 ns slow, 0.023 ns fast (own script) | met | T9 | 28372be |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.295 ns slow, 1.784 ns fast (own script) | met | T9 | 28372be |
-| Core skew across the tile | 0.8 ns | 0.676 ns slow (own script) | met | T9 | 28372be |
-| Core skew inside a partition | 0.5 ns | 0.249 ns slow, 0.130 ns fast in each placed copy (own script) | met | T9 | 28372be |
-| Flat timing across the hierarchy, both modes | 0 ns | no violation; setup +0.143 ns at slow, hold +0.053 ns at fast (own script) | met | T9 | 28372be |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P11, T9 | 28372be |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P11, T9 | 28372be |
-| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) | met | T9 | 28372be |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase runs on the RTL, the routed netlists and the SDF at slow and fast | met | bench, T9 | 28372be |
-| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, T9 | 28372be |
-| Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | 28372be |
-| Burst edges lost | 0 | 0 | met | bench | 28372be |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | met | P11, T9 | 28372be |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 partition; 28 of 30 (one more proved equivalent) and 19 of 20 tile | met | P11, T9 | 28372be |
-| Placed cells (estimate about 78,000) | informative | 86,900: 18,207 in each of four partitions and 14,072 in the top, antenna diodes included and fill aside (sign-off's placement figures) | informative, 11% above the estimate | P11, T9 | 28372be |
-| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,207 placed | informative | P11 | 28372be |
-| Tile own cells (estimate 14,000) | informative | 5,303 logic cells, 14,072 placed | informative | T9 | 28372be |
-| Power on the sustained workload, typical corner | informative | 13.64 mW a partition, 71.77 mW for the tile (typical Liberty only) | informative, estimate | P11, T9 | 28372be |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 29 passed | met | P13 | ae2a75b |
+| Sign-off, tile (revision 1) | SIGNOFF PASS | SIGNOFF PASS `tia_tile_rev1`, 30 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 31 passed | met | R2 | ae2a75b |
+| Partition setup, slow corner, both modes | 0 ns | +0.439 ns (shift +17.99 ns) | met | P13 | ae2a75b |
+| Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P13 | ae2a75b |
+| Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.554 ns against 0.595 at an SRAM data input | met | P13 | ae2a75b |
+| Partition clock slew | 150 ps | 82.1 ps at typical | met | P13 | ae2a75b |
+| ECO against release 1.0's layout (frozen check) | ports, pins, pin order, outline, placement and clock tree kept; goals set before the run: at most 30 cells added, 4 resized, none moved or removed | all kept, the clock tree but for the added flag flop; TopMetal1 and TopMetal2 unchanged; 18 cells added, 0 resized, 0 moved, 0 removed, 65 nets rerouted | met | R2 | ae2a75b |
+| Tile setup, slow corner, both modes | 0 ns | +0.143 ns, as release 1.0, with no repair round needed (shift +18.14 ns) | met | R2 | ae2a75b |
+| Tile hold, fast corner, both modes | 0 ns | +0.111 ns, as release 1.0 (shift +0.113 ns) | met | R2 | ae2a75b |
+| Tile slew, capacitance, fanout | Liberty | no pin over at any corner; worst slew 0.192 ns against 0.595, worst capacitance 20.6 fF against 64 | met | R2 | ae2a75b |
+| Tile clock slew | 150 ps | 81.2 ps at typical | met | R2 | ae2a75b |
+| DRC and LVS | clean, no waiver | clean at both levels, the kit's extra rules included (tile DRC 7,359 s at 12 threads) | met | P13, R2 | ae2a75b |
+| Antennas | kit's rule | sign-off's check passed at both levels, the partition read through its abstract's antenna figures | met | P13, R2 | ae2a75b |
+| Static IR drop | 3% a rail, shared 2.0% partition and 1.0% tile | 0.140% partition, 0.091% tile | met | P13, R2 | ae2a75b |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,187,285 um2 (892.32 by 1,330.56 um) | met | P13 | ae2a75b |
+| Tile die area | at most 6,305,800 um2 | 6,180,921 um2 (3,649.92 by 1,693.44 um) | met | R2 | ae2a75b |
+| Partition outline | about 2:3 | core aspect 1.4996 (own script) | met | P13 | ae2a75b |
+| Partition utilization | 52% (own check: within 0.2 points) | 52.19% after routing (own script) | met | P13 | ae2a75b |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | R2 | ae2a75b |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.021 ns slow, 0.009 ns fast (own script; every lane bit equal to release 1.0's) | met | R2 | ae2a75b |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.406 ns slow, 0.596 ns fast (own script) | met | R2 | ae2a75b |
+| Lane data spread, all four instances | 0.4 ns | 0.064 ns slow, 0.023 ns fast (own script) | met | R2 | ae2a75b |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.296 ns slow, 1.784 ns fast (own script; release 1.0 4.295 ns slow) | met | R2 | ae2a75b |
+| Core skew across the tile | 0.8 ns | 0.677 ns slow (own script; release 1.0 0.676 ns) | met | R2 | ae2a75b |
+| Core skew inside a partition | 0.5 ns | 0.249 ns slow, 0.130 ns fast in each placed copy (own script) | met | R2 | ae2a75b |
+| Flat timing across the hierarchy, both modes | 0 ns | no violation; setup +0.143 ns at slow, hold +0.053 ns at fast (own script) | met | R2 | ae2a75b |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains, top chains of 497, 496, 496 and 496 flops with the flag flop on chain 16 (own script) | met | P13, R2 | ae2a75b |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels, the tile's from the patched RTL and its layout (own script) | met | P13, R2 | ae2a75b |
+| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) |
+| Abstract and lane pin order against release 1.0 | equal | identical LEF, byte for byte (own script) | met | R2, T11 | ae2a75b | met | R2 | ae2a75b |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench, revision 1); 7 and 8 cycles in the four-phase run on R2's routed netlist; release 1.0's runs on the RTL and with SDF at slow and fast (T9) gave 7 and 8 | met | bench, R2; T9 | ae2a75b; 28372be |
+| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, R2; T9 | ae2a75b; 28372be |
+| Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | ae2a75b |
+| Burst edges lost | 0 | 0 | met | bench | ae2a75b |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile (revision 1 bench) | met | P13, R2 | ae2a75b |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 partition; 28 of 30 and 19 of 20 tile on the revision 1 RTL (one more proved equivalent) | met | P13, R2 | ae2a75b |
+| Placed cells (estimate about 78,000) | informative | 86,918: 18,207 in each of four partitions and 14,090 in the top, antenna diodes included and fill aside (sign-off's placement figures) | informative, 11% above the estimate | P13, R2 | ae2a75b |
+| Partition cells (estimate 16,000) | informative | 12,142 logic cells, 18,207 placed | informative | P13 | ae2a75b |
+| Tile own cells (estimate 14,000) | informative | 14,090 placed, release 1.0's 14,072 and the 18 of the ECO | informative | R2 | ae2a75b |
+| Power on the sustained workload, typical corner | informative | 13.64 mW a partition, 71.77 mW for the tile (typical Liberty only) | informative, estimate | P13, R2 | ae2a75b |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2795c55, the RTL of every routed layout from P5 on. A later RTL change
-needs a reason from a report, a review or a failing test, given in its commit message. The outline was
-fixed at freeze from P7's routed area at 52% utilization and 2:3, and both levels are built at it from
-P9 and T7 on. "Cascara-TIA tile" (RTL freeze) gives the areas.
+The RTL is frozen at commit 2795c55, the RTL of every routed layout from P5 on. Revision 1 leaves
+`rtl/` as it is and changes a copy by the patch `eco/rev1/rtl.patch`, so that `make` still rebuilds
+release 1.0's layout, which the ECO starts from. The outline was fixed at freeze from P7's routed area
+at 52% utilization and 2:3, and both levels are built at it from P9 and T7 on. "Cascara-TIA tile"
+(RTL freeze) gives the areas.
 
 ## Known weaknesses
 
 - The partition's utilization (52.19%) meets its check by 0.01 points, so a few more cells in a
   rebuild would miss it again.
-- In T9 the rise skew histogram's increment paths still carry two hold delay cells (1.34 ns) from the
-  general hold repair, with +0.27 ns of setup slack. The tile's worst setup path has +0.143 ns.
-- Five mutants survive. Four make a flop that is never reset (tile: `u_interval_calc.period_valid`,
-  `u_channel_csr.jitter_start`; partition: `u_edge_stamper.marker_valid`,
-  `u_edge_fifo.stream_enable_previous`). Every internal reset lasts across at least one `core_clk`
-  edge, at which each of these flops takes its reset value through its own logic, so no port shows
-  them. The fifth, `u_record_queue` slot 12's wrap compare stuck at 0, is equivalent, since the tail never
-  passes 15, but the sign-off command did not prove it so.
+- The rise skew histogram's increment paths still carry two hold delay cells (1.34 ns) from the
+  general hold repair of release 1.0, with +0.27 ns of setup slack. The tile's worst setup path has
+  +0.143 ns.
+- Four mutants survive. Three make a flop that is never reset (tile: `u_interval_calc.period_valid`;
+  partition: `u_edge_stamper.marker_valid`, `u_edge_fifo.stream_enable_previous`). Every internal
+  reset lasts across at least one `core_clk` edge, at which each of these flops takes its reset value
+  through its own logic, so no port shows them. The fourth, `u_record_queue` slot 12's wrap compare
+  stuck at 0, is equivalent, since the tail never passes 15, but the sign-off command did not prove it
+  so in R2.
+- Whether the sign-off command proves that compare equivalent varies between runs within its time
+  limit: a rebuild of release 1.0's inputs and the development run R1 proved it, where release 1.0's
+  own run and R2 did not.
+- Further mutant draws on the revision 1 RTL (seeds 2 and 3, run by hand outside `make signoff`)
+  missed the bars, 83% and 80% of the whole design and 60% of seed 2's control draw, from survivors
+  in logic that revision 1 leaves as released (histograms, `channel_csr`, `record_queue`,
+  `edge_fifo`, `stream_merge`). They also left `time_base.sync_previous` never reset as a survivor,
+  which no port can show. Two survivors in the release countdown that they found are now caught by
+  the restart run.
+- Three review findings of revision 1 have no test: an interval taken across a restart and counted
+  after the flag is cleared (DR-15, handled by the software procedure), the flag's meaning as a whole
+  block (DR-16), and a restart before the release (DR-22). The same-edge rule of a restart and a
+  clearing write rests on the specification's statement that a read returns the values from just
+  before its edge, which the bench uses to find the write's edge.
+- Revision 1's timing views differ from release 1.0's by up to 31 ps at slow (the hold arc of
+  `reg_wdata[31]`), from the rerouted nets and the extraction around them.
 - The sign-off command's DRC did not check density (its note). Its release runs leave out the kit's
-  extra rules above 10,000 cells, which the whole runs of `make signoff` run.
-- The own checks time the slow and fast corners only. The latency runs with SDF leave out what
+  extra rules above 10,000 cells, which the whole runs of `make signoff` run. In the clean clone it
+  found no locked limits to compare (lock N/A); `signoff lock` passed in the working checkout.
+- The own checks time the slow and fast corners only. The four-phase latency runs on the RTL and with
+  SDF were not repeated for revision 1 (only the routed netlist run), and the SDF runs leave out what
   "Integration notes" (Pin-to-record latency) lists.
-
-## Release
-
-Release 1.0 is commit 28372be, tagged `v1.0`. Its `make signoff`, in a clean clone with an empty build
-folder and 8 flow threads, gave `SIGNOFF PASS` at both levels (runs P11 and T9) and passed every own
-check. Later commits change only the documents and the run records, and `runs/signoff.csv` as that
-run recorded it. On that build, the release runs of the sign-off command, each with its own `--out`,
-ended as follows.
-
-| Level | Command | Verdict |
-|---|---|---|
-| `tia_channel` | `signoff run signoff/tia_channel.toml --release --out build/signoff/release_tia_channel` | SIGNOFF PASS, 30 checks passed |
-| `tia_tile` | `signoff run signoff/tia_tile.toml --release --out build/signoff/release_tia_tile` | SIGNOFF PASS, 31 checks passed |
-
-`signoff/pending` is empty. Nothing of the specification is open. The release runs leave out the kit's
-extra DRC rules, which the whole runs of `make signoff` ran and passed, and the weaknesses above stay
-as listed. The hand-off views come from `make` on the same build (`build/handoff/`), and
-"Integration notes" gives their figures.
 
 ## Using the repository
 
@@ -124,11 +152,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, benches with coverage and mutants, partition flow through placement, floorplan check, early sign-off at both levels |
-| `make signoff` | Every level from RTL to GDS, the tile's ECO, the sign-off command at both levels, the own checks and the hand-off views with their comparison (hours) |
+| `make test` | What CI runs: lock, benches with coverage and mutants (release 1.0's and the revision 1 tile's), partition flow through placement, floorplan check, early sign-off at both levels |
+| `make signoff` | Every level from RTL to GDS, release 1.0's tile and the revision 1 ECO on it, the sign-off command on the partition and the revision 1 tile, the own checks and the hand-off views with their comparison (hours) |
 | `make tia_channel-gds`, `make tia_tile-gds` | Each level to GDS |
-| `make tia_tile-eco` | The tile's setup ECO on its routed database, from sign-off's extraction and then in rounds of repair, routing and extraction (flow variant `eco`, the tile's final results) |
-| `make` (or `make views`) | Hand-off views of the routed tile in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode |
+| `make tia_tile-eco` | The tile's setup ECO on its routed database, from sign-off's extraction and then in rounds of repair, routing and extraction (flow variant `eco`, release 1.0's final results) |
+| `make tia_tile-rev1` | The revision 1 ECO: applies `eco/rev1/*.patch` to a copy in `build/eco/rev1/`, synthesizes it for the equivalence check, and adds the change to release 1.0's final database (flow variant `rev1`, the tile's final results) |
+| `make tia_tile-rev1-lef-compare` | Writes release 1.0's abstract and compares it with revision 1's |
+| `make` (or `make views`) | Hand-off views of the routed revision 1 tile in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode (`TILE_FINAL_VARIANT=eco` for release 1.0's) |
 | `make handoff-compare` | Holds the hand-off views to the layout and to flat timing, and writes the lane pin order |
 | `make tia_channel-lanes`, `-clocks`, `-area`, `-scan-sim`, `-xsim` | The partition's own checks (forwarded and core clock figures, outline and utilization, scan shift, four-state simulation) |
 | `make tia_tile-flat`, `-clocks`, `-lanes`, `-scan-sim`, `-xsim` | The tile's own checks, including flat timing across the hierarchy |
@@ -149,7 +179,9 @@ Builds go to `build/`. The test command is `make test`.
 | `tests/` | Generated bench cases (`tests/cases/`) and the tile case generator |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Flow settings and Tcl hooks for each level, the partition views and the hand-off views |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations (the revision 1 tile's in `tia_tile_rev1.toml`), locked limits and the pending list |
+| `eco/` | Patches of the revision 1 ECO to the RTL and the tile bench |
+| `designs/` | Design descriptions for the sign-off command |
 | `scripts/` | Project checks and helpers |
 | `doc/` | Specification (`plan.rst`, `interface.rst`), integration notes and the design review |
 | `runs/` | Run table, run records, sign-off figures and layout pictures |
