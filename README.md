@@ -85,8 +85,8 @@ specification's.
 | Flat timing across the hierarchy, both modes | 0 ns | no violation; setup +0.143 ns at slow, hold +0.053 ns at fast (own script) | met | R2 | ae2a75b |
 | Scan shift through every chain | pass | 4 partition chains, 20 tile chains, top chains of 497, 496, 496 and 496 flops with the flag flop on chain 16 (own script) | met | P13, R2 | ae2a75b |
 | Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels, the tile's from the patched RTL and its layout (own script) | met | P13, R2 | ae2a75b |
-| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) |
-| Abstract and lane pin order against release 1.0 | equal | identical LEF, byte for byte (own script) | met | R2, T11 | ae2a75b | met | R2 | ae2a75b |
+| Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) | met | R2 | ae2a75b |
+| Abstract and lane pin order against release 1.0 | equal | identical LEF, byte for byte (own script) | met | R2, T11 | ae2a75b |
 | Pin-to-record latency | at most 10 cycles | 8 cycles (bench, revision 1); 7 and 8 cycles in the four-phase run on R2's routed netlist; release 1.0's runs on the RTL and with SDF at slow and fast (T9) gave 7 and 8 | met | bench, R2; T9 | ae2a75b; 28372be |
 | Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, R2; T9 | ae2a75b; 28372be |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | ae2a75b |
