@@ -280,6 +280,8 @@ def write_lines(path, lines):
 #      bits 15:8 mask the STATUS flags that are not compared)
 #   09 histogram operations from edge pos to edge argument
 #   0A reads and takes of every bin of both histograms from edge pos to edge argument
+#   0B register read at edge pos (argument: address), value 1 expects what the
+#      previous 0B read of that address returned, value 0 only keeps the result
 # Variant 1 (files ending _alt) follows the record queue's other capacity
 # reading (tia_model.ChannelConfig.queue_rule); most runs have variant 0 only.
 # lane0.hex, 32 bits, per variant V at 12 V + index:
@@ -653,7 +655,6 @@ def run_backpressure(t, rng):
         pin.idle(40)
     case.event(6, base + 100, 0)
     case.event(8, base + 420, 0x07, 256)
-    case.event(6, base + 520, 1)
     case.event(6, base + 800, 2, 110)
     case.event(6, base + 1300, 1)
     case.words = pin.words
@@ -661,6 +662,21 @@ def run_backpressure(t, rng):
     case.event(5, 0)
     exp = lane_expectation(case, "held")
     assert sum(1 for d in exp["result"].dispatches if d.edge < off_edge) == 256
+
+    # Restart the time base in the quiet stretch, while the FIFO is still full
+    last_record = max(d.edge for d in exp["result"].dispatches
+                      if not tm.is_marker(d.item) and d.edge < base + 520)
+    restart_word = last_record + 6
+    count = case.counts[restart_word] + 0x800
+    assert count >> 22 == case.counts[-1] >> 22
+    case.counts[restart_word:] = counts_from(count, len(pin.words) - restart_word)
+
+    # A marker that finds no room is not a stream drop
+    case.event(11, last_record + 2, 0x06, 0)
+    case.event(11, restart_word + tm.DISPATCH_DELAY + 4, 0x06, 1)
+    case.event(6, max(base + 520, restart_word + tm.DISPATCH_DELAY + 12), 1)
+    exp = lane_expectation(case, "held")
+    assert [tm.is_marker(d.item) for d in exp["result"].dispatches if d.edge > last_record][0]
     return case
 
 

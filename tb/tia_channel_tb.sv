@@ -898,6 +898,7 @@ module tia_channel_tb;
   // Main sequence
   int last_offset;
   int watchdog_cycles;
+  logic [31:0] kept_reads [0:255];
 
   initial begin
     logic [31:0] data;
@@ -1023,6 +1024,18 @@ module tia_channel_tb;
              while (cyc - slot0_edge < position)
                wait_edge();
              histogram_sweeps(int'(events[e][63:32]));
+           end
+        11: begin
+             logic [7:0] address;
+             logic [31:0] value;
+             while (cyc - slot0_edge < position)
+               wait_edge();
+             address = events[e][39:32];
+             csr_read(address, value);
+             if (events[e][0] && value !== kept_reads[address])
+               fail($sformatf("register check at edge %0d: register %h reads %h, expected it unchanged at %h",
+                              position, address, value, kept_reads[address]));
+             kept_reads[address] = value;
            end
         default: ;
       endcase
