@@ -145,7 +145,11 @@ the patched tile are named ``tia_tile_rev1/run``.
      - The histograms stay as released. "Interface" (Time base and release) gives the procedure:
        disable the histograms, clear the flag, enable and clear them, measure, and read ``TB_STATUS``
        last.
-     - Not covered by a test. The procedure is software's, and the histogram logic is unchanged.
+     - ``tia_tile_rev1/test=histogram`` (the procedure around 4,100 periods on every pin without a
+       restart: ``TB_STATUS`` read last with ``RESTARTED`` 0, bins exact) and
+       ``tia_tile_rev1/test=restart`` (the same procedure with a restart inside the measurement,
+       ``RESTARTED`` read last as 1); ``tia_tile/test=histogram`` (the first interval after
+       ``HIST_EN`` rises is not counted)
    * - DR-16
      - The flag does not show where a restart falls in the stream, whose restart marker has the
        format of a wrap or drop marker, so single intervals cannot be discarded.
@@ -190,5 +194,6 @@ the patched tile are named ``tia_tile_rev1/run``.
      - A restart before the release was not described.
      - minor
      - The specification states that it sets the flag too.
-     - Not covered by a test. Every restart in ``tia_tile_rev1/test=restart`` comes after the
-       release, and the flag's logic does not read the release.
+     - ``tia_tile_rev1/test=restart`` (after a core reset, a first start with ``RELEASE_COUNT``
+       0x100 and a restart 96 cycles later: ``RESTARTED`` set while ``RELEASED`` is 0, the release
+       ``RELEASE_COUNT`` cycles after the first start, the stream on the restarted count)

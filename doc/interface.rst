@@ -594,7 +594,10 @@ already high when the core reset ends is not a rising edge. A later rising edge 
 start, ``read_release`` rises in all four partitions and stays high until the next core reset.
 Restarts do not move it. The first word that a partition reads after the release, from entry 0, is read
 at core edge e + ``RELEASE_COUNT`` + 4 and carries the count ``TB_START`` + ``RELEASE_COUNT``. Each later
-read carries the next count of the time base, so word w of every lane carries the same count.
+read carries the next count of the time base, so word w of every lane carries the same count. After a
+restart before the release, the release still comes ``RELEASE_COUNT`` cycles after the first start,
+and the first word read carries the count of the restarted time base, which is lower by the cycles
+between the first start and the restart.
 
 From revision 1, a rising edge that restarts a running time base also sets ``RESTARTED`` (bit 2 of
 ``TB_STATUS``), at the core edge at which the count takes ``TB_START``. The first start does not set

@@ -4,7 +4,7 @@
 module tia_tile_tb;
 
   // Case limits
-  localparam int MAX_WORDS = 8192;
+  localparam int MAX_WORDS = 16384;
   localparam int MAX_ITEMS = 65536;
   localparam int MAX_STEPS = 4096;
   localparam int MAX_EPOCHS = 8;

@@ -1,4 +1,4 @@
-Revision 1 bench: RESTARTED and REVISION checks, and the restart run
+Revision 1 bench: RESTARTED and REVISION checks, the restart run, a restart before the release, and the measurement procedure around RESTARTED
 diff --git a/model/tia_model.py b/model/tia_model.py
 index 2b8964f..4bf9326 100644
 --- a/model/tia_model.py
@@ -104,10 +104,10 @@ index 2b8964f..4bf9326 100644
 +        trial.edge(start=edge == restart_offset)
 +    return value, trial
 diff --git a/tb/tia_tile_tb.sv b/tb/tia_tile_tb.sv
-index 4dbf8ff..e4ae76f 100644
+index 130cdac..0d51a41 100644
 --- a/tb/tia_tile_tb.sv
 +++ b/tb/tia_tile_tb.sv
-@@ -30,6 +30,34 @@ module tia_tile_tb;
+@@ -30,6 +30,37 @@ module tia_tile_tb;
    localparam int LATENCY_LIMIT = 10;
    localparam real TAP_MARGIN_NS = 0.3;
  
@@ -138,11 +138,14 @@ index 4dbf8ff..e4ae76f 100644
 +  localparam int EVENT_CFG_REQUEST = 7;
 +  localparam int EVENT_CORE_RESET = 8;
 +  localparam int EVENT_START_AFTER_RESET = 9;
++  localparam int EVENT_RESTART_BEFORE_RELEASE = 10;
++  localparam int EVENT_CLEAN_BLOCK = 11;
++  localparam int EVENT_RESTART_BLOCK = 12;
 +
    // Step codes
    localparam logic [7:0] OP_END = 8'h00;
    localparam logic [7:0] OP_WAIT_SLOT = 8'h01;
-@@ -47,8 +75,11 @@ module tia_tile_tb;
+@@ -47,8 +78,12 @@ module tia_tile_tb;
    localparam logic [7:0] OP_FIGURE_LOST = 8'h19;
    localparam logic [7:0] OP_READ_RECORDS = 8'h1A;
    localparam logic [7:0] OP_READ_SINCE = 8'h1B;
@@ -151,10 +154,11 @@ index 4dbf8ff..e4ae76f 100644
    localparam logic [7:0] OP_TB_SYNC_NOW = 8'h21;
 +  localparam logic [7:0] OP_RESTART_AT_ACCESS = 8'h22;
 +  localparam logic [7:0] OP_SYNC_AT_RELEASE = 8'h23;
++  localparam logic [7:0] OP_RESTART_AHEAD = 8'h24;
    localparam logic [7:0] OP_READY = 8'h30;
    localparam logic [7:0] OP_MODE = 8'h31;
    localparam logic [7:0] OP_CHECK_DONE = 8'h32;
-@@ -238,11 +269,19 @@ module tia_tile_tb;
+@@ -238,11 +273,19 @@ module tia_tile_tb;
    int access_cycles;
    bit port_checking;
    realtime core_release_time;
@@ -174,7 +178,7 @@ index 4dbf8ff..e4ae76f 100644
    // Verdict
    int errors = 0;
    int printed = 0;
-@@ -473,7 +512,7 @@ module tia_tile_tb;
+@@ -473,7 +516,7 @@ module tia_tile_tb;
      longint now;
      now = edge_now();
      #(1.0 + io_delay_ns);
@@ -183,7 +187,7 @@ index 4dbf8ff..e4ae76f 100644
      case (ready_mode)
        0: stream_ready = 1'b1;
        1: stream_ready = 1'b0;
-@@ -754,7 +793,12 @@ module tia_tile_tb;
+@@ -754,7 +797,12 @@ module tia_tile_tb;
      latency_on = 0;
      taps_seen = 0;
      tb_sync_edge = -1;
@@ -196,7 +200,7 @@ index 4dbf8ff..e4ae76f 100644
      ready_mode = 0;
      ready_low_share = 0;
      epoch = 0;
-@@ -882,8 +926,12 @@ module tia_tile_tb;
+@@ -882,8 +930,12 @@ module tia_tile_tb;
        OP_READ: begin
          read_register(b[15:0], data);
          if ((data & d) != (c & d)) fail($sformatf("read %04h: %08h, expected %08h under mask %08h", b[15:0], data, c, d));
@@ -209,18 +213,21 @@ index 4dbf8ff..e4ae76f 100644
        OP_READ_ADD: begin
          read_register(b[15:0], data);
          sums[a] += data;
-@@ -968,6 +1016,10 @@ module tia_tile_tb;
+@@ -968,6 +1020,13 @@ module tia_tile_tb;
          @(posedge core_clk);
          tb_sync_edge = edge_now() + 1;
          repeat (3) @(posedge core_clk);
 +        if (trace) $display("tile bench: tb_sync sampled high at edge %0d", tb_sync_edge + 1);
++      end
++      OP_RESTART_AHEAD: begin
++        restart_ahead(a);
 +      end
 +      OP_RESTART_AT_ACCESS: begin
 +        restart_at_access($signed(a[7:0]), a[8], a[9], b, c, d);
        end
        OP_READY: begin
          ready_mode = a;
-@@ -1007,7 +1059,10 @@ module tia_tile_tb;
+@@ -1007,7 +1066,10 @@ module tia_tile_tb;
          #(a / 1000.0);
          core_rst_n = 0;
          core_in_reset = 1;
@@ -232,7 +239,7 @@ index 4dbf8ff..e4ae76f 100644
        end
        OP_CORE_RELEASE: begin
          #(a / 1000.0);
-@@ -1031,10 +1086,18 @@ module tia_tile_tb;
+@@ -1031,10 +1093,18 @@ module tia_tile_tb;
          $display("tile bench: cfg reset asserted");
        end
        OP_CFG_RELEASE: begin
@@ -253,7 +260,7 @@ index 4dbf8ff..e4ae76f 100644
        end
        OP_LANE_RESET: begin
          lane_reset(a[7:0], b, c, d, a[8]);
-@@ -1066,7 +1129,10 @@ module tia_tile_tb;
+@@ -1066,7 +1136,10 @@ module tia_tile_tb;
          if (request_busy) fail("a background request did not finish");
          else if (request_aborted) $display("tile bench: the background request ended by the cfg reset");
          else if ((request_data & d) != (c & d)) fail($sformatf("background read %08h, expected %08h", request_data, c));
@@ -264,7 +271,7 @@ index 4dbf8ff..e4ae76f 100644
        end
        OP_NO_ACK: begin
          #(0.5);
-@@ -1162,6 +1228,235 @@ module tia_tile_tb;
+@@ -1162,6 +1235,255 @@ module tia_tile_tb;
      end
    endtask
  
@@ -290,6 +297,9 @@ index 4dbf8ff..e4ae76f 100644
 +      EVENT_CFG_REQUEST: return $sformatf("after a write of %08h raised during the register port's reset", data);
 +      EVENT_CORE_RESET: return "after the core reset, which ended with tb_sync high";
 +      EVENT_START_AFTER_RESET: return "after the first start that follows a core reset";
++      EVENT_RESTART_BEFORE_RELEASE: return "after a restart ahead of the release";
++      EVENT_CLEAN_BLOCK: return "at the end of a measurement block without a restart";
++      EVENT_RESTART_BLOCK: return "at the end of a measurement block with a restart inside";
 +      default: return "after an unnamed event";
 +    endcase
 +  endfunction
@@ -479,6 +489,23 @@ index 4dbf8ff..e4ae76f 100644
 +    end
 +  endtask
 +
++  // Restart the time base a number of edges after the sampled edge of its start
++  task automatic restart_ahead(int lead);
++    longint sampled;
++    sampled = tb_sync_edge + 1 + lead;
++    if (sampled - 1 <= edge_now() + 1) begin
++      fail($sformatf("the restart %0d edges after the start, at edge %0d, has passed", lead, sampled));
++      return;
++    end
++    tb_sync_level_edge = sampled - 1;
++    tb_sync_level_cycles = 1;
++    while (edge_now() < sampled + 1) @(posedge core_clk);
++    tb_sync_edge = sampled - 1;
++    tb_sync_level_cycles = 0;
++    $display("tile bench: restart sampled at edge %0d, %0d edges after the start, %0d edges ahead of the release",
++             sampled, lead, release_count - lead);
++  endtask
++
 +  // Release the core reset with tb_sync high around it
 +  // Edge R is the first core edge after the release. tb_sync is high at the edges from R + offset on,
 +  // for cycles edges, with a negative offset while the core is still in reset.
@@ -501,10 +528,10 @@ index 4dbf8ff..e4ae76f 100644
    task automatic check_done(bit prefix);
      int size;
 diff --git a/tests/gen/tile_cases.py b/tests/gen/tile_cases.py
-index 657c55a..f754905 100644
+index 914b4ee..4eea3a9 100644
 --- a/tests/gen/tile_cases.py
 +++ b/tests/gen/tile_cases.py
-@@ -48,8 +48,11 @@ READ_DROPS = 0x18
+@@ -48,8 +48,12 @@ READ_DROPS = 0x18
  FIGURE_LOST = 0x19
  READ_RECORDS = 0x1A
  READ_SINCE = 0x1B
@@ -513,10 +540,11 @@ index 657c55a..f754905 100644
  TB_SYNC_NOW = 0x21
 +RESTART_AT_ACCESS = 0x22
 +SYNC_AT_RELEASE = 0x23
++RESTART_AHEAD = 0x24
  READY = 0x30
  MODE = 0x31
  CHECK_DONE = 0x32
-@@ -71,6 +74,26 @@ LATENCY_START = 0x61
+@@ -71,6 +75,29 @@ LATENCY_START = 0x61
  LATENCY_REPORT = 0x62
  PHASES = 0x70
  
@@ -531,6 +559,9 @@ index 657c55a..f754905 100644
 +EVENT_CFG_REQUEST = 7
 +EVENT_CORE_RESET = 8
 +EVENT_START_AFTER_RESET = 9
++EVENT_RESTART_BEFORE_RELEASE = 10
++EVENT_CLEAN_BLOCK = 11
++EVENT_RESTART_BLOCK = 12
 +
 +# Read step flags
 +FIRST_CYCLE = 1
@@ -543,7 +574,84 @@ index 657c55a..f754905 100644
  # Stream check modes and item flags
  EXACT = 0
  DROPS = 1
-@@ -956,7 +979,7 @@ def run_registers(rng):
+@@ -964,17 +991,24 @@ def run_histogram(rng):
+ # steps must end
+ BLOCK_LEAD = 16
+ BLOCK_BEFORE = 20
+-BLOCK_GAP = 1800
++BLOCK_GAP = 3300
+ 
+ 
+-def interval_block(case, controls, periods):
++def interval_block(case, controls, periods, restart_inside=False):
+     """Histograms disabled and enabled between two runs of edges, then one long measurement.
+ 
+     Every pin rises in every second word, so each histogram hits one bin once a period, past the
+     count at which every carry of the increment up to bit 12 has been taken. The edges before the
+     gap leave a previous rising edge, which the first rising edge after HIST_EN rises must not
+     measure against. Such an interval would be long and land in bin 255.
++
++    The block follows the procedure for RESTARTED: histograms off, the flag cleared, histograms on
++    and cleared, the measurement, the histograms read, and TB_STATUS read last. The block's own
++    start is a restart, which the procedure clears. With restart_inside, the time base restarts in
++    the middle of the measurement, the bins hold intervals across it, and the last read must show it.
+     """
++    if restart_inside:
++        case.step(MODE, 0xF, IGNORE)
+     period = [((16 * p) << 8) | 2 for p in range(4)]
+     jitter = [(256 << 8) | p for p in range(4)]
+     for p in range(4):
+@@ -1019,26 +1053,42 @@ def interval_block(case, controls, periods):
+         case.notes.append("interval block pin %d: period bin %d, jitter bin %d" % (
+             p, min(period_bins), min(jitter_bins)))
+ 
+-    # Histograms off, then on, with the watched bins taken
++    # Histograms off, flag cleared, histograms on and cleared
++    # The skew unit is off throughout, so its histograms are left as they are.
+     case.step(WAIT_SLOT, gap + 4)
+     for p in range(4):
+         case.write(channel(p, CONTROL), controls[p] & ~1)
++    case.write(SKEW_CONTROL, 0)
++    case.write(TB_STATUS, tm.RESTARTED)
+     for p in range(4):
+         case.write(channel(p, CONTROL), controls[p])
+-    for base, bins in watched:
+-        for b in bins:
+-            case.write(base + HIST_ADDR, b)
+-            case.read(base + HIST_TAKE, 0, 0)
++    for p in range(4):
++        case.hist_clear_all(channel(p, PERIOD))
++        case.hist_clear_all(channel(p, JITTER))
+     case.step(WAIT_SLOT, gap + BLOCK_GAP - 4, 1)
+ 
+-    # Bins after the measurement
++    # Restart in the measurement
++    if restart_inside:
++        case.step(WAIT_SLOT, gap + BLOCK_GAP + periods)
++        case.step(TB_SYNC_NOW)
++
++    # Bins after the measurement, then TB_STATUS
+     case.step(WAIT_SLOT, seg.n + STREAM_LAG)
+     case.step(WAIT_QUIET, 30)
+     case.step(CHECK_DONE)
+     for base, bins in watched:
+         for b in sorted(bins):
++            if restart_inside and b == 255:
++                continue
+             case.write(base + HIST_ADDR, b)
+-            case.read(base + HIST_DATA, bins[b])
++            if restart_inside:
++                case.read(base + HIST_DATA, 0, 0)
++            else:
++                case.read(base + HIST_DATA, bins[b])
++    if restart_inside:
++        case.step(READ_STATUS, EVENT_RESTART_BLOCK, 0, tm.RESTARTED, tm.RESTARTED)
++    else:
++        case.step(READ_STATUS, EVENT_CLEAN_BLOCK, 0, 0, tm.RESTARTED)
+ 
+ 
+ def take(case, number, base, b):
+@@ -1069,7 +1119,7 @@ def run_registers(rng):
              case.write(address, 0xA5C3_5A3C)
              case.read(address, 0xA5C3_5A3C & writable)
              case.write(address, reset)
@@ -552,7 +660,7 @@ index 657c55a..f754905 100644
              case.write(address, ONES)
              case.read(address, reset)
      for name, offset, reset, writable, kind in tm.CHANNEL_REGISTERS:
-@@ -1000,7 +1023,8 @@ def run_registers(rng):
+@@ -1113,7 +1163,8 @@ def run_registers(rng):
                  case.read(channel(p, offset), reset)
  
      # Traffic that sets a flag on its own pin
@@ -562,7 +670,7 @@ index 657c55a..f754905 100644
      start = 0x1234_FFFF_FF00
      case.write(TB_START_LOW, start & ONES)
      case.write(TB_START_HIGH, start >> 32)
-@@ -1011,13 +1035,15 @@ def run_registers(rng):
+@@ -1124,13 +1175,15 @@ def run_registers(rng):
      lanes = [wave_from_plan(rng, plan) for plan in plans]
      case.step(MODE, 0xF, EXACT)
      seg = case.start(lanes, start)
@@ -579,7 +687,7 @@ index 657c55a..f754905 100644
      case.step(READ_TIME, 0, start & ONES, start >> 32)
  
      # An extra marker on lane 2. On lane 3 a forwarded clock stopped for two laps, then markers
-@@ -1061,19 +1087,21 @@ def run_registers(rng):
+@@ -1174,19 +1227,21 @@ def run_registers(rng):
      case.step(WAIT_QUIET, 20)
      case.step(CHECK_DONE)
  
@@ -604,7 +712,7 @@ index 657c55a..f754905 100644
      case.read(TB_NOW_HIGH, 0)
      uncleared_hits(case, rng)
      return case
-@@ -1223,7 +1251,7 @@ def run_resets(rng):
+@@ -1336,7 +1391,7 @@ def run_resets(rng):
      case.step(NO_ACK)
      case.step(CFG_RELEASE, 2300)
      case.read(TB_START_LOW, 0x2222_0000)
@@ -613,7 +721,7 @@ index 657c55a..f754905 100644
  
      # Lanes that started at different times after the release read without a lane or crossing error
      case.step(WAIT_SLOT, 372)
-@@ -1274,7 +1302,7 @@ def run_resets(rng):
+@@ -1387,7 +1442,7 @@ def run_resets(rng):
      seg.no_drops()
      for p in range(4):
          case.expect(p, seg.stream(p, 3))
@@ -622,8 +730,8 @@ index 657c55a..f754905 100644
      case.step(WAIT_SLOT, seg.n + STREAM_LAG)
      case.step(WAIT_QUIET, 30)
      case.step(CHECK_DONE)
-@@ -1285,8 +1313,187 @@ def run_resets(rng):
-     return case
+@@ -1438,8 +1493,245 @@ def stream_after_reset(case, rng):
+         case.step(READ_RECORDS, p)
  
  
 +def read_status(case, status, event, data=0, mask=ONES, first_cycle=False):
@@ -801,8 +909,66 @@ index 657c55a..f754905 100644
 +    case.step(CHECK_DONE)
 +    status.edge(release=True)
 +    read_status(case, status, EVENT_RELEASE)
++    restart_before_release(case, rng, status)
++
++    # Measurement block by the procedure with a restart inside
++    # The histogram run holds the block without a restart.
++    interval_block(case, [3] * 4, BLOCK_PERIODS, restart_inside=True)
++    status.edge(start=True)
++    status.edge(write=tm.RESTARTED)
++    status.edge(start=True)
++    read_status(case, status, EVENT_RESTART_BLOCK)
 +    case.step(READ, REPORT, ID, identity, ONES)
 +    return case
++
++
++# Release count of a start that a restart follows before the release, and the restart's edge after
++# the first start's sampled tb_sync edge, late enough for a TB_START write and early enough for a
++# TB_STATUS read before the release
++AHEAD_RELEASE = 0x100
++RESTART_LEAD = 96
++
++# Periods of the measurement block in the restart run
++BLOCK_PERIODS = 60
++
++
++def restart_before_release(case, rng, status):
++    """A restart after the first start that follows a core reset, before RELEASE_COUNT has ended.
++
++    The restart sets RESTARTED, and the release still comes RELEASE_COUNT cycles after the first
++    start. The first word read carries the restarted count RELEASE_COUNT - RESTART_LEAD cycles on.
++    """
++    case.step(CORE_RESET, 1700)
++    status.core_reset()
++    case.step(WAIT_CYCLES, 8)
++    case.step(CORE_RELEASE, 2500)
++    first = 0x0000_0022_0000
++    restart = 0x0000_0A51_3000
++    if first >> 32 != restart >> 32:
++        raise SystemExit("restart run: the restart needs a TB_START_HIGH write")
++    lanes = [[0] * 8 + pulses(rng, 160) for _ in range(4)]
++    seg = case.start(lanes, first, release=AHEAD_RELEASE)
++    status.edge(start=True)
++
++    # Restart ahead of the release
++    case.write(TB_START_LOW, restart & ONES)
++    case.step(RESTART_AHEAD, RESTART_LEAD)
++    status.edge(start=True)
++    read_status(case, status, EVENT_RESTART_BEFORE_RELEASE)
++    case.step(READ_TIME, 0, restart & ONES, restart >> 32)
++
++    # Stream from the release on
++    seg.first_count = (restart + AHEAD_RELEASE - RESTART_LEAD) & tm.MASK48
++    seg.simulate([3] * 4, [0] * 4, [0] * 4)
++    seg.no_drops()
++    for p in range(4):
++        case.expect(p, seg.stream(p, 3))
++    case.step(WAIT_SLOT, seg.n + STREAM_LAG)
++    case.step(WAIT_QUIET, 30)
++    case.step(CHECK_DONE)
++    status.edge(release=True)
++    read_status(case, status, EVENT_RELEASE)
++    write_status(case, status, tm.RESTARTED)
 +
 +
  RUNS = [run_workload, run_phases, run_burst, run_skew, run_wrap, run_backpressure, run_registers,

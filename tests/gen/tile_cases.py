@@ -292,20 +292,34 @@ class Case:
     def hist_clear_all(self, base):
         self.write(base + HIST_CLEAR_ALL, 0)
 
-    def hist_check(self, base, bins, span=1):
-        """Read every bin with a count and its neighbours through ADDR and DATA."""
+    def hist_check(self, base, bins, span=1, ends=False):
+        """Read every bin with a count and its neighbours through ADDR and DATA.
+
+        With ends set, bins holds the whole histogram, and the last and first bins are read as well,
+        in that order, so that ADDR wraps from 255 to 0 between them. The fullest bin is read a second
+        time, since a read must leave the count as it was.
+        """
         wanted = set()
         for b in bins:
             for n in range(b - span, b + span + 1):
                 if 0 <= n <= 255:
                     wanted.add(n)
+        order = sorted(wanted - {0, 255} if ends else wanted)
+        if ends:
+            order = [255, 0] + order
         address = None
-        for b in sorted(wanted):
+        for b in order:
             if address != b:
                 self.write(base + HIST_ADDR, b)
             self.read(base + HIST_DATA, bins.get(b, 0))
             address = (b + 1) & 255
-        return len(wanted)
+
+        # Read the fullest bin again
+        if bins:
+            fullest = max(sorted(bins), key=lambda b: bins[b])
+            self.write(base + HIST_ADDR, fullest)
+            self.read(base + HIST_DATA, bins[fullest])
+        return len(order)
 
     def write_files(self, out):
         folder = os.path.join(out, self.name)
@@ -326,7 +340,7 @@ class Case:
             for pin, flag, epoch, item in self.items:
                 f.write("%x%x%x%05x%08x\n" % (pin, flag, epoch, 0, item))
             f.write("f" * 16 + "\n")
-        if len(self.lanes) > 8192 or len(self.items) > 65536 or len(steps) > 4096:
+        if len(self.lanes) > 16384 or len(self.items) > 65536 or len(steps) > 4096:
             raise SystemExit("case %s exceeds the bench's limits" % self.name)
 
 
@@ -434,6 +448,14 @@ def run_workload(rng):
         case.read(channel(p, QUEUE_DROPS), r.queue_drops)
         case.read(channel(p, STREAM_DROPS), 0)
         case.read(channel(p, FIFO_LEVEL), 0)
+
+    # Clear the record counts
+    # A write elsewhere in the partition must leave the count, and a write to it must clear it.
+    for p in range(4):
+        case.write(channel(p, CONTROL), 3)
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+        case.write(channel(p, RECORD_COUNT), 0)
+        case.read(channel(p, RECORD_COUNT), 0)
     return case
 
 
@@ -445,6 +467,12 @@ def run_phases(rng):
         plan += burst + [1] * rng.randrange(4, 20) + [0] * rng.randrange(0, 4)
     plan += [0] * 24
     words = wave_from_plan(rng, plan, bubbles=0.2)
+
+    # Alternating samples, whose transitions lie on adjacent indices, at every place in the word
+    for q in range(1, 27):
+        for ones in ((q, q + 2), (q, q + 2, q + 4)):
+            words += [sum(1 << j for j in ones), 0, 0]
+    words += [0] * 24
     seg = case.start([words] * 4, 0x0000_0000_0100)
     results = seg.simulate([3] * 4, [0] * 4, [0] * 4)
     seg.no_drops()
@@ -557,6 +585,9 @@ def run_burst(rng):
             tail = [full] * 80 + [0] * (depth + 14)
         else:
             tail = [full] * 8 + [0] * 2 + [full] * 8 + [0] * (depth + 14)
+        # A long overflow on every pin moves the queue's tail through all of its entries while full
+        if p != 2:
+            tail += [full] * 30 + [0] * (depth + 14)
         plans[p] += tail + [0] * 24
     lanes = [wave_from_plan(rng, plan, spacing=3) for plan in plans]
     for p in range(4):
@@ -695,8 +726,8 @@ def run_skew(rng):
     case.notes.append("fall bins %s" % sorted(fall_total.items()))
     rise_total[128] = 0
     fall_total[128] = 0
-    case.hist_check(RISE, rise_total)
-    case.hist_check(FALL, fall_total)
+    case.hist_check(RISE, rise_total, ends=True)
+    case.hist_check(FALL, fall_total, ends=True)
 
     # Take and clear single bins
     top = max(rise_total, key=rise_total.get)
@@ -792,7 +823,7 @@ def run_backpressure(rng):
         case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
         case.read(channel(p, FIFO_LEVEL), 0)
     hist = histogram_of(results[0].dispatches, "period")
-    case.hist_check(channel(0, PERIOD), hist, span=0)
+    case.hist_check(channel(0, PERIOD), hist, span=0, ends=True)
     return case
 
 
@@ -920,12 +951,94 @@ def run_histogram(rng):
               (3, JITTER, totals[3][1], None, None)]
     for p, base, bins, taken, cleared in checks:
         wanted = {b: 0 if b == taken else c for b, c in bins.items() if b != cleared}
-        case.hist_check(channel(p, base), wanted, span=0 if cleared is not None else 1)
+        case.hist_check(channel(p, base), wanted, span=0 if cleared is not None else 1, ends=cleared not in (0, 255))
     case.hist_check(channel(3, PERIOD), {b: 0 for b in early_bins}, span=0)
     for p in range(4):
         case.read(channel(p, STATUS), status_of(results[p]))
         case.read(channel(p, QUEUE_DROPS), min(results[p].queue_drops, 0xFFFF))
+    interval_block(case, controls, 4100)
     return case
+
+
+# Interval block: words before the first measured rising edge, and idle words in which the register
+# steps must end
+BLOCK_LEAD = 16
+BLOCK_BEFORE = 20
+BLOCK_GAP = 1800
+
+
+def interval_block(case, controls, periods):
+    """Histograms disabled and enabled between two runs of edges, then one long measurement.
+
+    Every pin rises in every second word, so each histogram hits one bin once a period, past the
+    count at which every carry of the increment up to bit 12 has been taken. The edges before the
+    gap leave a previous rising edge, which the first rising edge after HIST_EN rises must not
+    measure against. Such an interval would be long and land in bin 255.
+    """
+    period = [((16 * p) << 8) | 2 for p in range(4)]
+    jitter = [(256 << 8) | p for p in range(4)]
+    for p in range(4):
+        case.write(channel(p, PERIOD_CONFIG), period[p])
+        case.write(channel(p, JITTER_CONFIG), jitter[p])
+    lanes = []
+    for p in range(4):
+        wave = Wave()
+        wave.idle(BLOCK_LEAD)
+        for _ in range(BLOCK_BEFORE // 2):
+            wave.word((6 + 2 * p,))
+            wave.word((22,))
+        wave.idle(BLOCK_GAP)
+        for _ in range(periods + 1):
+            wave.word((6 + 2 * p,))
+            wave.word((22,))
+        wave.idle(24)
+        lanes.append(wave.words)
+    seg = case.start(lanes, 0x0000_00C0_0000)
+    gap = BLOCK_LEAD + BLOCK_BEFORE
+    off_edge = gap + 10 + tm.DISPATCH_DELAY
+    on_edge = gap + 20 + tm.DISPATCH_DELAY
+    schedules = [[(off_edge, controls[p] & ~1), (on_edge, controls[p])] for p in range(4)]
+    results = seg.simulate(controls, period, jitter, control_schedules=schedules)
+    seg.no_drops()
+    for p in range(4):
+        case.expect(p, seg.stream(p, controls[p]))
+
+    # Find the bins of the measurement
+    watched = []
+    for p in range(4):
+        measured = [d for d in results[p].dispatches if d.edge > on_edge]
+        period_bins = histogram_of(measured, "period")
+        jitter_bins = histogram_of(measured, "jitter")
+        if len(period_bins) != 1 or len(jitter_bins) != 1 or 255 in period_bins:
+            raise SystemExit("interval block: pin %d bins %s %s" % (p, period_bins, jitter_bins))
+        if set(period_bins.values()) != {periods} or set(jitter_bins.values()) != {periods}:
+            raise SystemExit("interval block: pin %d takes no %d hits on one bin" % (p, periods))
+        period_bins[255] = 0
+        watched.append((channel(p, PERIOD), period_bins))
+        watched.append((channel(p, JITTER), jitter_bins))
+        case.notes.append("interval block pin %d: period bin %d, jitter bin %d" % (
+            p, min(period_bins), min(jitter_bins)))
+
+    # Histograms off, then on, with the watched bins taken
+    case.step(WAIT_SLOT, gap + 4)
+    for p in range(4):
+        case.write(channel(p, CONTROL), controls[p] & ~1)
+    for p in range(4):
+        case.write(channel(p, CONTROL), controls[p])
+    for base, bins in watched:
+        for b in bins:
+            case.write(base + HIST_ADDR, b)
+            case.read(base + HIST_TAKE, 0, 0)
+    case.step(WAIT_SLOT, gap + BLOCK_GAP - 4, 1)
+
+    # Bins after the measurement
+    case.step(WAIT_SLOT, seg.n + STREAM_LAG)
+    case.step(WAIT_QUIET, 30)
+    case.step(CHECK_DONE)
+    for base, bins in watched:
+        for b in sorted(bins):
+            case.write(base + HIST_ADDR, b)
+            case.read(base + HIST_DATA, bins[b])
 
 
 def take(case, number, base, b):
@@ -1281,8 +1394,48 @@ def run_resets(rng):
     for p in range(4):
         case.step(READ_RECORDS, p)
         case.read(channel(p, STATUS), 0)
-        case.hist_check(channel(p, PERIOD), histogram_of(results[p].dispatches, "period"), span=0)
+        case.hist_check(channel(p, PERIOD), histogram_of(results[p].dispatches, "period"), span=0, ends=True)
+    stream_after_reset(case, rng)
     return case
+
+
+# Cycles of a segment, from its first word, by which the register steps of stream_after_reset end
+STREAM_OFF_WORDS = 300
+
+
+def stream_after_reset(case, rng):
+    """STREAM_EN off across the first start after a core reset, on again before any record.
+
+    The marker owed when the stream returns holds time 0, since no record has been dispatched since
+    the reset, whatever the time base holds. The first word's own marker is dispatched while the
+    stream is off.
+    """
+    case.step(CORE_RESET, 2700)
+    case.step(WAIT_CYCLES, 8)
+    case.step(CORE_RELEASE, 1900)
+    for p in range(4):
+        case.write(channel(p, CONTROL), 1)
+    start = 0x1357_9BDF_0000
+    lanes = [[0] * STREAM_OFF_WORDS + pulses(rng, 120) for _ in range(4)]
+    seg = case.start(lanes, start)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4)
+    seg.no_drops()
+
+    # Stream on after the first marker
+    case.step(WAIT_SLOT, 40)
+    for p in range(4):
+        case.write(channel(p, CONTROL), 3)
+    case.step(WAIT_SLOT, STREAM_OFF_WORDS - 20, 1)
+    for p in range(4):
+        dispatches = results[p].dispatches
+        if not tm.is_marker(dispatches[0].item) or any(d.edge < STREAM_OFF_WORDS for d in dispatches[1:]):
+            raise SystemExit("resets run: pin %d dispatches more than its first marker while the stream is off" % p)
+        case.expect(p, [tm.full_marker(0)] + [d.item for d in dispatches[1:]])
+    case.step(WAIT_SLOT, seg.n + STREAM_LAG)
+    case.step(WAIT_QUIET, 30)
+    case.step(CHECK_DONE)
+    for p in range(4):
+        case.step(READ_RECORDS, p)
 
 
 RUNS = [run_workload, run_phases, run_burst, run_skew, run_wrap, run_backpressure, run_registers,
