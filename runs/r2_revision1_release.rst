@@ -143,7 +143,8 @@ passed in the working checkout.
 
 The tile's surviving mutants are ``u_interval_calc.period_valid`` never reset, as in release 1.0,
 and ``u_record_queue`` slot 12's wrap compare stuck at 0, which is equivalent but was not proved in
-this run (R1's draw proved it).
+this run (R1's draw proved it). The control draw's one survivor was not noted from R2's output. In
+the CI runs of the same RTL and draw it is ``u_channel3.u_channel_csr.jitter_start`` never reset.
 
 Own checks
 ~~~~~~~~~~

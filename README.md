@@ -113,24 +113,29 @@ at 52% utilization and 2:3, and both levels are built at it from P9 and T7 on. "
 - The rise skew histogram's increment paths still carry two hold delay cells (1.34 ns) from the
   general hold repair of release 1.0, with +0.27 ns of setup slack. The tile's worst setup path has
   +0.143 ns.
-- Four mutants survive. Three make a flop that is never reset (tile: `u_interval_calc.period_valid`;
-  partition: `u_edge_stamper.marker_valid`, `u_edge_fifo.stream_enable_previous`). Every internal
+- Five mutants of the command's own draw survive. Four make a flop that is never reset (tile:
+  `u_interval_calc.period_valid`, and `u_channel_csr.jitter_start` in the control draw; partition:
+  `u_edge_stamper.marker_valid`, `u_edge_fifo.stream_enable_previous`). Every internal
   reset lasts across at least one `core_clk` edge, at which each of these flops takes its reset value
-  through its own logic, so no port shows them. The fourth, `u_record_queue` slot 12's wrap compare
+  through its own logic, so no port shows them. The fifth, `u_record_queue` slot 12's wrap compare
   stuck at 0, is equivalent, since the tail never passes 15, but the sign-off command did not prove it
   so in R2.
 - Whether the sign-off command proves that compare equivalent varies between runs within its time
   limit: a rebuild of release 1.0's inputs and the development run R1 proved it, where release 1.0's
   own run and R2 did not.
-- Further mutant draws on the revision 1 RTL (seeds 2 and 3, run by hand outside `make signoff`)
-  missed the bars, 83% and 80% of the whole design and 60% of seed 2's control draw, from survivors
-  in logic that revision 1 leaves as released (histograms, `channel_csr`, `record_queue`,
-  `edge_fifo`, `stream_merge`). They also left `time_base.sync_previous` never reset as a survivor,
-  which no port can show. Two survivors in the release countdown that they found are now caught by
-  the restart run.
-- Three review findings of revision 1 have no test: an interval taken across a restart and counted
-  after the flag is cleared (DR-15, handled by the software procedure), the flag's meaning as a whole
-  block (DR-16), and a restart before the release (DR-22). The same-edge rule of a restart and a
+- The sign-off command's own draw is the same in every run. Draws with seeds 2 and 3 missed the bars
+  on the revision 1 tile with release 1.1's bench (83% and 80% of the whole design, 65% of seed 2's
+  control draw), from survivors in logic that is placed four times and was read back on one or two
+  partitions only. The tile and partition benches were extended after release 1.1, and both draws now
+  meet the bars, seed 3 by exactly the 26 of 30 needed (`runs/m1_mutant_draws.rst`, M2). The figures
+  in the table above are release 1.1's, from its own benches.
+- Two survivors of those draws have no test: `edge_stamper`'s carry into one byte of the time base
+  (caught only by restarts that step that byte by exactly one) and a lane reset released one forwarded
+  edge early, since the specification does not give the lane reset's release in forwarded edges.
+  Survivors that no port can show (flops without a reset that take their value in the first edge of
+  a reset, `test_mode`-only inputs, decodes of unused offsets) are listed in that record.
+- One review finding of revision 1 has no test of its own: the flag's meaning as a whole block of
+  results (DR-16), which is a statement of the specification. The same-edge rule of a restart and a
   clearing write rests on the specification's statement that a read returns the values from just
   before its edge, which the bench uses to find the write's edge.
 - Revision 1's timing views differ from release 1.0's by up to 31 ps at slow (the hold arc of
