@@ -30,14 +30,16 @@ set sets [setting LATENCY_SETS 3f]
 set limit [setting LATENCY_TIME_LIMIT 7200]
 puts "latency $run: started in $directory"
 
-# Take the design and bench files from the design description
-proc design_files {} {
-  set input [open [require_file $::root/designs/tia_tile.json]]
+# Take the design and bench files from the design description of the final variant
+set design_description [setting LATENCY_DESIGN $::root/designs/tia_tile.json]
+puts "latency $run: design and bench from $design_description"
+proc design_files {description} {
+  set input [open [require_file $description]]
   set text [read $input]
   close $input
   if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> design] ||
       ![regexp {"bench"\s*:\s*\{[^\}]*?"files"\s*:\s*\[([^\]]*)\]} $text -> bench]} {
-    fail "no design or bench files in designs/tia_tile.json"
+    fail "no design or bench files in $description"
   }
   set files {}
   foreach group [list $design $bench] {
@@ -46,7 +48,7 @@ proc design_files {} {
   }
   return $files
 }
-lassign [design_files] rtl_files bench_files
+lassign [design_files $design_description] rtl_files bench_files
 
 # Take the routed netlists of both levels
 proc routed_netlists {directory tile_results channel_results} {

@@ -104,10 +104,10 @@ index 2b8964f..4bf9326 100644
 +        trial.edge(start=edge == restart_offset)
 +    return value, trial
 diff --git a/tb/tia_tile_tb.sv b/tb/tia_tile_tb.sv
-index 130cdac..0d51a41 100644
+index 130cdac..0da0189 100644
 --- a/tb/tia_tile_tb.sv
 +++ b/tb/tia_tile_tb.sv
-@@ -30,6 +30,37 @@ module tia_tile_tb;
+@@ -30,6 +30,40 @@ module tia_tile_tb;
    localparam int LATENCY_LIMIT = 10;
    localparam real TAP_MARGIN_NS = 0.3;
  
@@ -118,7 +118,10 @@ index 130cdac..0d51a41 100644
 +  // phase, stay clear of the following core edge. Two accesses raised a whole number of cfg_clk
 +  // cycles apart, whose length misses a whole number of core periods by less than PHASE_DRIFT_NS,
 +  // have the same phase.
-+  localparam real PHASE_WINDOW_NS [2][2] = '{'{0.8, 2.3}, '{4.0, 5.5}};
++  localparam real PHASE_WINDOW0_FROM_NS = 0.8;
++  localparam real PHASE_WINDOW0_TO_NS = 2.3;
++  localparam real PHASE_WINDOW1_FROM_NS = 4.0;
++  localparam real PHASE_WINDOW1_TO_NS = 5.5;
 +  localparam real PHASE_STEP_NS = 0.23;
 +  localparam real PHASE_DRIFT_NS = 0.05;
 +  localparam int PHASE_MIN_CYCLES = 24;
@@ -145,7 +148,7 @@ index 130cdac..0d51a41 100644
    // Step codes
    localparam logic [7:0] OP_END = 8'h00;
    localparam logic [7:0] OP_WAIT_SLOT = 8'h01;
-@@ -47,8 +78,12 @@ module tia_tile_tb;
+@@ -47,8 +81,12 @@ module tia_tile_tb;
    localparam logic [7:0] OP_FIGURE_LOST = 8'h19;
    localparam logic [7:0] OP_READ_RECORDS = 8'h1A;
    localparam logic [7:0] OP_READ_SINCE = 8'h1B;
@@ -158,7 +161,7 @@ index 130cdac..0d51a41 100644
    localparam logic [7:0] OP_READY = 8'h30;
    localparam logic [7:0] OP_MODE = 8'h31;
    localparam logic [7:0] OP_CHECK_DONE = 8'h32;
-@@ -238,11 +273,19 @@ module tia_tile_tb;
+@@ -238,11 +276,19 @@ module tia_tile_tb;
    int access_cycles;
    bit port_checking;
    realtime core_release_time;
@@ -178,7 +181,7 @@ index 130cdac..0d51a41 100644
    // Verdict
    int errors = 0;
    int printed = 0;
-@@ -473,7 +516,7 @@ module tia_tile_tb;
+@@ -473,7 +519,7 @@ module tia_tile_tb;
      longint now;
      now = edge_now();
      #(1.0 + io_delay_ns);
@@ -187,7 +190,7 @@ index 130cdac..0d51a41 100644
      case (ready_mode)
        0: stream_ready = 1'b1;
        1: stream_ready = 1'b0;
-@@ -754,7 +797,12 @@ module tia_tile_tb;
+@@ -754,7 +800,12 @@ module tia_tile_tb;
      latency_on = 0;
      taps_seen = 0;
      tb_sync_edge = -1;
@@ -200,7 +203,7 @@ index 130cdac..0d51a41 100644
      ready_mode = 0;
      ready_low_share = 0;
      epoch = 0;
-@@ -882,8 +930,12 @@ module tia_tile_tb;
+@@ -882,8 +933,12 @@ module tia_tile_tb;
        OP_READ: begin
          read_register(b[15:0], data);
          if ((data & d) != (c & d)) fail($sformatf("read %04h: %08h, expected %08h under mask %08h", b[15:0], data, c, d));
@@ -213,7 +216,7 @@ index 130cdac..0d51a41 100644
        OP_READ_ADD: begin
          read_register(b[15:0], data);
          sums[a] += data;
-@@ -968,6 +1020,13 @@ module tia_tile_tb;
+@@ -968,6 +1023,13 @@ module tia_tile_tb;
          @(posedge core_clk);
          tb_sync_edge = edge_now() + 1;
          repeat (3) @(posedge core_clk);
@@ -227,7 +230,7 @@ index 130cdac..0d51a41 100644
        end
        OP_READY: begin
          ready_mode = a;
-@@ -1007,7 +1066,10 @@ module tia_tile_tb;
+@@ -1007,7 +1069,10 @@ module tia_tile_tb;
          #(a / 1000.0);
          core_rst_n = 0;
          core_in_reset = 1;
@@ -239,7 +242,7 @@ index 130cdac..0d51a41 100644
        end
        OP_CORE_RELEASE: begin
          #(a / 1000.0);
-@@ -1031,10 +1093,18 @@ module tia_tile_tb;
+@@ -1031,10 +1096,18 @@ module tia_tile_tb;
          $display("tile bench: cfg reset asserted");
        end
        OP_CFG_RELEASE: begin
@@ -260,7 +263,7 @@ index 130cdac..0d51a41 100644
        end
        OP_LANE_RESET: begin
          lane_reset(a[7:0], b, c, d, a[8]);
-@@ -1066,7 +1136,10 @@ module tia_tile_tb;
+@@ -1066,7 +1139,10 @@ module tia_tile_tb;
          if (request_busy) fail("a background request did not finish");
          else if (request_aborted) $display("tile bench: the background request ended by the cfg reset");
          else if ((request_data & d) != (c & d)) fail($sformatf("background read %08h, expected %08h", request_data, c));
@@ -271,7 +274,7 @@ index 130cdac..0d51a41 100644
        end
        OP_NO_ACK: begin
          #(0.5);
-@@ -1162,6 +1235,255 @@ module tia_tile_tb;
+@@ -1162,6 +1238,256 @@ module tia_tile_tb;
      end
    endtask
  
@@ -373,7 +376,8 @@ index 130cdac..0d51a41 100644
 +      @(negedge cfg_clk);
 +      rise = $realtime + cfg_period_ns / 2.0;
 +      phase = core_phase(rise);
-+      if (phase >= PHASE_WINDOW_NS[window][0] && phase <= PHASE_WINDOW_NS[window][1]) break;
++      if (window == 0 && phase >= PHASE_WINDOW0_FROM_NS && phase <= PHASE_WINDOW0_TO_NS) break;
++      if (window == 1 && phase >= PHASE_WINDOW1_FROM_NS && phase <= PHASE_WINDOW1_TO_NS) break;
 +    end
 +  endtask
 +
