@@ -66,6 +66,9 @@ both written from the same build.
        lengthens it from 496 to 497 flops. The other chains are unchanged.
    * - Setup and hold at sign-off
      - Unchanged at +0.143 ns and +0.111 ns
+   * - Pin-to-record latency
+     - The table under "Pin-to-record latency" holds for revision 1 cell for cell, on its RTL, its
+       routed netlist and with SDF at slow and fast (run R3, a rebuild of R2's layout)
 
 Hand-off views
 --------------

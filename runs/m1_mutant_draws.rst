@@ -153,6 +153,6 @@ the release countdown's bits 11 and 12 stay open, since only revision 1's bench 
 Not run
 -------
 
-M1 did not draw seeds 2 and 3 on the release 1.0 tile RTL. Neither draw ran the gate-level check; the
-new runs were run on the rebuilt partition's netlists (below, in the results of this record's
-follow-up) only where that record says so.
+M1 did not draw seeds 2 and 3 on the release 1.0 tile RTL. The draws run on the RTL only. The
+extended benches passed the gate-level check on the rebuilt layouts of R3 (ECO record), and were not
+run on gates before that.

@@ -177,8 +177,40 @@ Not run
 ~~~~~~~
 
 Release 1.0's tile (T11) was rebuilt as the ECO's start but not signed off again. The four-phase
-latency runs on the RTL and with SDF were not repeated on revision 1. The hold and setup repair
-rounds of the ECO script did not run, since the change met both at its first extraction. R1's DRC was
-stopped before it ended.
+latency runs on the RTL and with SDF were not repeated on revision 1 in R2 (R3 below ran them). The
+hold and setup repair rounds of the ECO script did not run, since the change met both at its first
+extraction. R1's DRC was stopped before it ended.
+
+R3: rebuild on another machine
+------------------------------
+
+R3 rebuilt the three layouts from ae2a75b's build inputs (commit 458894f, whose flow files equal
+ae2a75b's) in a fresh clone on another machine of the same kind, with 8 flow threads:
+``make tia_channel-gds``, ``tia_channel-views``, ``tia_tile-eco`` and ``tia_tile-rev1``. The partition
+took 43 minutes beside other work, the 1.0 tile 27 and the ECO 6. Each final DEF equals its R2 build's
+(MD5 sums below), and the ECO's report is the same::
+
+  e5ce191da7a9fe11660dbaedfcdf18ea  tia_channel/base/6_final.def   (P13)
+  fbc843495c0f24964b1c74c9175c928a  tia_tile/eco/6_final.def       (T11)
+  78b27bab48e12bd4776350d6910604ce  tia_tile/rev1/6_final.def      (R2)
+  8_rev1_change.rpt  Cells added 18, resized 0, moved 0, removed 0; nets rerouted 46
+
+On R3's layouts, with the benches extended after release 1.1 (``runs/m1_mutant_draws.rst``) at
+commit 1f9a5d5, the sign-off command's gate-level check passed at each level::
+
+  tia_channel    PASS  gatesim      18 of 18 items passed
+  tia_tile       PASS  gatesim      20 of 20 items passed   (release 1.0 layout, T11's)
+  tia_tile_rev1  PASS  gatesim      22 of 22 items passed
+
+The four-phase latency ran on revision 1 with its own patched RTL and bench (``make
+tia_tile-latency-rtl``, ``-netlist``, ``-sdf``). The slow corner's insertions were those of T9, C
+3.563 ns and F 1.350 ns. Every run passed its six sets with the four pins equal and 7 and 8 cycles, and
+the table that ``make tia_tile-latency-table`` wrote equals T9's in "Integration notes" (Pin-to-record
+latency) cell for cell::
+
+  latency rtl: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 14 s)
+  latency netlist: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 35 s)
+  latency sdf_slow: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 641 s)
+  latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 631 s)
 
 

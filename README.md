@@ -87,8 +87,8 @@ specification's.
 | Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels, the tile's from the patched RTL and its layout (own script) | met | P13, R2 | ae2a75b |
 | Hand-off views against the layout | 20 ps (own tolerance) | within 4.1 ps at every corner, abstract as the layout (own script) | met | R2 | ae2a75b |
 | Abstract and lane pin order against release 1.0 | equal | identical LEF, byte for byte (own script) | met | R2, T11 | ae2a75b |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench, revision 1); 7 and 8 cycles in the four-phase run on R2's routed netlist; release 1.0's runs on the RTL and with SDF at slow and fast (T9) gave 7 and 8 | met | bench, R2; T9 | ae2a75b; 28372be |
-| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, R2; T9 | ae2a75b; 28372be |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench, revision 1); 7 and 8 cycles in the four-phase run on R2's routed netlist; on revision 1's RTL and with SDF at slow and fast on R3 (R2's layout rebuilt) 7 and 8, every cell as release 1.0's (T9) | met | bench, R2; R3 | ae2a75b; 1f9a5d5 |
+| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, R2; R3 | ae2a75b; 1f9a5d5 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench | ae2a75b |
 | Burst edges lost | 0 | 0 | met | bench | ae2a75b |
 | Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile (revision 1 bench) | met | P13, R2 | ae2a75b |
@@ -143,9 +143,9 @@ at 52% utilization and 2:3, and both levels are built at it from P9 and T7 on. "
 - The sign-off command's DRC did not check density (its note). Its release runs leave out the kit's
   extra rules above 10,000 cells, which the whole runs of `make signoff` run. In the clean clone it
   found no locked limits to compare (lock N/A); `signoff lock` passed in the working checkout.
-- The own checks time the slow and fast corners only. The four-phase latency runs on the RTL and with
-  SDF were not repeated for revision 1 (only the routed netlist run), and the SDF runs leave out what
-  "Integration notes" (Pin-to-record latency) lists.
+- The own checks time the slow and fast corners only. The four-phase latency runs with SDF leave out
+  what "Integration notes" (Pin-to-record latency) lists. Revision 1's runs on the RTL and with SDF
+  come from R3, a rebuild of R2's layout, and not from the release build.
 
 ## Using the repository
 
