@@ -213,4 +213,28 @@ latency) cell for cell::
   latency sdf_slow: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 641 s)
   latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, 631 s)
 
+The sign-off command then ran whole on R3's layouts at 1f9a5d5, each with its own ``--out``, the
+partition at 3 threads and the tile at 11 beside it. The partition ended ``SIGNOFF PASS tia_channel:
+29 passed`` (record compared with ``runs/signoff.csv``), with P13's figures (setup +0.439 ns, hold
++0.053 ns), DRC in 2,886 s and the extended bench (mutants 29 of 30 and 19 of 20). The tile's run
+was started before the partition's had ended, so its LVS found no passing run of the partition and
+stopped with an error::
 
+  ERROR lvs          11 of 12 items passed
+        error inside/tia_channel: nothing shows that this macro is clean: give its SPICE as netlist,
+        or give its gds and sign that off first
+
+Every other check of that run that ended passed, as in R2: frozen 9 of 9, setup +0.143 ns and hold +0.111 ns,
+equivalence, gate-level simulation 22 of 22, coverage, mutants 28 of 30 and 19 of 20. Its DRC, with
+the kit's extra rules at 11 threads, had not ended after 2 h 35 min when this record was written, and
+has no verdict here.
+
+LVS and the level check run again after the partition's run, with their own ``--out``, passed::
+
+  PASS  lvs          11 of 11 items passed, 454 s
+        note: black boxes, not checked inside: tia_channel (passed in build/signoff/r3_tia_channel/report.json)
+  PASS  levels       1 of 1 items passed
+
+R3 is therefore not one whole run with the verdict SIGNOFF PASS at the tile. Release 1.1's verdict
+rests on R2. R3 shows that the layouts rebuild exactly and that the extended benches pass every
+check of the command on them.

@@ -324,3 +324,14 @@ A dash means the stage did not produce that figure.
      - 0 (router), deck clean
      - 283,284 cells, 192,533 SRAM; 18 cells added
      - ECO record (r2_revision1_release.rst)
+   * - R3
+     - P13, T11 and R2 rebuilt on another machine (final DEFs equal by MD5), extended benches
+     - GDS of all three; sign-off run of each level, partition SIGNOFF PASS, tile every check passed
+       but a first LVS started before the partition's run ended (passed when run again)
+     - +0.143 (sign-off)
+     - 0
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0 (router), sign-off DRC not ended
+     - 283,284 cells, 192,533 SRAM; 18 cells added
+     - ECO record (r2_revision1_release.rst)

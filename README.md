@@ -29,6 +29,11 @@ own check passing.
 | 1.0 | 28372be | First release | P11, T9 (`runs/t9_release_build.rst`) | `make signoff`: SIGNOFF PASS `tia_channel` (29 passed), SIGNOFF PASS `tia_tile` (30 passed); release runs SIGNOFF PASS at both levels (30 and 31 passed) |
 | 1.1 | ae2a75b | Revision 1: `TB_STATUS.RESTARTED` and `ID.REVISION`, by an ECO on the routed 1.0 tile (`eco/rev1/`, `flow/tia_tile/eco_rev1.tcl`) | P13, T11, R2 (`runs/r2_revision1_release.rst`) | `make signoff` (25 of 25 steps): SIGNOFF PASS `tia_channel` (28 passed), SIGNOFF PASS `tia_tile_rev1` (30 passed); release runs SIGNOFF PASS at both levels (29 and 31 passed) |
 
+After release 1.1 the benches were extended, and the three layouts were rebuilt on another machine
+(R3): each final DEF equals its release build's, and the extended benches passed the sign-off
+command's bench, gate-level, coverage and mutant checks at both levels on them
+(`runs/r2_revision1_release.rst`).
+
 Release 1.0's tile is rebuilt by every `make signoff` as the ECO's start, and it is not signed off
 again there. The frozen check of `signoff/tia_tile_rev1.toml` ties the two layouts: the same ports,
 pins, pin order, outline and placement, and the same clock tree but for the one added sink. No tag
