@@ -185,7 +185,8 @@ of the core reset is taken.
      - in
      - 1
      - ``core_clk``
-     - Starts the crossing FIFO's read pointer.
+     - Starts the crossing FIFO's read pointer. It must stay high until the next core reset, as the
+       tile holds it.
    * - ``rec_data``, ``rec_valid``
      - out
      - 32, 1

@@ -223,5 +223,14 @@ The survivors above fall in the groups of M2's list (flops without a reset that 
 reset's first edge, the forwarded clock mux, a synchronizer's ``test_mode`` term, decodes of unused
 offsets, the queue-drop counter's enable, a histogram's request taken without a request, record queue
 slot 13's first arrival and slot 12's wrap compare), except ``lap_known`` held by ``word_active``
-stuck at 1 in the partition's seed 3 draw, which has not been analysed and stands as a weakness.
+stuck at 1 in the partition's seed 3 draw.
+
+That mutant (lane_fifo.v:108) makes the lap check reload ``lap_known`` and ``expected_lap`` in every
+cycle, not only while ``word_active`` is high. From reset to the release both versions hold
+``lap_known`` at 0, since ``word_valid`` is 0 while ``word_active`` is low, and the first active cycle
+reloads ``expected_lap`` before any compare uses it. The two differ only once ``word_active`` falls
+without a core reset, that is when ``read_release`` falls. The tile holds ``read_release`` high until
+the next core reset, which also resets both flops, so no input within the specified use tells the
+mutant from the design. The partition's port table now states that use. This is an analysis by reading
+the RTL, not a proof by a tool, and no test was added for it.
 Coverage is 99.61% and 99.45% (partition), 99.24% and 98.98% (tile) of lines and branches.

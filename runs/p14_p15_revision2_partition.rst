@@ -151,7 +151,20 @@ with ``runs/signoff.csv``, which still holds release 1.1's figures::
 The new figures are revision 2's own: 297 more synthesized cells against 318 spare cells (the
 difference of 21 was not traced), 0.47 mW more power on the sustained workload, and a setup
 slack of +0.246 ns at the slow corner against P13's +0.439 ns. A run of ``make signoff`` records them
-(``--record``). The path behind the lower setup slack was not read in this run.
+(``--record``).
+
+The worst setup path is the same in P13 and P15, from the ``rec_ready`` port (input delay 4.0 ns) to
+the enables of the edge FIFO's output buffer clock gates. In P15 the enable net is carried by one
+``sg13g2_buf_1`` placement buffer driving 150 fF at a 0.95 ns slew, where P13 had a ``buf_4`` and
+a ``buf_1`` sharing its loads. The difference is in the placement repair's buffering of this net,
+whose cells moved with the new outline and the spare groups, not in the logic::
+
+    Startpoint: rec_ready (input port clocked by core_clk)
+    Endpoint: u_edge_fifo/g_buffer[3].u_gate_entry/u_cell
+       8  149.7219    0.9466    0.8516    7.1254 ^ u_edge_fifo/place7187/X (sg13g2_buf_1)
+                                          0.2457   slack (MET)
+
+The path keeps +0.246 ns of slack, so it was left as the flow built it. Settings stay as released.
 
 .. list-table::
    :header-rows: 1

@@ -157,8 +157,8 @@ Release 1.1's weaknesses are listed in its commit's README. These stand at this 
   its record check, as P15's did.
 - T13's abstract has two pairs of scan pins in an order that differs from release 1.1's. The pin
   script was fixed after T13 and has been tried on the floorplan only.
-- The partition's sign-off setup slack fell from +0.439 ns (P13) to +0.246 ns (P15). The path was not
-  read.
+- The partition's sign-off setup slack fell from +0.439 ns (P13) to +0.246 ns (P15), on the same path
+  (`rec_ready` to the edge FIFO's output clock gates) through a weaker placement buffer.
 - The spare flops are not dont_touch while the tree builder connects them and while global routing's
   repairs run (in the top also through placement), because the tools refuse to buffer a net that a
   dont_touch pin loads. A sizing in those windows is found by the floorplan checks, not prevented. In
@@ -170,8 +170,10 @@ Release 1.1's weaknesses are listed in its commit's README. These stand at this 
 - The tile's estimated skew rose with the spare flops (0.745 ns at T12's tree before their clock lines
   were split off; T13 reads 0.507 ns routed).
 - Mutant survivors are named in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by
-  `word_active` stuck at 1, a survivor of the partition's seed 3 draw, has not been analysed. Whether
-  the command proves record queue slot 12's wrap compare equivalent still varies between runs.
+  `word_active` stuck at 1, a survivor of the partition's seed 3 draw, differs from the design only if
+  `read_release` falls without a core reset, which the specification excludes (an analysis by
+  reading, no test). Whether the command proves record queue slot 12's wrap compare equivalent still
+  varies between runs.
 - One review finding of revision 1 has no test of its own (DR-16, a statement of the specification).
   RV2-5 (antenna repair of a metal-only change) is covered only when such a change is made.
 - Most figures in "Integration notes" outside its Revision 2 section are release 1.0's and 1.1's.
