@@ -378,3 +378,24 @@ A dash means the stage did not produce that figure.
      - 0 (router)
      - not read
      - Revision 2 tile record (t12_t13_revision2_tile.rst)
+   * - P16
+     - ``tia_channel`` of release 2.0 (``make signoff`` of 1e87a3a in a clean clone), P15 byte for byte
+     - GDS and views; SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed); own checks
+       passed
+     - +0.246 (sign-off)
+     - 0
+     - +0.058 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 311,044 cells, 288,800 SRAM
+     - Release 2.0 record (t14_release_2_0.rst)
+   * - T14
+     - ``tia_tile`` of release 2.0 on P16's views, with release 1.1's pin order
+     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed); own checks passed
+     - +0.475 (sign-off)
+     - 0
+     - +0.102 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 298,467 cells
+     - Release 2.0 record (t14_release_2_0.rst)
