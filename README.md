@@ -118,15 +118,16 @@ by a patch. Revision 2 changes `rtl/` for three reasons: the signed-off revision
 spare flop pairs are added, and `ID.REVISION` comes from tie cells. "Cascara-TIA tile" (Base-layer
 revision 2) derives the spare groups and the new outline.
 
-## Rebuilding earlier releases
+## Rebuilding releases
 
 Each release rebuilds from its own commit in a clean clone with an empty build folder:
 
     git clone REPOSITORY tia && cd tia && git checkout 28372be && make signoff    # release 1.0
     git clone REPOSITORY tia && cd tia && git checkout ae2a75b && make signoff    # release 1.1
+    git clone REPOSITORY tia && cd tia && git checkout 1e87a3a && make signoff    # release 2.0
 
 Release 1.1's `make signoff` builds release 1.0's tile first, since its revision 1 ECO starts from
-that routed database. The current commit no longer builds either of them.
+that routed database. Commits from 2.0 on build neither 1.0 nor 1.1.
 
 ## Known weaknesses
 
