@@ -391,7 +391,8 @@ A dash means the stage did not produce that figure.
      - Release 2.0 record (t14_release_2_0.rst)
    * - T14
      - ``tia_tile`` of release 2.0 on P16's views, with release 1.1's pin order
-     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed); own checks passed
+     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed), release run SIGNOFF
+       PASS (30 passed); own checks passed
      - +0.475 (sign-off)
      - 0
      - +0.102 (fast, sign-off)

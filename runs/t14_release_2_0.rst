@@ -207,7 +207,11 @@ does for a release of over 10,000 cells, and compare the figures with the record
     SIGNOFF PASS tia_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
     signoff run signoff/tia_tile.toml --release -j 14 --out build/signoff/release_tia_tile
-    (started at 12:40, after the whole run; no verdict when this record was written)
+    PASS  drc          3 of 3 items passed, 912 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tia_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The tile's release run named the same three mutant survivors as its whole run.
 
 What was not run
 ----------------

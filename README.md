@@ -29,7 +29,7 @@ run records only.
 |---|---|---|---|---|
 | 1.0 | 28372be | First release | P11, T9 (`runs/t9_release_build.rst`) | `make signoff`: SIGNOFF PASS `tia_channel` (29 passed), SIGNOFF PASS `tia_tile` (30 passed); release runs SIGNOFF PASS at both levels (30 and 31 passed) |
 | 1.1 | ae2a75b | Revision 1: `TB_STATUS.RESTARTED` and `ID.REVISION`, by an ECO on the routed 1.0 tile (`eco/rev1/`, `flow/tia_tile/eco_rev1.tcl`) | P13, T11, R2 (`runs/r2_revision1_release.rst`) | `make signoff` (25 of 25 steps): SIGNOFF PASS `tia_channel` (28 passed), SIGNOFF PASS `tia_tile_rev1` (30 passed); release runs SIGNOFF PASS at both levels (29 and 31 passed) |
-| 2.0 | 1e87a3a | Revision 2: new base layers with spare groups, spare flops and revision ties in both levels, revision 1 folded into the RTL, new outlines with every pin's edge and order kept | P16, T14 (`runs/t14_release_2_0.rst`) | `make signoff` (24 of 24 steps): SIGNOFF PASS `tia_channel` (28 passed), SIGNOFF PASS `tia_tile` (29 passed); release runs SIGNOFF PASS `tia_channel` (29 passed); `tia_tile` not yet ended |
+| 2.0 | 1e87a3a | Revision 2: new base layers with spare groups, spare flops and revision ties in both levels, revision 1 folded into the RTL, new outlines with every pin's edge and order kept | P16, T14 (`runs/t14_release_2_0.rst`) | `make signoff` (24 of 24 steps): SIGNOFF PASS `tia_channel` (28 passed), SIGNOFF PASS `tia_tile` (29 passed); release runs SIGNOFF PASS at both levels (29 and 30 passed) |
 
 After release 1.1 the benches were extended, and the three layouts of 1.1 were rebuilt on another
 machine (R3, `runs/r2_revision1_release.rst`). No tag marks a release in the repository.
@@ -43,7 +43,7 @@ the whole runs ran and passed.
 | Level | Command | Verdict |
 |---|---|---|
 | `tia_channel` | `signoff run signoff/tia_channel.toml --release -j 5 --out build/signoff/release_tia_channel` | SIGNOFF PASS, 29 checks passed |
-| `tia_tile` | `signoff run signoff/tia_tile.toml --release -j 14 --out build/signoff/release_tia_tile` | not yet ended |
+| `tia_tile` | `signoff run signoff/tia_tile.toml --release -j 14 --out build/signoff/release_tia_tile` | SIGNOFF PASS, 30 checks passed |
 
 `signoff/pending` is empty. The hand-off views come from `make` on the same build (`build/handoff/`),
 and "Integration notes" gives their figures.
@@ -60,7 +60,7 @@ specification's.
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 29 passed | met | P16 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock N/A in the clean clone); release run not yet ended | met (whole run) | T14 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 30 passed | met | T14 |
 | Partition setup, slow corner, both modes | 0 ns | +0.246 ns (shift +18.18 ns) | met | P16 |
 | Partition hold, fast corner, both modes | 0 ns | +0.058 ns | met | P16 |
 | Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.521 ns against 0.595 at an SRAM data input | met | P16 |
