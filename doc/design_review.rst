@@ -267,7 +267,8 @@ the plan alone, before it was built (RV2-6 to RV2-10).
      - The floorplan step stops when a spare cell is missing after its repairs
        (``flow/tia_channel/floorplan_finish.tcl``; in the top the group placement stops when the groups
        found differ from its grid), and the
-       floorplan checks count the spares after synthesis and placement (P15, T13)
+       floorplan checks count the spares after synthesis and placement (P15, T13, and release
+       2.0's P16 and T14)
    * - RV2-7
      - Moving the protection into the footprint hook would switch off the flow's pin placement and
        load the kit's I/O views at every stage.
