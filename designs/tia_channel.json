@@ -64,7 +64,10 @@
       "+test=backpressure",
       "+test=resets",
       "+test=bubbles",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=start_marker",
+      "+test=owed_marker",
+      "+test=histogram_access"
     ],
     "timescale": "1ns/1ps"
   },

@@ -113,7 +113,8 @@
       "+test=registers",
       "+test=resets",
       "+test=histogram",
-      "+test=restart"
+      "+test=restart",
+      "+test=full_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1321,9 +1321,13 @@ Known limitations
    * - A selected pin that leads the reference pin by more than the records dispatched in its cycle
      - The selected edge pairs with the reference's previous edge. Choose as reference the pin that
        leads.
-   * - A full marker owed after a drop, in the cycles right after a restart of the time base
-     - The marker takes its high bits from the new time base while the records still in the pipeline
-       carry counts of the old one, so it can be wrong for those few records.
+   * - A restart of the time base while the marker of an earlier start or restart still waits
+     - The later marker takes its place. The records queued behind the earlier marker are dropped and
+       counted in ``QUEUE_DROPS``.
+   * - A histogram register operation that follows another while every cycle brings a hit on a bin
+       other than the one displaced by the earlier operation
+     - The operation waits until a cycle brings no hit or a hit on that bin, because both SRAM ports
+       are busy in every other cycle.
    * - Histogram bins after power-up
      - Undefined until cleared. A core reset keeps the counts, apart from an update in flight.
    * - More than three transitions in one word

@@ -197,6 +197,7 @@ of the core reset is taken.
      - 1
      - ``core_clk``
      - The merge takes ``rec_data`` at an edge where ``rec_valid`` and ``rec_ready`` are both high.
+       While ``rec_ready`` is low, ``rec_valid`` and ``rec_data`` hold until the merge takes the item.
    * - ``tap_data``, ``tap_valid``
      - out
      - 32, 1
@@ -300,9 +301,26 @@ interval in quarter samples (58.7 ps each).
 A full marker is created for a word whose time-base count has bits 21:0 at zero (a wrap or a half wrap
 of the record's count field), and for a word whose count is not the previous word's count plus one
 (a start or restart of the time base). A count equal to the previous word's count (a stopped time base)
-creates nothing. The marker carries the bits of that word's count. It waits in a one-entry register and
-is sent in the first cycle in which the pin has no record to dispatch. A newer marker replaces one that
-has not been sent.
+creates nothing. Markers follow the counts alone, so words read while the lane is invalid create them
+too. The marker carries the bits of that word's count.
+
+The first word read after the release creates a start marker. A start or restart marker is
+dispatched after every item of earlier words and before the first record of its own word. It takes
+the dispatch cycle in front of its word's first record when no other item is dispatched in that cycle,
+as always for the first word after the release, so the records keep their latency. Otherwise it takes the
+dispatch cycle of its word's first record, and the records of that word and of later words wait one
+cycle in the record queue until the pin has a cycle without a record to dispatch. A marker that takes a
+record's cycle counts as one record in the traffic envelope ("Cascara-TIA tile", Stamping and dispatch). A start or restart
+that comes while the marker of an earlier one still waits takes its place, and the records behind the
+earlier marker are dropped and counted in ``QUEUE_DROPS``. A restart whose marker is created in the
+cycle in which an earlier marker is dispatched leaves the earlier one and its records as they are.
+
+A wrap or half-wrap marker waits in a one-entry marker register instead and is dispatched in the first
+cycle in which the queue is empty and no item arrives, so a pin busy at the full rate loses no record to
+it. A newer wrap marker replaces one that has not been sent, and a start or restart marker cancels one
+that has not been sent. A wrap marker that enters the register in the cycle in which the older one is
+sent is dispatched in the next such free cycle. A wrap or half wrap that comes while a start or restart
+marker waits is dispatched after it, and a later restart cancels it.
 
 Full time. A receiver keeps, for each pin, the high bits H (time-base bits 47:23) and the previous low
 count L. On a full marker it sets H to the marker's bits 24:0 and L to the marker's bit 25 followed by
@@ -325,15 +343,20 @@ A beat takes the head item of every pin that has one. At one edge per pin per cy
 Edge FIFO full. Dispatch never waits for the edge FIFO. An item that finds the edge FIFO of its
 partition full is dropped from the stream only. It still reaches ``tap_*`` and the histograms. Each
 dropped edge record adds 1 to ``STREAM_DROPS`` and sets ``STATUS.STREAM_DROP``. After a drop, the first
-cycle in which the FIFO has room writes a full marker built from the time of the latest edge record
-dispatched by the pin, in place of anything dispatched in that cycle. A record dispatched in that cycle
-is then dropped and counted as well. A full marker that finds the FIFO full is not counted, but it owes
-the same replacement. A receiver therefore never sees a record after a gap without a full marker ahead
-of it.
+cycle in which the FIFO has room writes a full marker in place of anything dispatched in that cycle. A
+record dispatched in that cycle is then dropped and counted as well. A full marker that finds the FIFO
+full is not counted, but it owes the same replacement. An item that leaves the FIFO in a cycle makes no
+room for one dispatched in it. A receiver therefore never sees a record after a gap without a full
+marker ahead of it.
 
-While ``CONTROL.STREAM_EN`` is 0 nothing is written to the edge FIFO and nothing is counted. When it
-returns to 1, a full marker is owed as after a drop. If the pin has dispatched no edge record since the
-core reset, such a marker holds time 0.
+The replacement marker holds H in bits 24:0 and bit 22 of L in bit 25, as the rule under Full time gives
+them after every item that the pin has dispatched, the replaced item included. Every record after it
+is therefore rebuilt to its own count, also when the time base restarts while the marker is owed.
+
+While ``CONTROL.STREAM_EN`` is 0 nothing is written to the edge FIFO and ``STREAM_DROPS`` stops.
+``RECORD_COUNT`` still counts dispatched records, and ``QUEUE_DROPS`` still counts drops at the record
+queue. When ``STREAM_EN`` returns to 1, a full marker is owed
+as after a drop, and it is built by the same rule from the items dispatched while it was 0.
 
 Register port
 -------------
@@ -351,9 +374,10 @@ An access takes about 10 ``cfg_clk`` cycles, longer for histogram access. Every 
 32-bit register. A read of an unused address returns 0, and a write there is acknowledged and has no
 effect. Fields not listed read 0. Writes to read-only fields have no effect.
 
-While ``cfg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored. While the core domain is in
-reset, a request waits and is carried out after the core reset ends. An access that was being carried
-out in the core domain when the core reset asserted is carried out again after it ends.
+While ``cfg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored. After ``cfg_rst_n``, the
+next access is carried out once the access that it cut has completed in the core domain. While the core
+domain is in reset, a request waits and is carried out after the core reset ends. An access that was
+being carried out in the core domain when the core reset asserted is carried out again after it ends.
 
 Address map
 -----------
@@ -420,7 +444,9 @@ Tile registers
      - ``TB_STATUS``
      - RO, bit 2 RW1C
      - 0
-     - Bit 0 ``RUNNING``, bit 1 ``RELEASED`` (``read_release`` is high). Bit 2 ``RESTARTED``
+     - Bit 0 ``RUNNING``, bit 1 ``RELEASED`` (``read_release`` is high). ``RUNNING`` is set at edge
+       e + 1 with the count, ``RELEASED`` at edge e + ``RELEASE_COUNT`` + 1, one edge before
+       ``read_release`` rises at the partitions (edge e as in Time base and release). Bit 2 ``RESTARTED``
        (revision 1 and later), sticky, set by a restart of the time base and cleared by writing 1 to
        it. In revision 0 bit 2 reads 0 and ignores writes, so check ``REVISION`` before you rely on it.
    * - 0x08
@@ -483,7 +509,7 @@ Offsets A within each partition's block.
      - ``QUEUE_DROPS``
      - RO, write clears
      - 0
-     - Bits 15:0, records dropped by a full record queue, saturating at 0xFFFF.
+     - Bits 15:0, records dropped by the record queue, saturating at 0xFFFF.
    * - 0x06
      - ``STREAM_DROPS``
      - RO, write clears
@@ -546,17 +572,37 @@ of 32-bit counts and the same five registers, at offsets 0 to 4 of its block.
      - WO
      - Clears all 256 bins. The write is acknowledged when the last bin is cleared. ``ADDR`` is unchanged.
 
-Counts saturate at 0xFFFF_FFFF. The bins hold no defined value after power-up, so clear a histogram
-before you use it. A bin keeps whatever count it holds until a hit or a clear writes it, and no reset
+A read of ``CLEAR`` or ``CLEAR_ALL`` returns 0 and has no effect. Counts saturate at 0xFFFF_FFFF. The
+bins hold no defined value after power-up, so clear a histogram before you use it. A bin keeps whatever count it holds until a hit or a clear writes it, and no reset
 changes it, so hits on a bin that was never cleared count on from its power-up value.
 
 Each histogram retires its hits and its register operations in one order. A read returns the count of
-every hit that entered the histogram unit before the read, and no later one. A clear removes exactly the
-hits that entered before it, and hits that enter after it count from zero. A register operation enters
-the unit in the first cycle that carries no hit, so hits are never delayed or lost. Period and jitter
-hits come from rising edges only, and skew hits from edges of the selected pin, so at the full edge rate
-every second cycle is free. A hit and a register operation on the same bin in consecutive cycles, or a
-run of hits on one bin in every cycle, are counted exactly.
+every hit retired before it, and no later one. A clear removes exactly the hits retired before it, and
+hits retired after it count from zero. Hits retire in the order in which they enter the unit, and a
+register operation retires in the cycle in which it enters. A hit and a register operation on the same
+bin in consecutive cycles, or a run of hits on one bin in every cycle, are counted exactly.
+
+A register operation enters the unit in the first cycle in which the unit holds no displaced hit,
+whether or not a hit arrives. A hit that arrives in that cycle is displaced. It is held, and it retires
+in the next cycle, after the operation, together with a hit on the same bin that arrives in that next
+cycle. A hit that arrives on another bin is held in its place while the held hit retires, so hits are
+never lost. The unit holds no displaced hit after a cycle that brings no hit or a hit on the held bin.
+
+At the partition ports, a register operation whose ``csr_req`` pulse is high in cycle c enters the unit
+in cycle c + 3 when no displaced hit is held, and the period and jitter hits of a record on ``tap_*`` in
+cycle d arrive at the unit in cycle d + 3, so an operation requested in cycle c retires after the hits of
+records on ``tap_*`` up to cycle c − 1 and before those from cycle c on. ``CLEAR_ALL`` enters one clear for each bin, from bin 0 to
+bin 255, so it takes 256 cycles without hits and at most 512 while every cycle brings a hit on one bin.
+
+A hit is held when the operation enters, and stays held only while every later cycle brings a hit on
+another bin, so an operation finds a hit held only if hits came in every cycle since the previous
+operation. Within the traffic envelope a pin's records alternate in polarity while its lane stays valid,
+so the hits of one histogram do not come in every cycle. Beyond it, when the record queue or ``EXCESS``
+drops records, they can. Both SRAM ports of a histogram are then busy in every cycle whose hit is on a
+bin other than the previous hit's, so an operation that finds a hit held waits for a cycle that brings
+no hit or a hit on the held bin. While it waits, the register port carries out no other access, so a
+write that stops the hits (``HIST_EN`` or ``SKEW_CONTROL``) cannot pass it. The wait ends when the
+lane's pattern gives such a cycle, or at a core reset.
 
 Period and jitter histograms
 ----------------------------
@@ -583,7 +629,8 @@ record's polarity. A reference record dispatched in the same cycle counts as the
 until the reference pin has dispatched a record of that polarity since ``ENABLE`` rose. A selected edge
 whose matching reference edge is dispatched in a later cycle, as when the selected pin leads across a
 word boundary, pairs with the reference's previous edge of that polarity. Choose as reference the pin
-that leads. Selecting the same pin as both gives D = 0.
+that leads. Selecting the same pin as both gives D = 0. A write that keeps ``ENABLE`` at 1 keeps the
+latest reference times, so write 0 to ``ENABLE`` before you change ``SELECTED`` or ``REFERENCE``.
 
 Time base and release
 ---------------------
@@ -672,7 +719,8 @@ Requests that meet
    * - Case
      - Outcome
    * - Hit and register operation on one histogram in one cycle
-     - The hit enters. The operation enters the next cycle without a hit and sees the hit.
+     - The operation enters and the hit is displaced, as in Histogram access above. The operation does
+       not see the hit.
    * - Read or clear of a bin hit in the cycle before
      - The operation sees the hit (forwarding).
    * - Hit on a bin in the cycle after a clear of it
@@ -683,7 +731,7 @@ Requests that meet
    * - Edge FIFO full
      - As in Edge stream above. Dispatch, the tap and the histograms go on.
    * - Two markers before one could be sent
-     - The newer replaces the older.
+     - As in Edge records and full markers above.
    * - Reference and selected record in one cycle
      - The reference record counts first.
    * - Register access during a reset

@@ -129,7 +129,8 @@ gives f[i] = maj(e[i-1], e[i], e[i+1]) for i = -2 to 30. A transition at positio
 means f[g-1] differs from f[g]. Its polarity is f[g] (1 for rising) and its index is g + 1 (0 to 31).
 The 32 positions of successive words adjoin, so every transition belongs to exactly one word. The
 encoder keeps the ``TRANSITIONS`` transitions of lowest index and sets ``EXCESS`` if there are more.
-An invalid word has no transitions.
+An invalid word has no transitions. The word before the first word read after the release counts as
+invalid.
 
 Interpolation
 -------------
@@ -150,22 +151,30 @@ Stamping and dispatch
 ---------------------
 
 Each kept transition gives an edge record ("Interface", Edge records and full markers) with the
-word's count. Full markers are created as the interface states, from the word's own count, and wait in
-the one-entry marker register.
+word's count. Full markers are created as the interface states, from the word's own count.
 
 The record queue accepts up to ``TRANSITIONS`` records a cycle, in index order, and releases one a
 cycle into the dispatch register. When the queue is empty a new record bypasses it. Its depth is
 8 x (``TRANSITIONS`` − 1) + 1, and the record that it releases in a cycle still counts against the depth
 when that cycle's arrivals are accepted. Records that do not fit are dropped, the latest first.
 
-A marker enters the marker register in the cycle in which its word's records reach the queue, so it
-follows them. The first word read after the release always creates a marker. The marker register is
-dispatched in a cycle in which the queue is empty and no record arrives. The dispatch register drives
-``tap_*``, feeds the interval calculation, and writes the edge FIFO.
+The stamper offers a start or restart marker one cycle ahead of its word's records. If the queue is
+empty and no record arrives in that cycle, the marker is dispatched at once and the records keep their
+latency. Otherwise it waits in the marker register beside the queue with a count of the items ahead of
+it, the records arriving with it included. The count falls by one with each release, and the marker is
+dispatched in place of a release when it reaches zero, so a waiting marker counts against the depth
+like a record. A wrap marker that comes while a start marker
+waits is kept as a flag, and the register then takes the time of the first multiple of 2^22 after the
+start marker's count when the start marker leaves. A restart that finds an earlier start marker still
+waiting takes its place, clears the flag, and drops the records queued or arriving behind that marker,
+since they belong to a time base that no marker would describe. A wrap marker is dispatched in a cycle
+in which the queue is empty and no record arrives. The dispatch register drives ``tap_*``, feeds the
+interval calculation, and writes the edge FIFO.
 
 Traffic envelope. A pin may average one edge per cycle, with bursts of up to eight words of
 ``TRANSITIONS`` edges. Formally the records offered to the queue must fit a leaky bucket of depth
-8 x (``TRANSITIONS`` − 1) that drains one record a cycle. The record queue alone holds that backlog.
+8 x (``TRANSITIONS`` − 1) that drains one record a cycle, with a waiting start or restart marker
+counted as a record. The record queue alone holds that backlog.
 
 Edge FIFO
 ---------
@@ -178,10 +187,11 @@ high. ``FIFO_LEVEL`` counts every item in the SRAM and the output buffer.
 in the partition would break the handshake. It is the one partition input without a register of its own
 on the partition side.
 
-The full marker written after a drop takes its high bits from the current time base, corrected for a
-wrap since the latest record. After a restart of the time base the records still in the pipeline carry
-counts of the old time base, so such a marker can be wrong for the few records dispatched in the cycles
-right after a restart.
+The edge FIFO keeps bits 47:22 of the full time of the pin's latest dispatched item, written or not. A
+marker sets them, and a record sets bit 22 from its count and adds one to bits 47:23 when bit 22 falls
+from 1 to 0. Items of a pin lie less than 2^22 counts apart, because a pin without records dispatches
+every half-wrap marker, so such a fall is a wrap. The owed marker is built from these bits after the
+item that it replaces.
 
 Histogram update
 ----------------
@@ -192,20 +202,25 @@ operation every cycle.
 1. Cycle 0. The bin address goes to port B.
 2. Cycle 1. The SRAM output is registered in flops at its pins.
 3. Cycle 2. The registered value is forwarded against the two writes still in flight (from the
-   operations one and two cycles ahead), incremented by one with saturation, and written through port A
-   at the edge that ends the cycle.
+   operations one and two cycles ahead), incremented by one (or two, below) with saturation, and
+   written through port A at the edge that ends the cycle.
 
 The SRAM has no read-during-write handling, so forwarding also covers a read and a write of one bin at
 the same edge. Hits on one bin in consecutive cycles merge through the same forwarding. A register read
-takes the forwarded value of cycle 2, a clear writes zero, and a take does both. Register operations
-enter in cycles without a hit and never displace one. ``CLEAR_ALL`` sends 256 clears, one in each free
-cycle.
+takes the forwarded value of cycle 2, a clear writes zero, and a take does both.
+
+A register operation is issued in the first cycle in which no displaced hit is held, in place of that
+cycle's hit. The hit is held in a one-entry register and issued in the next cycle, ahead of that cycle's
+hit. If the two hits are on one bin they are issued as one update that adds two, which the incrementer
+does by forcing bit 0 into its carry chain and leaving bit 0 of the count as it is. Otherwise the new hit
+is held in its place. ``CLEAR_ALL`` sends 256 clears from bin 0 to bin 255 in this way.
 
 Stream merge
 ------------
 
-The merge holds one beat register and one skid register, so ``stream_ready`` is registered before it
-reaches the partitions' ``rec_ready``. A beat takes the head item of every partition that offers one.
+The merge holds a beat register and a two-entry skid buffer for each pin, so ``stream_ready`` is
+registered before it reaches the partitions' ``rec_ready``. A beat takes the head item of every
+partition that offers one.
 
 Register port
 -------------
@@ -253,6 +268,9 @@ core cycles and the same on all four pins. The table counts from the launch on t
 The interpolator needs the first two samples of word k + 1, which are in the delayed word register at
 R + 2.
 
+The table holds for a record that finds the record queue empty. Records that wait behind a burst or
+behind a restart marker ("Interface", Edge records and full markers) come later by the cycles they wait.
+
 Verification
 ------------
 
@@ -296,6 +314,20 @@ observes ``tap_*``, ``rec_*`` and ``csr_*``. The tile bench drives all four lane
      - Revision 1 only: ``RESTARTED`` across the first start, restarts, writes of 0 and 1, a clearing
        write one core edge before, at and after a restart's edge, each reset alone, and reads in the
        first cycle after each reset ends, tile
+   * - start_marker
+     - A record in every word from the release and a restart at word 3,000, a backlog with two
+       restarts two words apart and a half wrap while a marker waits, every record rebuilt to its
+       word's count, partition
+   * - owed_marker
+     - ``STREAM_EN`` off across the start marker, and 18 stalls with drops around restarts at 16
+       offsets and across a half wrap and a wrap, every owed marker and every rebuilt count, partition
+   * - histogram_access
+     - Reads, takes, clears and ``CLEAR_ALL`` while a bin is hit every cycle and while bins alternate,
+       the entry cycle of each operation, and every bin afterwards, partition
+   * - full_rate
+     - Starts and restarts at one record a cycle on two pins, ``STREAM_EN`` off across the start,
+       restarts at 30 offsets around a stall of ``stream_ready``, register access to all four
+       histograms while they are hit every cycle, and restarts close together with a backlog, tile
 
 Floorplan and budgets
 ---------------------

@@ -18,6 +18,10 @@ KIND_CODE = {"rw": 0, "ro": 1, "w1c": 2, "wclr": 3}
 # uncompared, because the cycle in which an event reaches STATUS is not fixed
 FLAG_WINDOW = 10
 
+# Edges between a write that sets STREAM_EN and the next dispatched item, so that the marker it owes
+# replaces no item whatever the write's own latency
+QUIET_SWITCH = 12
+
 
 def design_transitions():
     """TRANSITIONS as the partition sets it, so that the cases follow the design."""
@@ -110,9 +114,22 @@ class Case:
         self.variants = ["held"]
         self.status_checks = []
         self.keep_power_up = 0
+        self.histogram_operations = []
 
     def event(self, code, position, argument=0, value=0):
         self.events.append((code, position, argument, value))
+
+    def histogram_operation(self, edge, which, kind, target, calibrate=False):
+        """A histogram register operation whose request is sampled at one edge.
+
+        which is 0 for the period and 1 for the jitter histogram, kind the register offset (DATA,
+        TAKE, CLEAR or CLEAR_ALL) and target the bin. A calibrating operation, made while no hit
+        arrives, gives the bench that access's acknowledge latency.
+        """
+        index = len(self.histogram_operations)
+        self.histogram_operations.append((edge, which, kind, target))
+        argument = (int(calibrate) << 24) | (which << 16) | (kind << 8) | target
+        self.event(12, edge, argument, index)
 
     def status_check(self, clear_edge, read_edge, flags):
         """Clear STATUS flags at one edge and read them at a later one."""
@@ -141,17 +158,24 @@ def build_slots(case):
     return slots
 
 
+def marker_count(marker):
+    """The count that a full marker stands for, bits 47:22 with 21:0 at zero."""
+    return ((marker & ((1 << 25) - 1)) << 23) | (((marker >> 25) & 1) << 22)
+
+
 def lane_expectation(case, rule):
     """Tap, stream and histogram expectations of the lane under one queue rule."""
     slots = build_slots(case)
     config = tm.ChannelConfig(case.transitions, case.control, case.period_config, case.jitter_config, rule)
     result = tm.simulate_channel(slots, config, control_schedule=case.control_schedule)
-    windows = [(x, restart + tm.DISPATCH_DELAY) for x, _, restart in case.core_resets]
+    windows = [(x, restart + tm.DISPATCH_DELAY - 1) for x, _, restart in case.core_resets]
     last_restart = windows[-1][1] if windows else 0
 
-    # Sort the dispatches against the core reset windows
+    # Sort the dispatches against the core reset windows, with the marker owed ahead of each
     taps = []
     stream = []
+    receiver = tm.Receiver()
+    pending_resets = sorted(x for x, _ in windows)
     for d in result.dispatches:
         optional = any(x <= d.edge <= x + 2 for x, _ in windows)
         lost = any(x + 2 < d.edge < restart for x, restart in windows)
@@ -159,10 +183,14 @@ def lane_expectation(case, rule):
         before_reset = any(d.edge <= x + 2 for x, _ in windows)
         if lost:
             continue
+        while pending_resets and d.edge > pending_resets[0] + 2:
+            receiver = tm.Receiver()
+            pending_resets.pop(0)
         if not tm.is_marker(d.item):
             flags = (int(optional) << 24) | (int(uncertain and d.period_bin != tm.NO_BIN) << 25)
             taps.append((d.edge, flags, d.period_bin, d.jitter_bin, d.item, d))
-        stream.append((d.item, d.count, before_reset, d.edge))
+        stream.append((d.item, d.count, before_reset, d.edge, receiver.marker()))
+        receiver.take(d.item)
 
     # Registers after the last core reset
     record_count = sum(1 for d in result.dispatches if d.edge >= last_restart and not tm.is_marker(d.item))
@@ -176,35 +204,35 @@ def lane_expectation(case, rule):
         if k + tm.DISPATCH_DELAY >= last_restart:
             status |= tm.EXCESS
 
-    # Items written to the edge FIFO while STREAM_EN is 1, and the marker owed when it returns
+    # Items written to the edge FIFO while STREAM_EN is 1, and the marker owed when it returns. That
+    # marker holds the receiver rule's state after every item dispatched before it.
     written = []
     stream_on = case.control & 2
     schedule = sorted(case.control_schedule)
     resets = sorted(x for x, _ in windows)
-    latest = None
-    for item, count, before_reset, edge in stream:
+    for item, count, before_reset, edge, owed in stream:
         while resets and edge > resets[0] + 2:
             stream_on = case.control & 2
-            latest = None
             schedule = [entry for entry in schedule if entry[0] > resets[0]]
             resets.pop(0)
         while schedule and schedule[0][0] <= edge:
-            turned_on = schedule.pop(0)[1] & 2
+            switch_edge, control = schedule.pop(0)
+            turned_on = control & 2
             if turned_on and not stream_on:
-                owed = latest if latest is not None else 0
-                written.append((tm.full_marker(owed), owed, before_reset))
+                if edge - switch_edge < QUIET_SWITCH:
+                    raise SystemExit("case %s: item at edge %d too close to STREAM_EN at edge %d" % (
+                        case.name, edge, switch_edge))
+                written.append((owed, marker_count(owed), before_reset, owed))
             stream_on = turned_on
-        if not tm.is_marker(item):
-            latest = count
         if stream_on:
-            written.append((item, count, before_reset))
+            written.append((item, count, before_reset, owed))
 
     # Stream items and the receiver check
     stream_lines = []
     if written:
         receiver = tm.Receiver()
         restarted = False
-        for item, count, before_reset in written:
+        for item, count, before_reset, owed in written:
             flags = 0
             if before_reset:
                 flags |= 1
@@ -217,7 +245,7 @@ def lane_expectation(case, rule):
             full = receiver.take(item)
             if full is not None and full != count:
                 flags |= 8
-            stream_lines.append((count, flags, item))
+            stream_lines.append((count, flags, item, owed))
 
     # Histograms from the taps that certainly count
     hist = {}
@@ -257,8 +285,9 @@ def write_lines(path, lines):
 #   3 words (N)                4 CONTROL                5 PERIOD_CONFIG
 #   6 JITTER_CONFIG            8 lane phase in ps       12 events
 #   13 histograms keep their power-up counts (1) instead of a clear
+#   14 histogram operations    15 bins in bins.hex       16 first entry offset
 #   17 variants (1 or 2)       18 first and 19 last edge of the sustained window
-#   22 expect stream drops     others 0
+#   20 entry offsets           22 expect stream drops     others 0
 # The lane phase is the time from a core rising edge to the forwarded edge
 # that launches a word. Edge E means core edge E(0) + E, where E(0) loads
 # slot 0 (word 0) into the read register.
@@ -282,6 +311,18 @@ def write_lines(path, lines):
 #   0A reads and takes of every bin of both histograms from edge pos to edge argument
 #   0B register read at edge pos (argument: address), value 1 expects what the
 #      previous 0B read of that address returned, value 0 only keeps the result
+#   0C histogram operation whose request is sampled at edge pos, operation
+#      number value; argument 24 calibrates the latency, 16 histogram (0 period,
+#      1 jitter), 15:8 register offset (1 DATA, 2 TAKE, 3 CLEAR, 4 CLEAR_ALL),
+#      7:0 bin. The bench writes ADDR before it and checks ADDR after it.
+# outcomes.hex, 64 bits, for each pair of entry offsets (reads and takes R, clears
+#   C, each from config word 16 on, config word 20 values) in the order R major:
+#   one line per operation, 63:48 cycles from the earliest entry to the entry of
+#   its last clear (CLEAR_ALL) or its own entry, 47:32 flags (1 value not
+#   compared), 31:0 value; then one line per bin of bins.hex with the bin's
+#   final count in 31:0
+# bins.hex, 16 bits: 15:8 histogram, 7:0 bin, the bins that any pair leaves
+#   nonzero; every other bin must read 0 at the end
 # Variant 1 (files ending _alt) follows the record queue's other capacity
 # reading (tia_model.ChannelConfig.queue_rule); most runs have variant 0 only.
 # lane0.hex, 32 bits, per variant V at 12 V + index:
@@ -291,10 +332,11 @@ def write_lines(path, lines):
 #   95:64 edge, 57 histogram hit may be lost by a core reset, 56 optional
 #   (near a core reset), 49:41 period bin, 40:32 jitter bin (0x1FF: no hit),
 #   31:0 record
-# stream0.hex (stream0_alt.hex), 96 bits per item in stream order:
-#   95:48 full 48-bit count, 35 receiver rule may not resolve it,
-#   34 first item after a release, 33 marker, 32 may be lost by a core reset,
-#   31:0 item
+# stream0.hex (stream0_alt.hex), 128 bits per item in stream order:
+#   127:96 the full marker owed ahead of the item (the receiver rule's state after
+#   every item dispatched before it), 95:48 full 48-bit count,
+#   35 receiver rule may not resolve it, 34 first item after a release,
+#   33 marker, 32 may be lost by a core reset, 31:0 item
 # hist0.hex (hist0_alt.hex), 64 bits: 47:40 histogram (0 period, 1 jitter),
 #   39:32 bin, 31:0 count, for every nonzero bin
 # registers.hex, 96 bits: 95:80 address, 79:64 kind (0 rw, 1 ro, 2 w1c,
@@ -349,7 +391,7 @@ def write_case(case, out):
         suffix = "" if v == 0 else "_alt"
         taps = ["%08x%08x%08x" % (edge, flags | (pbin << 9) | jbin, item)
                 for edge, flags, pbin, jbin, item, d in exp["taps"]]
-        stream = ["%012x%04x%08x" % (count, flags, item) for count, flags, item in exp["stream"]]
+        stream = ["%08x%012x%04x%08x" % (owed, count, flags, item) for count, flags, item, owed in exp["stream"]]
         hist = ["%04x%02x%02x%08x" % (0, which, b, c) for (which, b), c in sorted(exp["hist"].items())]
         write_lines(os.path.join(folder, "tap0%s.hex" % suffix), taps)
         write_lines(os.path.join(folder, "stream0%s.hex" % suffix), stream)
@@ -379,6 +421,16 @@ def write_case(case, out):
     config[17] = len(case.variants)
     config[18], config[19] = case.window
     config[22] = case.expect_stream_drops
+
+    # Outcomes of the histogram operations for every pair of entry offsets
+    if case.histogram_operations:
+        operations, checked, lines = operation_outcomes(case, expectations[0]["result"])
+        write_lines(os.path.join(folder, "outcomes.hex"), lines)
+        write_lines(os.path.join(folder, "bins.hex"), ["%02x%02x" % (which, b) for which, b in checked])
+        config[14] = operations
+        config[15] = len(checked)
+        config[16] = OFFSET_FIRST & ONES
+        config[20] = OFFSET_COUNT
     write_lines(os.path.join(folder, "config.hex"), ["%08x" % v for v in config])
     return expectations
 
@@ -388,6 +440,59 @@ def write_registers(out):
     lines = ["%04x%04x%08x%08x" % (addr, KIND_CODE[kind], reset, mask)
              for _, addr, reset, mask, kind in tm.CHANNEL_REGISTERS]
     write_lines(os.path.join(out, "registers.hex"), lines)
+
+
+# Histogram operations
+#
+# The bench cannot see the cycle in which a request reaches a histogram unit. The model therefore
+# serves every operation for each pair of entry offsets, one for reads and takes and one for clears,
+# each counted from the request's edge to the first cycle in which the operation may enter, on the
+# scale of the tap edges of the hits. The bench keeps the pairs that match every outcome.
+OFFSET_FIRST = -3
+OFFSET_COUNT = 14
+OPERATION_KINDS = {1: "read", 2: "take", 3: "clear", 4: "clear_all"}
+NOT_COMPARED = 1
+
+
+def operation_outcomes(case, result):
+    """Rows of outcomes.hex, combination by combination, and the bins that the final reads check."""
+    hits = ({}, {})
+    for d in result.dispatches:
+        if d.period_bin != tm.NO_BIN:
+            hits[0][d.edge] = d.period_bin
+            hits[1][d.edge] = d.jitter_bin
+    operations = case.histogram_operations
+    flags = [NOT_COMPARED if kind in (3, 4) else 0 for _, _, kind, _ in operations]
+    offsets = range(OFFSET_FIRST, OFFSET_FIRST + OFFSET_COUNT)
+
+    # Serve the operations of each histogram for every pair of offsets
+    combinations = []
+    for read_offset in offsets:
+        for clear_offset in offsets:
+            rows = [None] * len(operations)
+            finals = []
+            for which in (0, 1):
+                chosen = [j for j, op in enumerate(operations) if op[1] == which]
+                requests = []
+                for j in chosen:
+                    edge, _, kind, target = operations[j]
+                    offset = clear_offset if kind in (3, 4) else read_offset
+                    requests.append((edge + offset, OPERATION_KINDS[kind], target))
+                outcomes, bins = tm.run_histogram_unit(hits[which], requests)
+                for j, request, (_, last, value) in zip(chosen, requests, outcomes):
+                    rows[j] = (last - request[0], value or 0)
+                finals.append(bins)
+            combinations.append((rows, finals))
+
+    # Write the rows
+    checked = sorted({(w, b) for _, finals in combinations for w in (0, 1) for b in range(256) if finals[w][b]})
+    lines = []
+    for rows, finals in combinations:
+        for j, (wait, value) in enumerate(rows):
+            lines.append("%04x%04x%08x" % (wait & 0xFFFF, flags[j], value))
+        for w, b in checked:
+            lines.append("%04x%04x%08x" % (0, 0, finals[w][b]))
+    return len(operations), checked, lines
 
 
 # Traffic helpers
@@ -858,8 +963,169 @@ def run_powerup(t, rng):
     return case
 
 
+def run_start_marker(t, rng):
+    case = Case("start_marker", t)
+    case.phase = 2300
+    case.period_config = (200 << 8) | 2
+    case.jitter_config = (256 << 8) | 2
+    pin = Pin(rng)
+
+    # A square wave of 32 samples a half period gives one record in every word from the release on
+    for _ in range(6000):
+        pin.word([16])
+
+    # A backlog of 14 records in the record queue, two restarts two words apart behind it, and a half
+    # wrap three words after the second while its marker still waits. The traffic stays within the
+    # envelope, with each marker counted as a record.
+    pin.idle(8)
+    backlog = len(pin.words)
+    for _ in range(7):
+        pin.word([4, 12, 20])
+    for _ in range(40):
+        pin.word([16])
+    pin.idle(24)
+    case.words = pin.words
+
+    # Start a few cycles past a count with bits 21:0 at zero, and restart 3,000 words later
+    restart = 3000
+    case.counts = counts_from(0x0169_4000_0000 + 5, restart)
+    case.counts += counts_from(0x003C_3000_3039, backlog + 7 - restart)
+    case.counts += counts_from(0x0052_0000_1234, 2)
+    case.counts += counts_from(0x0052_7FBF_FFFD, len(pin.words) - len(case.counts))
+    case.event(5, 0)
+
+    # The second restart replaces the first one's marker, which still waits, and drops the two
+    # records behind it
+    exp = lane_expectation(case, "held")
+    if exp["result"].replaced_markers != [backlog + 8 + tm.DISPATCH_DELAY] or exp["result"].queue_drops != 2:
+        raise SystemExit("case start_marker: replacements at %s, %d records dropped" % (
+            exp["result"].replaced_markers, exp["result"].queue_drops))
+    return case
+
+
+def run_owed_marker(t, rng):
+    case = Case("owed_marker", t)
+    case.phase = 3100
+    case.control = 0x1
+    case.period_config = (0 << 8) | 3
+    case.jitter_config = (256 << 8) | 2
+    case.expect_stream_drops = 1
+    pin = Pin(rng)
+    restarts = {}
+
+    # Stream off before the release, so that the start marker is dispatched unwritten, then one
+    # edge in every word after STREAM_EN returns
+    pin.idle(130)
+    case.event(7, 100, 0x01, 0x3)
+    case.control_schedule.append((100, 0x3))
+    for _ in range(200):
+        pin.word([2 * rng.randrange(2, 14)])
+
+    # Stream off again across a restart and a half wrap, with a record in every word meanwhile
+    pin.idle(24)
+    case.event(7, len(pin.words) - 14, 0x01, 0x1)
+    case.control_schedule.append((len(pin.words) - 14, 0x1))
+    restarts[len(pin.words)] = (((0x1234_0000_0005 >> 23) + 0x1000) << 23) + 0x40_0000 - 40
+    for _ in range(100):
+        pin.word([2 * rng.randrange(2, 14)])
+    pin.idle(30)
+    case.event(7, len(pin.words) - 14, 0x01, 0x3)
+    case.control_schedule.append((len(pin.words) - 14, 0x3))
+
+    # Move the count away from the half wrap, which a later stall crosses too
+    restarts[len(pin.words)] = (((0x1234_0000_0005 >> 23) + 0x1001) << 23) + 0x30_0000
+
+    # Drops with an owed marker, the time base restarting k edges from the end of each stall. The
+    # last two stalls each hold a half wrap or a full wrap of the low count instead.
+    high = 0x1234_0000_0005 >> 23
+    stalls = [("restart", k) for k in range(-6, 10)] + [("half", 0), ("full", 0)]
+    low_edge = len(pin.words) + 20
+    for n, (kind, k) in enumerate(stalls):
+        high = (high + 0x2B3 + n) & ((1 << 25) - 1)
+        length = 700 if n == 0 else 150
+        ready_edge = low_edge + length
+        case.event(6, low_edge, 0)
+        case.event(6, ready_edge, 1)
+        if kind == "restart":
+            low = (rng.randrange(2) << 22) | (0x10000 * (n + 1)) | rng.randrange(0x1000)
+            restarts[ready_edge + k - tm.DISPATCH_DELAY] = (high << 23) | low
+        else:
+            boundary = 0x40_0000 if kind == "half" else 0x80_0000
+            restarts[low_edge + 4] = ((high << 23) + boundary - 116) & tm.MASK48
+        low_edge = ready_edge + 90
+
+    # Odd sample positions keep these records apart from the ones above after the full wrap
+    while len(pin.words) < low_edge + 200:
+        pin.word([2 * rng.randrange(1, 14) + 1])
+        pin.idle()
+    pin.idle(40)
+    case.words = pin.words
+
+    # Time base from TB_START + RELEASE_COUNT, with the restarts
+    count = 0x1234_0000_0005 + 16
+    for k in range(len(pin.words)):
+        if k in restarts:
+            count = restarts[k]
+        elif k > 0:
+            count = (count + 1) & tm.MASK48
+        case.counts.append(count)
+    case.event(5, 0)
+    return case
+
+
+def run_histogram_access(t, rng):
+    case = Case("histogram_access", t)
+    case.phase = 1500
+    case.period_config = (0 << 8) | 4
+    case.jitter_config = (128 << 8) | 3
+    pin = Pin(rng)
+    period_bin = tm.period_bin(128, case.period_config)
+    jitter_bin = tm.jitter_bin(128, case.jitter_config)
+
+    # Latency of each access while no hit arrives
+    pin.idle(900)
+    for n, (which, kind) in enumerate([(0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3)]):
+        case.histogram_operation(40 + 40 * n, which, kind, jitter_bin if which else period_bin, True)
+    case.histogram_operation(300, 1, 4, 0)
+
+    # A rise at sample 8 and a fall at sample 24 in every word fill the record queue, after which
+    # only the rising record of each word fits and both histograms take a hit on one bin every cycle
+    start = len(pin.words)
+    for _ in range(1450):
+        pin.raw(0x00FF_FF00)
+    sequence = [(0, 1), (0, 1), (0, 2), (0, 2), (0, 3), (0, 2), (0, 3), (0, 1), (0, 2),
+                (1, 1), (1, 2), (1, 3), (1, 2), (1, 1)]
+    edge = start + 60
+    for which, kind in sequence:
+        case.histogram_operation(edge, which, kind, jitter_bin if which else period_bin)
+        edge += 40
+    case.histogram_operation(edge, 1, 4, 0)
+    edge += 600
+    case.histogram_operation(edge, 1, 2, jitter_bin)
+    case.histogram_operation(edge + 40, 1, 1, jitter_bin)
+    case.histogram_operation(edge + 80, 0, 2, period_bin)
+
+    # Reads of CLEAR and CLEAR_ALL return 0 and leave the bins and the address alone
+    case.event(8, edge + 110, 0x13, 0)
+    case.event(8, edge + 125, 0x14, 0)
+    case.event(8, edge + 140, 0x10, (period_bin + 1) % 256)
+
+    # Periods alternating between two bins every cycle. A read displaces a hit, and the take after it
+    # waits until the alternation ends.
+    alternation = len(pin.words)
+    for n in range(200):
+        pin.raw(0x00FF_FF00 if n % 2 == 0 else 0x0FFF_F000)
+    case.histogram_operation(alternation + 40, 0, 1, tm.period_bin(112, case.period_config))
+    case.histogram_operation(alternation + 80, 0, 2, tm.period_bin(144, case.period_config))
+    pin.idle(150)
+    case.words = pin.words
+    case.counts = counts_from(0x0000_0A11_0000, len(pin.words))
+    case.event(5, 0)
+    return case
+
+
 RUNS = [run_workload, run_latency, run_burst, run_histogram, run_wrap, run_backpressure, run_resets, run_bubbles,
-        run_powerup]
+        run_powerup, run_start_marker, run_owed_marker, run_histogram_access]
 
 
 def main():

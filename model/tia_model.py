@@ -14,6 +14,13 @@ NO_BIN = 0x1FF
 # dispatch register (Latency table of the plan).
 DISPATCH_DELAY = 4
 
+
+def queue_depth(transitions):
+    """Records that the record queue holds. A start or restart marker waits beside them and takes no
+    record's place, but it counts as a record in the traffic envelope."""
+    return 8 * (transitions - 1) + 1
+
+
 # Partition registers: name, address, reset value, writable bits, kind
 CHANNEL_REGISTERS = [
     ("STATUS", 0x00, 0x0000_0000, 0x0000_001F, "w1c"),
@@ -154,6 +161,17 @@ def marker_needed(previous_count, count):
     return previous_count is None or count != (previous_count + 1) & MASK48
 
 
+def restart_marker(previous_count, count):
+    """True when the word's marker is a start or restart marker, which goes through the record queue.
+
+    A count that is not the previous count plus one makes a restart marker even when its bits 21:0
+    are zero.
+    """
+    if previous_count is None:
+        return True
+    return count != previous_count and count != (previous_count + 1) & MASK48
+
+
 class Receiver:
     """Full-time rule of a receiver for one pin."""
 
@@ -171,6 +189,24 @@ class Receiver:
             self.high = (self.high + 1) & ((1 << 25) - 1)
         self.low = count
         return (self.high << 23) | count
+
+    def marker(self):
+        """The full marker that holds H and bit 22 of L, as the edge FIFO writes it after a drop."""
+        return (1 << 31) | (((self.low >> 22) & 1) << 25) | self.high
+
+
+def owed_markers(items):
+    """For each item of a pin's dispatch order, the marker owed just before it.
+
+    Entry i is the marker that the receiver rule gives after items 0 to i - 1, which is what a
+    drop or STREAM_EN marker written in place of item i - 1 holds.
+    """
+    receiver = Receiver()
+    owed = []
+    for item in items:
+        owed.append(receiver.marker())
+        receiver.take(item)
+    return owed
 
 
 # Histogram bins
@@ -241,6 +277,7 @@ class ChannelResult:
     status: int = 0
     excess_slots: list = field(default_factory=list)
     drop_edges: list = field(default_factory=list)
+    replaced_markers: list = field(default_factory=list)
 
 
 def simulate_channel(slots, config, last_edge=None, control_schedule=()):
@@ -251,17 +288,36 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
     with its edge, in order. A slot whose start flag is set resets the
     pipeline state as a release after a core reset does. control_schedule
     lists (edge, CONTROL) writes that take effect at that edge.
+
+    A start or restart marker is offered one edge ahead of its word's records,
+    behind the records that arrive at that edge, and cancels a wrap marker not
+    yet sent. It is dispatched at once when nothing else is, and otherwise
+    waits in the queue's order. A restart that finds an earlier one's marker
+    still waiting takes its place, and the records queued or arriving behind
+    that marker are dropped. A wrap marker waits in the marker register for an
+    edge with an empty queue and no arrival.
     """
     transitions = config.transitions
-    depth = 8 * (transitions - 1) + 1
+    depth = queue_depth(transitions)
     result = ChannelResult()
     queue = []
     marker = None
-    previous_count = None
     previous_time = None
     hist_enable = config.control & 1
     if last_edge is None:
         last_edge = len(slots) + DISPATCH_DELAY + depth + 64
+
+    # Sort the markers of the slots into restarts and wraps
+    kinds = [None] * len(slots)
+    previous_count = None
+    for k, slot in enumerate(slots):
+        if not slot.active:
+            continue
+        if slot.start:
+            previous_count = None
+        if marker_needed(previous_count, slot.count):
+            kinds[k] = "restart" if restart_marker(previous_count, slot.count) else "wrap"
+        previous_count = slot.count
 
     schedule = dict(control_schedule)
     for edge in range(last_edge + 1):
@@ -274,15 +330,15 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
         arrivals = []
         new_marker = None
         slot = slots[k] if 0 <= k < len(slots) else None
+        ahead = slots[k + 1] if 0 <= k + 1 < len(slots) else None
 
-        # Restart the pipeline state at a release
-        if slot is not None and slot.active and slot.start:
+        # Restart the pipeline state at a release, one edge ahead of the first records
+        if ahead is not None and ahead.active and ahead.start:
             queue = []
             marker = None
-            previous_count = None
             previous_time = None
 
-        # Stamp the records and the marker of slot k
+        # Stamp the records and the wrap marker of slot k
         if slot is not None and slot.active:
             previous = None
             if k > 0 and not slot.start and slots[k - 1].active:
@@ -296,28 +352,52 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
                 result.excess_slots.append(k)
             for index, frac, polarity in kept:
                 arrivals.append((edge_record(slot.count, index, frac, polarity), slot.count))
-            if marker_needed(previous_count, slot.count):
+            if kinds[k] == "wrap":
                 new_marker = (full_marker(slot.count), slot.count)
-            previous_count = slot.count
 
-        # Load the dispatch register
+        # Offer the start or restart marker of slot k + 1 behind them
+        offered = None
+        if ahead is not None and ahead.active and kinds[k + 1] == "restart":
+            offered = (full_marker(ahead.count), ahead.count)
+            arrivals.append(offered)
+            marker = None
+            new_marker = None
+
+        # Load the dispatch register. A waiting start marker takes the place of a release.
         loaded = None
-        held = len(queue)
+        held = sum(1 for q in queue if not is_marker(q[0]))
         if queue:
             loaded = queue.pop(0)
         elif arrivals:
             loaded = arrivals.pop(0)
-            held = 0
         elif marker is not None:
             loaded = marker
             marker = None
-        if held:
-            room = depth - held if config.queue_rule == "held" else depth - held + 1
-        else:
-            room = depth
-        accepted = arrivals[:max(room, 0)]
-        dropped = arrivals[len(accepted):]
-        queue.extend(accepted)
+        room = depth - held
+        if config.queue_rule == "freed" and held and not is_marker(loaded[0]):
+            room += 1
+
+        # A restart replaces a start marker that still waits, with the records behind it
+        dropped = []
+        if offered is not None:
+            waiting = [i for i, q in enumerate(queue) if is_marker(q[0])]
+            if waiting:
+                dropped = [q for q in queue[waiting[0] + 1:] if not is_marker(q[0])]
+                dropped += [a for a in arrivals if a is not offered]
+                room += len(queue) - waiting[0] - 1
+                del queue[waiting[0]:]
+                arrivals = [offered]
+                result.replaced_markers.append(edge)
+
+        # Accept the arrivals that fit, markers always
+        for a in arrivals:
+            if is_marker(a[0]):
+                queue.append(a)
+            elif room > 0:
+                queue.append(a)
+                room -= 1
+            else:
+                dropped.append(a)
         if dropped:
             result.queue_drops += len(dropped)
             result.status |= QUEUE_OVERFLOW
@@ -438,3 +518,87 @@ def restart_at_read(status, restart_offset):
             value = trial.value()
         trial.edge(start=edge == restart_offset)
     return value, trial
+
+
+# Histogram unit
+
+class HistogramUnit:
+    """Order in which one histogram retires its hits and register operations, one cycle at a time.
+
+    An operation enters in the first cycle in which no displaced hit is held, whether or not a hit
+    arrives. The hit of that cycle is displaced and retires in the next cycle together with a hit on
+    the same bin, while a hit on another bin is held in its place.
+    """
+
+    def __init__(self, bins=None):
+        self.bins = list(bins) if bins is not None else [0] * 256
+        self.held = None
+
+    def add(self, b, hits):
+        self.bins[b] = min(self.bins[b] + hits, MASK32)
+
+    def cycle(self, hit=None, operation=None):
+        """One cycle with a hit (bin or None) and an operation (kind, bin) ready to enter, or None.
+
+        kind is "read", "take" or "clear". Returns whether the operation entered, and the count that
+        it read (None when it did not enter).
+        """
+        if operation is not None and self.held is None:
+            kind, b = operation
+            value = self.bins[b]
+            if kind in ("take", "clear"):
+                self.bins[b] = 0
+            self.held = hit
+            return True, value
+
+        # Retire the held hit, with a hit on its bin
+        if self.held is not None:
+            if hit == self.held:
+                self.add(hit, 2)
+                self.held = None
+            else:
+                self.add(self.held, 1)
+                self.held = hit
+        elif hit is not None:
+            self.add(hit, 1)
+        return False, None
+
+
+def run_histogram_unit(hits, requests, bins=None):
+    """Serve register operations on one histogram against its hits.
+
+    hits maps a cycle to the bin hit in it. requests lists (cycle, kind, bin) in order, with kind
+    "read", "take", "clear" or "clear_all"; an operation may enter from its cycle on, and no earlier
+    than the cycle after the previous one entered. "clear_all" sends clears of bins 0 to 255, each
+    ready in the cycle after the one before entered. Returns, for each request, the cycles in which
+    its first and last operation entered and the count it returned, and the bins at the end.
+    """
+    unit = HistogramUnit(bins)
+    pending = []
+    for index, (cycle, kind, b) in enumerate(requests):
+        if kind == "clear_all":
+            pending += [(index, "clear", target, target == 0, target == 255) for target in range(256)]
+        else:
+            pending.append((index, kind, b, True, True))
+    outcomes = [[None, None, None] for _ in requests]
+    ready = requests[0][0] if requests else 0
+    cycle = min(list(hits) + [ready])
+    last = max(list(hits) + [ready])
+    while pending or cycle <= last:
+        operation = None
+        if pending:
+            index = pending[0][0]
+            if cycle >= max(ready, requests[index][0]):
+                operation = (pending[0][1], pending[0][2])
+        entered, value = unit.cycle(hits.get(cycle), operation)
+        if entered:
+            index, _, _, first, final = pending.pop(0)
+            if first:
+                outcomes[index][0] = cycle
+            if final:
+                outcomes[index][1] = cycle
+            if requests[index][1] in ("read", "take"):
+                outcomes[index][2] = value
+            ready = cycle + 1
+        cycle += 1
+    return [tuple(o) for o in outcomes], unit.bins

@@ -14,7 +14,7 @@ module channel_csr (
 
     input  wire        lane_error,
     input  wire        crossing_error,
-    input  wire [1:0]  queue_drops,
+    input  wire [4:0]  queue_drops,
     input  wire        stream_drop,
     input  wire        excess,
     input  wire        record_dispatch,
@@ -78,7 +78,7 @@ module channel_csr (
     wire write_stream_drops  = local_write & (csr_addr == ADDR_STREAM_DROPS);
 
     // Set sticky flags, where a new event wins over a clear
-    wire [4:0] status_events = {excess, stream_drop, queue_drops != 2'd0, crossing_error, lane_error};
+    wire [4:0] status_events = {excess, stream_drop, queue_drops != 5'd0, crossing_error, lane_error};
     wire [4:0] status_clear  = {5{write_status}} & csr_wdata[4:0];
 
     always @(posedge clk or negedge rst_n) begin
@@ -153,8 +153,8 @@ module channel_csr (
     end
 
     // Count queue drops, saturating
-    wire [16:0] queue_drop_sum = {1'b0, queue_drop_count} + {15'd0, queue_drops};
-    wire        queue_drop_step = (queue_drops != 2'd0) & (queue_drop_count != 16'hFFFF);
+    wire [16:0] queue_drop_sum = {1'b0, queue_drop_count} + {12'd0, queue_drops};
+    wire        queue_drop_step = (queue_drops != 5'd0) & (queue_drop_count != 16'hFFFF);
     wire        queue_drop_clock;
 
     clock_gate u_gate_queue_drops (

@@ -7,7 +7,6 @@ module edge_fifo (
     input  wire        stream_enable,
     input  wire        item_valid,
     input  wire [31:0] item_data,
-    input  wire [47:0] tb_count,
     output wire [31:0] rec_data,
     output wire        rec_valid,
     input  wire        rec_ready,
@@ -21,9 +20,8 @@ module edge_fifo (
     reg  [8:0]  read_pointer;
     reg  [8:0]  item_count;
     reg         marker_needed;
-    reg         latest_half;
     reg  [24:0] latest_high;
-    reg         latest_wrapped;
+    reg         latest_half;
 
     reg  [2:0]  reserved;
     reg         fetch_valid;
@@ -72,31 +70,34 @@ module edge_fifo (
         end
     end
 
-    // Keep the time of the latest record, with the wrap of its count against the time base
-    wire latest_clock;
+    // Keep the full time of the latest dispatched item, written or not. Items of a pin lie less
+    // than 2^22 counts apart, because a pin without records dispatches every half-wrap marker, so a
+    // count whose bit 22 falls from 1 to 0 has wrapped.
+    wire        is_marker   = item_valid & item_data[31];
+    wire        count_fell  = latest_half & ~item_data[30];
+    wire [24:0] next_high   = is_marker ? item_data[24:0] : latest_high + {24'd0, is_record & count_fell};
+    wire        next_half   = is_marker ? item_data[25] : is_record ? item_data[30] : latest_half;
+    wire        latest_clock;
 
     clock_gate u_gate_latest (
         .clk         (clk),
-        .enable      (is_record | in_reset),
+        .enable      (item_valid | in_reset),
         .test_enable (scan_en),
         .gated_clk   (latest_clock)
     );
 
     always @(posedge latest_clock or negedge rst_n) begin
         if (!rst_n) begin
-            latest_half <= 1'b0;
             latest_high <= 25'd0;
-            latest_wrapped <= 1'b0;
+            latest_half <= 1'b0;
         end else begin
-            latest_half <= item_data[30];
-            latest_high <= tb_count[47:23];
-            latest_wrapped <= item_data[30:8] > tb_count[22:0];
+            latest_high <= next_high;
+            latest_half <= next_half;
         end
     end
 
-    // Build the full marker
-    wire [24:0] marker_high = latest_high - {24'd0, latest_wrapped};
-    wire [31:0] marker_data = {1'b1, 5'd0, latest_half, marker_high};
+    // Build the full marker from the time after this cycle's item
+    wire [31:0] marker_data = {1'b1, 5'd0, next_half, next_high};
     wire [31:0] write_data  = write_marker ? marker_data : item_data;
 
     // Advance the write pointer

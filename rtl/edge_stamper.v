@@ -12,11 +12,12 @@ module edge_stamper #(
     input  wire [5*TRANSITIONS-1:0]  edge_index,
     input  wire [2*TRANSITIONS-1:0]  edge_fraction,
     input  wire [TRANSITIONS-1:0]    edge_polarity,
-    input  wire                      marker_take,
     output reg  [32*TRANSITIONS-1:0] record_data,
     output wire [TRANSITIONS-1:0]    record_valid,
-    output reg                       marker_valid,
-    output wire [31:0]               marker_data
+    output wire                      start_valid,
+    output wire [25:0]               start_time,
+    output reg                       wrap_valid,
+    output wire [25:0]               wrap_time
 );
 
     reg [47:0] encoder_count;
@@ -27,8 +28,6 @@ module edge_stamper #(
     reg [5:0]  encoder_step;
     reg [5:0]  encoder_full;
     reg [47:0] edge_count;
-    reg        edge_marked;
-    reg [25:0] marker_time;
 
     // Compare the count with the previous word's, a byte at a time
     reg [5:0] same;
@@ -61,9 +60,10 @@ module edge_stamper #(
         successor = successor | carried;
     end
 
-    // Mark a wrap, a start or a restart of the time base
+    // Mark a start or restart of the time base, else a wrap or half wrap
     wire stopped = &encoder_same;
-    wire marked = encoder_active & (encoder_first | (~stopped & (encoder_boundary | ~successor)));
+    wire started = encoder_active & (encoder_first | (~stopped & ~successor));
+    wire wrapped = encoder_active & ~started & ~stopped & encoder_boundary;
 
     // Follow the word down the pipeline
     wire encoder_clk;
@@ -99,10 +99,10 @@ module edge_stamper #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             encoder_active <= 1'b0;
-            edge_marked <= 1'b0;
+            wrap_valid <= 1'b0;
         end else begin
             encoder_active <= word_active;
-            edge_marked <= marked;
+            wrap_valid <= wrapped;
         end
     end
 
@@ -117,30 +117,12 @@ module edge_stamper #(
 
     assign record_valid = edge_valid;
 
-    // Hold one marker, the newest replacing an unsent one
-    wire marker_clk;
+    // Offer a start marker one cycle ahead of its word's records, so that it can take the free
+    // dispatch cycle in front of them
+    assign start_valid = started;
+    assign start_time = {encoder_count[22], encoder_count[47:23]};
 
-    clock_gate u_marker_gate (
-        .clk(clk),
-        .enable(edge_marked),
-        .test_enable(scan_en),
-        .gated_clk(marker_clk)
-    );
-
-    always @(posedge marker_clk) begin
-        marker_time <= {edge_count[22], edge_count[47:23]};
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            marker_valid <= 1'b0;
-        end else if (edge_marked) begin
-            marker_valid <= 1'b1;
-        end else if (marker_take) begin
-            marker_valid <= 1'b0;
-        end
-    end
-
-    assign marker_data = {1'b1, 5'd0, marker_time};
+    // Give a wrap marker the bits of its word's count
+    assign wrap_time = {edge_count[22], edge_count[47:23]};
 
 endmodule

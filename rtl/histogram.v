@@ -27,8 +27,12 @@ module histogram (
     reg         pending_zero;
     reg         pending_all;
 
+    reg         held_valid;
+    reg  [7:0]  held_bin;
+
     reg         stage1_valid;
     reg         stage1_hit;
+    reg         stage1_double;
     reg         stage1_read;
     reg         stage1_zero;
     reg         stage1_last;
@@ -38,6 +42,7 @@ module histogram (
     reg         stage2_read;
     reg         stage2_write;
     reg         stage2_zero;
+    reg         stage2_double;
     reg         stage2_last;
     reg  [7:0]  stage2_bin;
     reg         stage2_from_newer;
@@ -77,13 +82,42 @@ module histogram (
         end
     end
 
-    // Issue a hit, else the pending register operation
-    wire issue_register = pending & ~hit_valid;
-    wire issue_valid    = hit_valid | issue_register;
-    wire issue_reads    = hit_valid | (issue_register & pending_read);
+    // Issue the pending register operation unless a displaced hit is held. A hit that arrives with
+    // it is held for one cycle and then issued with a hit on its bin as one update of two, so a
+    // register operation never waits for a cycle without hits.
+    wire same_bin       = hit_valid & (hit_bin == held_bin);
+    wire issue_register = pending & ~held_valid;
+    wire issue_held     = held_valid;
+    wire issue_hit      = issue_held | (hit_valid & ~issue_register);
+    wire issue_valid    = issue_hit | issue_register;
+    wire issue_reads    = issue_hit | (issue_register & pending_read);
+    wire issue_double   = issue_held & same_bin;
     wire issue_last     = issue_register & (~pending_all | (clear_index == 8'hFF));
     wire [7:0] register_bin = pending_all ? clear_index : bin_address;
-    wire [7:0] issue_bin    = hit_valid ? hit_bin : register_bin;
+    wire [7:0] issue_bin    = issue_register ? register_bin : issue_held ? held_bin : hit_bin;
+
+    // Hold the displaced hit, or a new one behind a held hit of another bin
+    wire hold_next = hit_valid & (issue_register | (issue_held & ~same_bin));
+    wire held_clock;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= hold_next;
+        end
+    end
+
+    clock_gate u_gate_held (
+        .clk         (clk),
+        .enable      (hold_next),
+        .test_enable (scan_en),
+        .gated_clk   (held_clock)
+    );
+
+    always @(posedge held_clock) begin
+        held_bin <= hit_bin;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,12 +175,14 @@ module histogram (
         if (!rst_n) begin
             stage1_valid <= 1'b0;
             stage1_hit <= 1'b0;
+            stage1_double <= 1'b0;
             stage1_read <= 1'b0;
             stage1_zero <= 1'b0;
             stage1_last <= 1'b0;
         end else begin
             stage1_valid <= issue_valid;
-            stage1_hit <= hit_valid;
+            stage1_hit <= issue_hit;
+            stage1_double <= issue_double;
             stage1_read <= issue_register & pending_read;
             stage1_zero <= issue_register & pending_zero;
             stage1_last <= issue_last;
@@ -191,11 +227,13 @@ module histogram (
             stage2_read <= 1'b0;
             stage2_write <= 1'b0;
             stage2_zero <= 1'b0;
+            stage2_double <= 1'b0;
             stage2_last <= 1'b0;
         end else begin
             stage2_read <= stage1_valid & stage1_read;
             stage2_write <= stage1_valid & (stage1_hit | stage1_zero);
             stage2_zero <= stage1_zero;
+            stage2_double <= stage1_valid & stage1_double;
             stage2_last <= stage1_valid & stage1_last;
         end
     end
@@ -227,7 +265,8 @@ module histogram (
     wire [31:0] incremented;
     wire        saturated = prefix[5][31];
 
-    assign prefix[0] = forward_count;
+    // An update of two keeps bit 0 and increments bits 31:1
+    assign prefix[0] = forward_count | {31'd0, stage2_double};
 
     genvar level;
     genvar bit_index;
@@ -245,7 +284,7 @@ module histogram (
     endgenerate
 
     // Increment with saturation
-    assign carry = {prefix[5][30:0], 1'b1};
+    assign carry = {prefix[5][30:0], ~stage2_double};
     assign incremented = (forward_count ^ carry) | {32{saturated}};
 
     // Write zero for clears and takes

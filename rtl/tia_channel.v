@@ -173,9 +173,10 @@ module tia_channel #(
     // Stamp records and markers
     wire [32*TRANSITIONS-1:0] record_data;
     wire [TRANSITIONS-1:0]    record_valid;
-    wire                      marker_valid;
-    wire [31:0]               marker_data;
-    wire                      marker_take;
+    wire                      start_valid;
+    wire [25:0]               start_time;
+    wire                      wrap_valid;
+    wire [25:0]               wrap_time;
 
     edge_stamper #(
         .TRANSITIONS(TRANSITIONS)
@@ -189,18 +190,19 @@ module tia_channel #(
         .edge_index(edge_index),
         .edge_fraction(edge_fraction),
         .edge_polarity(edge_polarity),
-        .marker_take(marker_take),
         .record_data(record_data),
         .record_valid(record_valid),
-        .marker_valid(marker_valid),
-        .marker_data(marker_data)
+        .start_valid(start_valid),
+        .start_time(start_time),
+        .wrap_valid(wrap_valid),
+        .wrap_time(wrap_time)
     );
 
     // Queue and dispatch
     wire [31:0] dispatch_data;
     wire        dispatch_record;
     wire        dispatch_marker;
-    wire [1:0]  queue_drops;
+    wire [4:0]  queue_drops;
 
     record_queue #(
         .TRANSITIONS(TRANSITIONS)
@@ -210,9 +212,10 @@ module tia_channel #(
         .scan_en(scan_en),
         .record_data(record_data),
         .record_valid(record_valid),
-        .marker_valid(marker_valid),
-        .marker_data(marker_data),
-        .marker_take(marker_take),
+        .start_valid(start_valid),
+        .start_time(start_time),
+        .wrap_valid(wrap_valid),
+        .wrap_time(wrap_time),
         .dispatch_data(dispatch_data),
         .dispatch_record(dispatch_record),
         .dispatch_marker(dispatch_marker),
@@ -237,7 +240,6 @@ module tia_channel #(
         .stream_enable(stream_enable),
         .item_valid(dispatch_record | dispatch_marker),
         .item_data(dispatch_data),
-        .tb_count(count_input),
         .rec_data(rec_data),
         .rec_valid(rec_valid),
         .rec_ready(rec_ready),

@@ -6,7 +6,7 @@ module tia_channel_tb;
 
   localparam int MAX_WORDS = 16384;
   localparam int MAX_TAPS = 8192;
-  localparam int MAX_ITEMS = 4096;
+  localparam int MAX_ITEMS = 8192;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_HITS = 16384;
   localparam int LATE_HIT_CYCLES = 8;
@@ -91,7 +91,7 @@ module tia_channel_tb;
   logic [47:0] counts [0:MAX_WORDS-1];
   logic [95:0] events [0:MAX_EVENTS-1];
   logic [95:0] taps [0:1][0:MAX_TAPS-1];
-  logic [95:0] items [0:1][0:MAX_ITEMS-1];
+  logic [127:0] items [0:1][0:MAX_ITEMS-1];
   logic [95:0] registers [0:15];
   logic [31:0] power_up [0:1][0:255];
   bit keep_power_up;
@@ -255,6 +255,8 @@ module tia_channel_tb;
           6: if (sample == edge_of(position)) begin
                rec_ready_mode = int'(events[e][63:32]);
                rec_ready_chance = int'(events[e][31:0]);
+               if (test_name == "owed_marker")
+                 $display("rec_ready %s from edge %0d", rec_ready_mode == 0 ? "low" : "high", position);
              end
           default: ;
         endcase
@@ -332,7 +334,7 @@ module tia_channel_tb;
     #0.8;
     csr_req = 1'b0;
     waited = 0;
-    while (ack_count == seen && waited < 400) begin
+    while (ack_count == seen && waited < 1000) begin
       wait_edge();
       #0.4;
       waited++;
@@ -380,6 +382,19 @@ module tia_channel_tb;
   bit previous_rec_valid = 1'b0;
   logic [31:0] previous_rec_data;
   bit reset_window = 1'b0;
+  bit gap_marker_open [0:1];
+  logic [31:0] gap_marker [0:1];
+  int gap_markers [0:1];
+  logic [24:0] own_high = '0;
+  logic [22:0] own_low = '0;
+  logic [47:0] count_of_item [logic [31:0]];
+  bit unresolved_item [logic [31:0]];
+  int rebuilt_records = 0;
+  int rebuilt_wrong = 0;
+  int unmatched_records = 0;
+  bit last_rebuild_wrong = 1'b0;
+  bit show_items = $test$plusargs("show_items");
+  int wrong_runs = 0;
 
   // Hits seen at the tap, for histogram checks (variant 0 only)
   int hit_count = 0;
@@ -435,13 +450,29 @@ module tia_channel_tb;
     end
   endtask
 
+  // A marker that the model does not list was written after a gap. It must hold the receiver rule's
+  // state after every item dispatched ahead of the next item that the stream delivers.
+  task automatic check_owed(int v, logic [127:0] entry);
+    if (!gap_marker_open[v])
+      return;
+    gap_marker_open[v] = 1'b0;
+    gap_markers[v]++;
+    if (gap_marker[v] !== entry[127:96])
+      variant_fail(v, $sformatf("full marker %h written after a gap ahead of item %h, expected %h", gap_marker[v],
+                                entry[31:0], entry[127:96]));
+    if (v == 0 && gap_markers[v] <= 40)
+      $display("full marker %h after a gap at edge %0d, ahead of item %h, %s", gap_marker[v], cyc - slot0_edge,
+               entry[31:0], gap_marker[v] === entry[127:96] ? "as owed" : $sformatf("expected %h", entry[127:96]));
+  endtask
+
   task automatic receive_item(int v, logic [31:0] item);
-    logic [95:0] entry;
+    logic [127:0] entry;
     int high;
     int full_high;
     if (idle_markers[v] > 0 && item_cursor[v] == 0) begin
       if (item !== 32'h8000_0000)
-        variant_fail(v, $sformatf("stream item %h where STREAM_EN owed a marker of time 0", item));
+        variant_fail(v, $sformatf("stream item %h where STREAM_EN owed 80000000, the pin having dispatched nothing",
+                                  item));
       idle_markers[v]--;
       receiver_high[v] = 0;
       receiver_low[v] = 0;
@@ -453,10 +484,12 @@ module tia_channel_tb;
     end
     entry = items[v][item_cursor[v]];
     if (entry[31:0] === item) begin
+      check_owed(v, entry);
       item_cursor[v]++;
     end else if (expect_drops && item[31]) begin
       // Take an unexpected marker as the marker written after a drop
-      ;
+      gap_marker_open[v] = 1'b1;
+      gap_marker[v] = item;
     end else if (expect_drops) begin
       while (item_cursor[v] < item_count[v] && items[v][item_cursor[v]][31:0] !== item) begin
         if (!items[v][item_cursor[v]][31])
@@ -470,6 +503,7 @@ module tia_channel_tb;
       if (!marker_since_record[v])
         variant_fail(v, $sformatf("stream record %h follows a gap without a full marker", item));
       entry = items[v][item_cursor[v]];
+      check_owed(v, entry);
       item_cursor[v]++;
     end else begin
       variant_fail(v, $sformatf("stream item %h, expected %h (item %0d)", item, entry[31:0], item_cursor[v]));
@@ -504,6 +538,39 @@ module tia_channel_tb;
     end
     receiver_high[v] = 0;
     receiver_low[v] = 0;
+    gap_marker_open[v] = 1'b0;
+    if (v == 0) begin
+      own_high = 0;
+      own_low = 0;
+    end
+  endtask
+
+  // Rebuild every record by the receiver rule and compare it with its word's count
+  task automatic rebuild_item(logic [31:0] item);
+    logic [47:0] full;
+    if (item[31]) begin
+      own_high = 25'(item[24:0]);
+      own_low = {item[25], 22'h0};
+      return;
+    end
+    if (item[30:8] < own_low)
+      own_high = own_high + 25'h1;
+    own_low = item[30:8];
+    if (!count_of_item.exists(item) || unresolved_item.exists(item)) begin
+      unmatched_records++;
+      return;
+    end
+    rebuilt_records++;
+    full = {own_high, own_low};
+    if (full !== count_of_item[item]) begin
+      rebuilt_wrong++;
+      if (!last_rebuild_wrong)
+        wrong_runs++;
+      if (!last_rebuild_wrong && wrong_runs <= 40)
+        $display("record %h at edge %0d rebuilt to count %h, its word's count is %h, first of a run", item,
+                 cyc - slot0_edge, full, count_of_item[item]);
+    end
+    last_rebuild_wrong = full !== count_of_item[item];
   endtask
 
   always @(posedge core_clk) begin
@@ -527,10 +594,21 @@ module tia_channel_tb;
         previous_rec_valid = 1'b0;
       end
 
+      // Hold an item that the merge did not take
+      if (previous_rec_valid && rec_ready !== 1'b1 && reset_quiet > 2 &&
+          (cyc < core_reset_edge - 1 || cyc > core_release_edge + 2) &&
+          (rec_valid !== 1'b1 || rec_data !== previous_rec_data))
+        fail($sformatf("rec_valid %b, rec_data %h at edge %0d, but %h was not taken", rec_valid, rec_data, offset,
+                       previous_rec_data));
+
       // Stream item taken at this edge
-      if (previous_rec_valid && rec_ready && reset_quiet > 1)
+      if (previous_rec_valid && rec_ready && reset_quiet > 1) begin
+        if (show_items)
+          $display("stream item %h at edge %0d", previous_rec_data, offset);
+        rebuild_item(previous_rec_data);
         for (int v = 0; v < variants; v++)
           receive_item(v, previous_rec_data);
+      end
       previous_rec_valid = rec_valid === 1'b1;
       previous_rec_data = rec_data;
 
@@ -797,6 +875,181 @@ module tia_channel_tb;
     end
   endtask
 
+  // Histogram operations timed against the hits, checked against the model's outcome for every
+  // pair of entry offsets (reads and takes, clears) that still fits
+  localparam int MAX_COMBINATIONS = 256;
+  localparam int MAX_OUTCOMES = 16384;
+  logic [63:0] outcomes [0:MAX_OUTCOMES-1];
+  logic [15:0] checked_bins [0:255];
+  int operation_count = 0;
+  int checked_count = 0;
+  int offset_first = 0;
+  int offset_count = 0;
+  int row_length = 0;
+  bit alive [0:MAX_COMBINATIONS-1];
+  bit was_alive [0:MAX_COMBINATIONS-1];
+  int idle_latency [0:1][0:4];
+  int operations_done = 0;
+  string operation_names [0:4] = '{"", "DATA", "TAKE", "CLEAR", "CLEAR_ALL"};
+
+  function automatic int read_offset(int c);
+    return offset_first + c / offset_count;
+  endfunction
+
+  function automatic int clear_offset(int c);
+    return offset_first + c % offset_count;
+  endfunction
+
+  function automatic int alive_count();
+    int n = 0;
+    for (int c = 0; c < offset_count * offset_count; c++)
+      if (alive[c])
+        n++;
+    return n;
+  endfunction
+
+  // Whether combination c accepts one operation's latency and count. A CLEAR_ALL is acknowledged as a
+  // CLEAR would be after its last clear.
+  function automatic bit operation_fits(int c, int index, int which, int kind, int latency, logic [31:0] data,
+                                        output string expected);
+    logic [63:0] row;
+    int waited;
+    int reference;
+    bit fits;
+    row = outcomes[c * row_length + index];
+    waited = int'(signed'(row[63:48]));
+    reference = idle_latency[which][kind == HIST_CLEAR_ALL ? HIST_CLEAR : kind];
+    expected = $sformatf("csr_ack after %0d cycles", reference + waited);
+    fits = latency == reference + waited;
+    if (!row[32]) begin
+      expected = $sformatf("%s, count %0d", expected, row[31:0]);
+      fits &= data === row[31:0];
+    end
+    expected = $sformatf("%s (entry offsets %0d and %0d)", expected, read_offset(c), clear_offset(c));
+    return fits;
+  endfunction
+
+  task automatic scheduled_operation(logic [95:0] entry);
+    int position;
+    int index;
+    int which;
+    int kind;
+    int target;
+    int request;
+    int latency;
+    int fitting;
+    int seen;
+    logic [7:0] base;
+    logic [31:0] data;
+    string expected;
+    string note;
+    position = int'(entry[87:64]);
+    index = int'(entry[31:0]);
+    which = int'(entry[48]);
+    kind = int'(entry[47:40]);
+    target = int'(entry[39:32]);
+    base = which ? JITTER_BASE : PERIOD_BASE;
+
+    // Set the address, then request at the scheduled edge
+    while (cyc - slot0_edge < position - 24)
+      wait_edge();
+    if (kind != HIST_CLEAR_ALL)
+      csr_write(base + HIST_ADDR, 32'(target));
+    seen = ack_count;
+    csr_access(kind == HIST_CLEAR || kind == HIST_CLEAR_ALL, base + 8'(kind), 32'h0, data, edge_of(position));
+    request = request_edge - slot0_edge;
+    latency = ack_edge - request_edge;
+    if (ack_count == seen) begin
+      for (int c = 0; c < offset_count * offset_count; c++)
+        alive[c] = 1'b0;
+      fail($sformatf("operation %0d: no csr_ack for %s %s", index, which ? "JITTER" : "PERIOD", operation_names[kind]));
+      return;
+    end
+    if (entry[56])
+      idle_latency[which][kind] = latency;
+
+    // Keep the pairs of offsets that give this outcome
+    fitting = alive_count();
+    for (int c = 0; c < offset_count * offset_count; c++) begin
+      was_alive[c] = alive[c];
+      if (alive[c] && !operation_fits(c, index, which, kind, latency, data, expected))
+        alive[c] = 1'b0;
+    end
+    operations_done++;
+    note = entry[56] ? " (reference)" : "";
+    $display("operation %0d: %s_%s bin %0d at edge %0d, csr_ack after %0d cycles%s, count %0d, %0d offset pairs fit",
+             index, which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency, note, data,
+             alive_count());
+    if (fitting > 0 && alive_count() == 0) begin
+      int shown = 0;
+      fail($sformatf("operation %0d: %s_%s bin %0d at edge %0d gave csr_ack after %0d cycles and count %0d", index,
+                     which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency, data));
+      for (int c = 0; c < offset_count * offset_count && shown < 3; c++) begin
+        if (was_alive[c]) begin
+          void'(operation_fits(c, index, which, kind, latency, data, expected));
+          $display("  the model expects %s", expected);
+          shown++;
+        end
+      end
+    end
+
+    // Check the address
+    if (kind != HIST_CLEAR_ALL)
+      csr_expect(base + HIST_ADDR, 32'((target + 1) % 256), "histogram address after an operation");
+  endtask
+
+  // Read every bin at the end and keep the pairs of offsets whose final counts match
+  task automatic final_operation_check();
+    logic [31:0] counts_read [0:1][0:255];
+    int fitting;
+    fitting = alive_count();
+    for (int which = 0; which < 2; which++) begin
+      csr_write((which ? JITTER_BASE : PERIOD_BASE) + HIST_ADDR, 32'h0);
+      for (int b = 0; b < 256; b++)
+        csr_read((which ? JITTER_BASE : PERIOD_BASE) + HIST_DATA, counts_read[which][b]);
+    end
+    for (int c = 0; c < offset_count * offset_count; c++) begin
+      logic [31:0] expected [0:1][0:255];
+      if (!alive[c])
+        continue;
+      for (int which = 0; which < 2; which++)
+        for (int b = 0; b < 256; b++)
+          expected[which][b] = 32'h0;
+      for (int j = 0; j < checked_count; j++)
+        expected[checked_bins[j][8]][checked_bins[j][7:0]] = outcomes[c * row_length + operation_count + j][31:0];
+      for (int which = 0; which < 2; which++)
+        for (int b = 0; b < 256; b++)
+          if (counts_read[which][b] !== expected[which][b]) begin
+            if (fitting == 1)
+              fail($sformatf("%s bin %0d holds %0d after the hits, the model expects %0d",
+                             which ? "jitter" : "period", b, counts_read[which][b], expected[which][b]));
+            alive[c] = 1'b0;
+          end
+    end
+    if (fitting > 1 && alive_count() == 0)
+      fail("no pair of entry offsets gives the bins read after the hits");
+
+    // Every register operation enters the unit at the same offset from its request
+    fitting = alive_count();
+    for (int c = 0; c < offset_count * offset_count; c++)
+      if (read_offset(c) != clear_offset(c))
+        alive[c] = 1'b0;
+    if (fitting > 0 && alive_count() == 0)
+      fail("the outcomes fit only with different entry offsets for reads and clears");
+    for (int which = 0; which < 2; which++)
+      for (int b = 0; b < 256; b++)
+        if (counts_read[which][b] != 0)
+          $display("%s bin %0d holds %0d", which ? "jitter" : "period", b, counts_read[which][b]);
+    for (int c = 0; c < offset_count * offset_count; c++)
+      if (alive[c])
+        $display("histogram operations and bins match the model with entry offsets %0d (reads) and %0d (clears)",
+                 read_offset(c), clear_offset(c));
+    if (alive_count() == 0)
+      $display("HISTOGRAM ACCESS FAIL after %0d of %0d operations", operations_done, operation_count);
+    else
+      $display("HISTOGRAM ACCESS PASS, %0d operations", operations_done);
+  endtask
+
   // Register reset values and write masks
   task automatic check_registers(input string when, input bit walk);
     for (int r = 0; r < 16; r++) begin
@@ -873,7 +1126,7 @@ module tia_channel_tb;
     for (int v = 0; v < variants; v++) begin
       string suffix = v == 0 ? "" : "_alt";
       logic [95:0] tap_list [0:MAX_TAPS-1];
-      logic [95:0] item_list [0:MAX_ITEMS-1];
+      logic [127:0] item_list [0:MAX_ITEMS-1];
       tap_count[v] = int'(lane_mem[12 * v]);
       item_count[v] = int'(lane_mem[12 * v + 1]);
       if (tap_count[v] > 0)
@@ -884,6 +1137,36 @@ module tia_channel_tb;
         taps[v][t] = tap_list[t];
       for (int t = 0; t < item_count[v]; t++)
         items[v][t] = item_list[t];
+    end
+
+    // Index the word count of every record of the model's stream
+    for (int t = 0; t < item_count[0]; t++) begin
+      logic [127:0] entry;
+      entry = items[0][t];
+      if (entry[31])
+        continue;
+      if (entry[35] || (count_of_item.exists(entry[31:0]) && count_of_item[entry[31:0]] !== entry[95:48]))
+        unresolved_item[entry[31:0]] = 1'b1;
+      count_of_item[entry[31:0]] = entry[95:48];
+    end
+
+    // Histogram operations and the model's outcomes
+    operation_count = int'(config_mem[14]);
+    checked_count = int'(config_mem[15]);
+    offset_first = int'(config_mem[16]);
+    offset_count = int'(config_mem[20]);
+    row_length = operation_count + checked_count;
+    if (operation_count > 0) begin
+      if (offset_count * offset_count > MAX_COMBINATIONS || offset_count * offset_count * row_length > MAX_OUTCOMES ||
+          checked_count > 256) begin
+        fail($sformatf("case %s: outcome table too large", folder));
+        $finish;
+      end
+      $readmemh({folder, "/outcomes.hex"}, outcomes, 0, offset_count * offset_count * row_length - 1);
+      if (checked_count > 0)
+        $readmemh({folder, "/bins.hex"}, checked_bins, 0, checked_count - 1);
+      for (int c = 0; c < offset_count * offset_count; c++)
+        alive[c] = 1'b1;
     end
     phase = real'(config_mem[8]) / 1000.0;
     begin
@@ -911,6 +1194,9 @@ module tia_channel_tb;
       missing_records[v] = 0;
       idle_markers[v] = 0;
       marker_since_record[v] = 1'b0;
+      gap_marker_open[v] = 1'b0;
+      gap_marker[v] = '0;
+      gap_markers[v] = 0;
       tap_count[v] = 0;
       item_count[v] = 0;
       for (int h = 0; h < 2; h++)
@@ -1025,6 +1311,7 @@ module tia_channel_tb;
                wait_edge();
              histogram_sweeps(int'(events[e][63:32]));
            end
+        12: scheduled_operation(events[e]);
         11: begin
              logic [7:0] address;
              logic [31:0] value;
@@ -1113,6 +1400,8 @@ module tia_channel_tb;
     if (test_name == "histogram") begin
       final_histogram_check(PERIOD_BASE, 0);
       final_histogram_check(JITTER_BASE, 1);
+    end else if (operation_count > 0) begin
+      final_operation_check();
     end else begin
       read_histogram(PERIOD_BASE, 0);
       read_histogram(JITTER_BASE, 1);
@@ -1227,6 +1516,14 @@ module tia_channel_tb;
     end else if (variants > 1) begin
       $display("records match the model's second reading of the record queue");
     end
+    $display("receiver rule rebuilt %0d records, %0d to a wrong count, %0d left out (not in the model's stream,",
+             rebuilt_records, rebuilt_wrong, unmatched_records, " or a value that two words share)");
+    if (rebuilt_wrong > 0)
+      fail($sformatf("%0d of %0d records rebuilt by the receiver rule to a wrong count", rebuilt_wrong,
+                     rebuilt_records));
+    if (expect_drops)
+      $display("%0d full markers written after a gap, each checked against the items dispatched ahead of it",
+               gap_markers[0]);
     if (test_name == "latency") begin
       $display("pin to record latency %0d to %0d cycles", latency_min, latency_max);
       $display("FIGURE pin_to_record_cycles %0d", latency_max);

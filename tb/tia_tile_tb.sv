@@ -46,6 +46,13 @@ module tia_tile_tb;
   localparam int PHASE_MIN_CYCLES = 24;
   localparam int ACCESS_LATENCY_LIMIT = 64;
 
+  // Histogram access under hits. A read or take returns the hits retired before it, which lie
+  // between those dispatched HIT_SETTLE core edges before its request rose and those dispatched by
+  // its acknowledge, because the bench allows a hit that long from its record's dispatch to its
+  // retirement.
+  localparam int HIT_SETTLE = 32;
+  localparam int MAX_TRACKS = 8;
+
   // TB_STATUS bits and events
   localparam logic [31:0] RUNNING = 32'h1;
   localparam logic [31:0] RELEASED = 32'h2;
@@ -82,16 +89,21 @@ module tia_tile_tb;
   localparam logic [7:0] OP_READ_RECORDS = 8'h1A;
   localparam logic [7:0] OP_READ_SINCE = 8'h1B;
   localparam logic [7:0] OP_READ_STATUS = 8'h1C;
+  localparam logic [7:0] OP_HITS = 8'h1D;
+  localparam logic [7:0] OP_READ_BUSY = 8'h1E;
   localparam logic [7:0] OP_START = 8'h20;
   localparam logic [7:0] OP_TB_SYNC_NOW = 8'h21;
   localparam logic [7:0] OP_RESTART_AT_ACCESS = 8'h22;
   localparam logic [7:0] OP_SYNC_AT_RELEASE = 8'h23;
   localparam logic [7:0] OP_RESTART_AHEAD = 8'h24;
+  localparam logic [7:0] OP_RESTART_AT = 8'h25;
   localparam logic [7:0] OP_READY = 8'h30;
   localparam logic [7:0] OP_MODE = 8'h31;
   localparam logic [7:0] OP_CHECK_DONE = 8'h32;
   localparam logic [7:0] OP_FIGURE_RATE = 8'h33;
   localparam logic [7:0] OP_FIGURE_SPREAD = 8'h34;
+  localparam logic [7:0] OP_READY_AT = 8'h35;
+  localparam logic [7:0] OP_PART = 8'h36;
   localparam logic [7:0] OP_CORE_RESET = 8'h40;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h41;
   localparam logic [7:0] OP_CFG_RESET = 8'h42;
@@ -226,6 +238,9 @@ module tia_tile_tb;
   longint unsigned receiver_high [5];
   longint unsigned receiver_low [5];
   bit marker_since_record [4];
+  int part_records [4];
+  int part_wrong [4];
+  int part_errors;
   int skipped_records [4];
   int records_received [4];
   int items_received [4];
@@ -264,6 +279,9 @@ module tia_tile_tb;
   // Register port state
   int ready_mode;
   int ready_low_share;
+  longint ready_change_edge;
+  int ready_change_mode;
+  int ready_change_share;
   logic [31:0] sums [8];
   logic [31:0] snaps [16];
   logic [31:0] last_rising [8];
@@ -289,14 +307,23 @@ module tia_tile_tb;
   longint phase_edges;
   int access_latency;
 
+  // Hits on one bin of a histogram, by track: the hits dispatched ahead of a run of one hit every
+  // cycle, the run's first and last edge, and the span of hits taken or cleared so far
+  longint hits_before [MAX_TRACKS];
+  longint hits_first [MAX_TRACKS];
+  longint hits_last [MAX_TRACKS];
+  longint taken_low [MAX_TRACKS];
+  longint taken_high [MAX_TRACKS];
+
   // Verdict
   int errors = 0;
   int printed = 0;
+  int print_limit;
 
   // Report a failure
   function automatic void fail(string text);
     errors++;
-    if (printed < MAX_PRINTED) begin
+    if (printed < print_limit) begin
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
       printed++;
     end
@@ -323,6 +350,7 @@ module tia_tile_tb;
     if (!$value$plusargs("data_max_ns=%f", data_delay_max_ns)) data_delay_max_ns = 3.0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 150000;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("printed=%d", print_limit)) print_limit = MAX_PRINTED;
     if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns)) core_insertion_ns = 0.0;
     if (!$value$plusargs("fwd_insertion_ns=%f", fwd_insertion_ns)) fwd_insertion_ns = 0.0;
     if (!$value$plusargs("io_delay_ns=%f", io_delay_ns)) io_delay_ns = 0.0;
@@ -520,6 +548,10 @@ module tia_tile_tb;
     now = edge_now();
     #(1.0 + io_delay_ns);
     tb_sync = (now == tb_sync_edge) || (now >= tb_sync_level_edge && now < tb_sync_level_edge + tb_sync_level_cycles);
+    if (now == ready_change_edge) begin
+      ready_mode = ready_change_mode;
+      ready_low_share = ready_change_share;
+    end
     case (ready_mode)
       0: stream_ready = 1'b1;
       1: stream_ready = 1'b0;
@@ -645,7 +677,9 @@ module tia_tile_tb;
       if (pointer[p] < expect_size[p][epoch] && full != expected_time(p, epoch, pointer[p])) begin
         fail($sformatf("pin %0d item %0d: receiver full count %012h, expected %012h", p, pointer[p], full,
                        expected_time(p, epoch, pointer[p])));
+        part_wrong[p]++;
       end
+      part_records[p]++;
       marker_since_record[p] = 0;
       records_received[p]++;
       if (first_record_edge[p] < 0) first_record_edge[p] = taken_at;
@@ -808,6 +842,8 @@ module tia_tile_tb;
     cfg_release_time = 0.0;
     ready_mode = 0;
     ready_low_share = 0;
+    ready_change_edge = -1;
+    part_errors = 0;
     epoch = 0;
     last_beat_edge = 0;
     hold_pending = 0;
@@ -824,10 +860,19 @@ module tia_tile_tb;
       marker_phase[p] = 0;
       lane_hold[p] = 0;
       lane_data[p] = 32'h0;
+      part_records[p] = 0;
+      part_wrong[p] = 0;
     end
     for (int i = 0; i < 8; i++) begin
       sums[i] = 0;
       last_rising[i] = 0;
+    end
+    for (int t = 0; t < MAX_TRACKS; t++) begin
+      hits_before[t] = 0;
+      hits_first[t] = 0;
+      hits_last[t] = -1;
+      taken_low[t] = 0;
+      taken_high[t] = 0;
     end
     lane_marker = 4'h0;
     core_rst_n = 1;
@@ -966,6 +1011,17 @@ module tia_tile_tb;
       OP_READ_TIME: begin
         read_time(b, c);
       end
+      OP_HITS: begin
+        hits_before[a[3:0]] = b;
+        hits_first[a[3:0]] = segment_slot + READ_AIM + longint'($signed(c));
+        hits_last[a[3:0]] = segment_slot + READ_AIM + longint'($signed(d));
+        taken_low[a[3:0]] = 0;
+        taken_high[a[3:0]] = 0;
+        sums[a[3:0]] = 0;
+      end
+      OP_READ_BUSY: begin
+        read_busy(a[3:0], a[8], a[9], b[15:0], d);
+      end
       OP_READ_DROPS: begin
         read_register(channel_address(a, 6), data);
         if (data != (skipped_records[a] > 65535 ? 65535 : skipped_records[a])) begin
@@ -1028,12 +1084,26 @@ module tia_tile_tb;
       OP_RESTART_AHEAD: begin
         restart_ahead(a);
       end
+      OP_RESTART_AT: begin
+        restart_at(a);
+      end
       OP_RESTART_AT_ACCESS: begin
         restart_at_access($signed(a[7:0]), a[8], a[9], b, c, d);
       end
       OP_READY: begin
         ready_mode = a;
         ready_low_share = b;
+      end
+      OP_READY_AT: begin
+        if (segment_slot + a <= edge_now()) begin
+          fail($sformatf("edge %0d for the stream_ready change has passed", segment_slot + a));
+        end
+        ready_change_edge = segment_slot + a;
+        ready_change_mode = b;
+        ready_change_share = c;
+      end
+      OP_PART: begin
+        part(a, b[0]);
       end
       OP_MODE: begin
         for (int p = 0; p < 4; p++) begin
@@ -1472,6 +1542,118 @@ module tia_tile_tb;
     end else if (trace) begin
       $display("tile bench: restart sampled at edge %0d, %0d edges after the previous start", sampled, lead);
     end
+  endtask
+
+  // Restart the time base so that word k of the segment is the first to carry TB_START
+  // Word k is read at edge S + READ_AIM + k and carries the count taken three edges earlier, so
+  // tb_sync must be sampled high at edge S + k + 2. The task returns at that edge, so that the next
+  // restart can come two words later.
+  task automatic restart_at(int k);
+    longint sampled;
+    sampled = segment_slot + k + 2;
+    if (sampled - 1 < edge_now()) begin
+      fail($sformatf("the restart at word %0d, sampled at edge %0d, has passed", k, sampled));
+      return;
+    end
+    tb_sync_level_edge = sampled - 1;
+    tb_sync_level_cycles = 1;
+    while (edge_now() < sampled) @(posedge core_clk);
+    tb_sync_edge = sampled - 1;
+    if (trace) $display("tile bench: restart sampled at edge %0d, word %0d carries TB_START", sampled, k);
+  endtask
+
+  // Hits of a track dispatched up to an edge, as the lowest and highest count possible
+  function automatic longint hits_low(int t, longint at);
+    if (at < hits_first[t]) return 0;
+    if (at > hits_last[t]) return hits_before[t] + hits_last[t] - hits_first[t] + 1;
+    return hits_before[t] + at - hits_first[t] + 1;
+  endfunction
+
+  function automatic longint hits_high(int t, longint at);
+    if (at < hits_first[t]) return hits_before[t];
+    return hits_low(t, at);
+  endfunction
+
+  // Histogram access to the bin of a track while it may be hit every cycle
+  // A read returns the hits retired before it less those taken or cleared, a take adds its count
+  // to the hits taken, and a clear leaves the hits retired before it taken. The acknowledge must
+  // come within limit cfg_clk cycles.
+  task automatic read_busy(int t, bit take, bit clear, logic [15:0] address, int limit);
+    logic [31:0] data;
+    longint value;
+    longint raised;
+    longint acknowledged;
+    longint low;
+    longint high;
+    string name;
+    name = clear ? "clear" : take ? "take" : "read";
+    access_cycles = CFG_TIMEOUT + 1;
+    if (clear) write_register(address, 32'h0);
+    else read_register(address, data);
+    raised = edge_at(request_raise_time);
+    acknowledged = edge_at(request_ack_time);
+    if (access_cycles > limit) begin
+      fail($sformatf("%s of %04h: reg_ack after %0d cfg_clk cycles, limit %0d", name, address, access_cycles, limit));
+    end
+    if (clear) begin
+      taken_low[t] = hits_low(t, raised - HIT_SETTLE);
+      taken_high[t] = hits_high(t, acknowledged);
+      $display("tile bench: clear of %04h acknowledged after %0d cfg_clk cycles, %0d to %0d hits retired before it",
+               address, access_cycles, taken_low[t], taken_high[t]);
+      return;
+    end
+    low = hits_low(t, raised - HIT_SETTLE) - taken_high[t];
+    high = hits_high(t, acknowledged) - taken_low[t];
+    value = longint'(data);
+    if (value < low || value > high) begin
+      fail($sformatf("%s of %04h: %0d, expected %0d to %0d", name, address, value, low, high));
+    end else begin
+      $display("tile bench: %s of %04h: %0d (%0d to %0d), reg_ack after %0d cfg_clk cycles", name, address, value, low,
+               high, access_cycles);
+    end
+    if (take) begin
+      taken_low[t] += value;
+      taken_high[t] += value;
+      sums[t] += data;
+    end
+  endtask
+
+  // Name a part of a run
+  function automatic string part_name(int number);
+    case (number)
+      1: return "start marker ahead of the first records";
+      2: return "restart markers while records come every cycle";
+      3: return "STREAM_EN marker after a start with the stream off";
+      4: return "edge FIFO marker owed around a restart";
+      5: return "period, jitter and rise histogram access while one bin is hit every cycle";
+      6: return "fall histogram access while one bin is hit every cycle";
+      7: return "restart pairs behind a backlog";
+      default: return $sformatf("part %0d", number);
+    endcase
+  endfunction
+
+  // Begin or end a part with its own verdict
+  task automatic part(int number, bit finish);
+    if (!finish) begin
+      part_errors = errors;
+      for (int p = 0; p < 4; p++) begin
+        part_records[p] = 0;
+        part_wrong[p] = 0;
+      end
+      printed = 0;
+      $display("tile bench: part %0d, %s", number, part_name(number));
+      $fflush();
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (part_records[p] > 0) begin
+        $display("tile bench: part %0d pin %0d, %0d records rebuilt, %0d with a wrong full time", number, p, part_records[p],
+                 part_wrong[p]);
+      end
+    end
+    $display("tile bench: part %0d %s: %s (%0d errors)", number, part_name(number), errors == part_errors ? "PASS" : "FAIL",
+             errors - part_errors);
+    $fflush();
   endtask
 
   // Release the core reset with tb_sync high around it

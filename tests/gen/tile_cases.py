@@ -49,16 +49,21 @@ FIGURE_LOST = 0x19
 READ_RECORDS = 0x1A
 READ_SINCE = 0x1B
 READ_STATUS = 0x1C
+HITS = 0x1D
+READ_BUSY = 0x1E
 START = 0x20
 TB_SYNC_NOW = 0x21
 RESTART_AT_ACCESS = 0x22
 SYNC_AT_RELEASE = 0x23
 RESTART_AHEAD = 0x24
+RESTART_AT = 0x25
 READY = 0x30
 MODE = 0x31
 CHECK_DONE = 0x32
 FIGURE_RATE = 0x33
 FIGURE_SPREAD = 0x34
+READY_AT = 0x35
+PART = 0x36
 CORE_RESET = 0x40
 CORE_RELEASE = 0x41
 CFG_RESET = 0x42
@@ -93,6 +98,10 @@ EVENT_RESTART_BLOCK = 12
 # Read step flags
 FIRST_CYCLE = 1
 REPORT = 2
+
+# Histogram access under hits: a take, a clear
+BUSY_TAKE = 1 << 8
+BUSY_CLEAR = 1 << 9
 
 # Restart at an access: second phase window, a read
 SECOND_WINDOW = 1 << 8
@@ -1594,9 +1603,8 @@ STREAM_OFF_WORDS = 300
 def stream_after_reset(case, rng):
     """STREAM_EN off across the first start after a core reset, on again before any record.
 
-    The marker owed when the stream returns holds time 0, since no record has been dispatched since
-    the reset, whatever the time base holds. The first word's own marker is dispatched while the
-    stream is off.
+    The first word's own marker is dispatched while the stream is off. The marker owed when the
+    stream returns follows the receiver rule over that item, so it equals the start marker.
     """
     case.step(CORE_RESET, 2700)
     case.step(WAIT_CYCLES, 8)
@@ -1618,7 +1626,8 @@ def stream_after_reset(case, rng):
         dispatches = results[p].dispatches
         if not tm.is_marker(dispatches[0].item) or any(d.edge < STREAM_OFF_WORDS for d in dispatches[1:]):
             raise SystemExit("resets run: pin %d dispatches more than its first marker while the stream is off" % p)
-        case.expect(p, [tm.full_marker(0)] + [d.item for d in dispatches[1:]])
+        items = [d.item for d in dispatches]
+        case.expect(p, [tm.owed_markers(items)[1]] + items[1:])
     case.step(WAIT_SLOT, seg.n + STREAM_LAG)
     case.step(WAIT_QUIET, 30)
     case.step(CHECK_DONE)
@@ -1863,8 +1872,454 @@ def restart_before_release(case, rng, status):
     write_status(case, status, tm.RESTARTED)
 
 
+# Full-rate run: the access limit of a histogram operation under hits, in cfg_clk cycles. An ordinary
+# access takes about 10, and CLEAR_ALL adds up to 512 core cycles, which are 127 cfg_clk cycles.
+BUSY_ACCESS_LIMIT = 16
+BUSY_CLEAR_ALL_LIMIT = 144
+
+# Restart offsets of the edge FIFO part, in core cycles from the edge that samples stream_ready high
+# to the dispatch of the restart's first word
+OWED_OFFSETS = [-14, -10, -7, -5, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 15]
+OWED_FILL = 300
+OWED_LOW = 30
+OWED_HIGH = 70
+
+# Bench edges from a word's slot to the dispatch of its first record, READ_AIM + DISPATCH_DELAY
+SLOT_TO_DISPATCH = 6 + tm.DISPATCH_DELAY
+
+
+def part(case, number, finish=False):
+    case.step(PART, number, 1 if finish else 0)
+
+
+def core_reset(case):
+    case.step(CORE_RESET, 2700)
+    case.step(WAIT_CYCLES, 8)
+    case.step(CORE_RELEASE, 1900)
+
+
+def segment_counts(first_count, n, restarts):
+    """Counts of the words of a segment, where each restart (word, count) loads its count at that word."""
+    changes = dict(restarts)
+    counts = []
+    count = first_count
+    for k in range(n):
+        if k in changes:
+            count = changes[k]
+        elif k:
+            count = (count + 1) & tm.MASK48
+        counts.append(count)
+    return counts
+
+
+def every_cycle(result, first, last):
+    """The pin dispatches an item at every edge from first to last."""
+    edges = {d.edge for d in result.dispatches}
+    return all(e in edges for e in range(first, last + 1))
+
+
+def check_streams(case, seg, results):
+    for p in range(4):
+        items = seg.stream(p, 3)
+        case.expect(p, items)
+        check_receiver(items, full_counts(results[p]))
+
+
+def finish_segment(case, seg, tail=0):
+    case.step(WAIT_SLOT, seg.n + STREAM_LAG + tail)
+    case.step(WAIT_QUIET, 30)
+    case.step(CHECK_DONE)
+
+
+def full_rate_start(case, rng):
+    """The first start after a reset, with records from its first word on.
+
+    The start marker goes first, and pins 0 and 1 then dispatch a record in every cycle. Pin 2
+    starts with a burst, and pin 3 with an empty word.
+    """
+    part(case, 1)
+    plans = [[1] * 300, [1] * 300, [TRANSITIONS] * 4 + [1] * 40 + [0] * 20 + [1] * 236, [0] + [1] * 299]
+    lanes = [wave_from_plan(rng, close_low(plan + [0] * 24)) for plan in plans]
+    seg = case.start(lanes, 0x5A5A_1234_0000)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4)
+    seg.no_drops()
+    check_streams(case, seg, results)
+    for p in (0, 1):
+        first = results[p].dispatches[0]
+        if not tm.is_marker(first.item) or not every_cycle(results[p], first.edge, first.edge + 300):
+            raise SystemExit("full-rate run: pin %d does not dispatch the start marker and then a record every cycle" % p)
+    finish_segment(case, seg)
+    for p in range(4):
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+        case.read(channel(p, STATUS), status_of(results[p]))
+    part(case, 1, True)
+
+
+def full_rate_restarts(case, rng):
+    """Restarts of the time base while pins 0 and 1 dispatch a record in every cycle.
+
+    The restarts move the high bits up and down, load a count with bits 21:0 at zero, cancel a wrap
+    marker that waits for a free cycle, and run into the wrap of all 48 bits. Pin 2 has a backlog
+    in its record queue at every restart, and pin 3 is idle around each restart and the first wrap.
+    """
+    part(case, 2)
+    core_reset(case)
+    lead = 16
+    busy = 1100
+    restarts = [(170, 0x0ABC_DE12_3456), (360, 0x0000_0100_0000), (550, 0x1111_1140_0000),
+                (740, (0x12345 << 23) - 60), (880, 0xFFFF_FFFF_FFF0)]
+    wrap_word = 740 + 60
+    plans = [[0] * lead + [1] * busy for _ in range(4)]
+    for k, _ in restarts:
+        plans[2][k - 5:k] = [TRANSITIONS] * 5
+        plans[2][k + 1:k + 13] = [0] * 12
+        plans[3][k - 3:k + 4] = [0] * 7
+    plans[3][wrap_word - 3:wrap_word + 4] = [0] * 7
+    lanes = [wave_from_plan(rng, close_low(plan + [0] * 24)) for plan in plans]
+    start = 0x0246_8000_0000
+    seg = case.start(lanes, start)
+    counts = segment_counts(seg.first_count, seg.n, restarts)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4, counts=counts)
+    seg.no_drops()
+    check_streams(case, seg, results)
+    for p in (0, 1):
+        if not every_cycle(results[p], lead + tm.DISPATCH_DELAY + 1, lead + busy):
+            raise SystemExit("full-rate run: pin %d has a free cycle in its busy words" % p)
+
+    # Restarts
+    high = start >> 32
+    for k, value in restarts:
+        if value >> 32 != high:
+            case.write(TB_START_HIGH, value >> 32)
+            high = value >> 32
+        case.write(TB_START_LOW, value & ONES)
+        case.step(RESTART_AT, k)
+    markers = [[d.edge for d in r.dispatches if tm.is_marker(d.item)] for r in results]
+    case.notes.append("restarts at words %s, marker edges by pin %s" % ([k for k, _ in restarts], markers))
+    finish_segment(case, seg)
+    for p in range(4):
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    part(case, 2, True)
+
+
+def full_rate_stream_enable(case, rng):
+    """STREAM_EN off across the first start, whose count has nonzero bits 47:23, then on again.
+
+    Pin 0 dispatches only its start marker while the stream is off, so the marker owed when it
+    returns equals the start marker. Pin 1 dispatches a record in every cycle from early on, so the
+    owed marker replaces one record, which STREAM_DROPS counts.
+    """
+    part(case, 3)
+    core_reset(case)
+    for p in (0, 1):
+        case.write(channel(p, CONTROL), 1)
+    quiet = 140
+    plans = [[0] * quiet + [1] * 180, [0] * 8 + [1] * 312, [0] * 8 + [1] * 312, [0] * 8 + [1] * 312]
+    lanes = [wave_from_plan(rng, close_low(plan + [0] * 24)) for plan in plans]
+    case.step(MODE, 0x2, DROPS)
+    start = 0x2468_ACE0_1357
+    seg = case.start(lanes, start)
+    results = seg.simulate([1, 1, 3, 3], [0] * 4, [0] * 4)
+    seg.no_drops()
+    check_streams(case, seg, results)
+    first = results[0].dispatches
+    if not tm.is_marker(first[0].item) or first[1].edge < quiet + tm.DISPATCH_DELAY:
+        raise SystemExit("full-rate run: pin 0 dispatches more than its start marker while the stream is off")
+    if first[0].item & 0x1FF_FFFF == 0:
+        raise SystemExit("full-rate run: the start marker holds no high bits")
+
+    # Stream on, pin 0 before its first record and pin 1 in mid traffic
+    case.step(WAIT_SLOT, 40)
+    case.write(channel(0, CONTROL), 3)
+    case.write(channel(1, CONTROL), 3)
+    case.step(WAIT_SLOT, quiet - 4, 1)
+    finish_segment(case, seg)
+    case.step(MODE, 0x2, EXACT)
+    for p in range(4):
+        drops = 1 if p == 1 else 0
+        case.read(channel(p, STREAM_DROPS), drops)
+        case.read(channel(p, STATUS), status_of(results[p]) | (tm.STREAM_DROP if drops else 0))
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    part(case, 3, True)
+
+
+def full_rate_owed_marker(case, rng):
+    """Edge FIFOs filled by stream_ready low, then stream_ready high around a restart.
+
+    Every restart loads a count 56 words short of a wrap of bits 22:0, so the count before each
+    restart has higher bits 47:23 than the one after it. Pin 0 dispatches a record in every cycle
+    but for one idle word 40 words after each restart, which drains the restart marker's place.
+    Pin 1 does the same but for four idle words around each restart, so that its restart marker
+    never waits for a free cycle. Pin 2 averages 0.9 records a cycle, and pin 3 carries random
+    pulses. The restart's first word is dispatched OWED_OFFSETS cycles after the edge that samples
+    stream_ready high.
+    """
+    part(case, 4)
+    core_reset(case)
+    start = (0x48D159 << 23) + (1 << 23) - 56
+    rounds = []
+    low = 40
+    high = low + OWED_FILL
+    for offset in OWED_OFFSETS:
+        word = high + 1 + offset - SLOT_TO_DISPATCH
+        rounds.append((low, high, word))
+        low = high + OWED_HIGH
+        high = low + OWED_LOW
+    n = rounds[-1][1] + 120
+    plans = [[0] * 16 + [1] * (n - 16), [0] * 16 + [1] * (n - 16), [0] * 16, None]
+    for _, _, word in rounds:
+        plans[0][word + 40] = 0
+        plans[1][word - 1:word + 3] = [0] * 4
+    while len(plans[2]) < n:
+        plans[2] += [2] + [1] * 7 + [0] * 2
+    plans[2] = plans[2][:n]
+    lanes = [wave_from_plan(rng, close_low(plan + [0] * 24)) for plan in plans[:3]]
+    lanes.append(pulses(rng, n + 24))
+    case.step(MODE, 0xF, DROPS)
+    seg = case.start(lanes, start)
+    restarts = [(word, start) for _, _, word in rounds]
+    counts = segment_counts(seg.first_count, seg.n, restarts)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4, counts=counts)
+    seg.no_drops()
+    check_streams(case, seg, results)
+
+    # Rounds of stream_ready low and high, each with its restart
+    for low, high, word in rounds:
+        case.step(READY_AT, low, 1)
+        case.step(WAIT_SLOT, low + 1)
+        case.step(READY_AT, high, 0)
+        case.step(RESTART_AT, word)
+        case.step(WAIT_SLOT, max(high, word + 2) + 2)
+    case.notes.append("owed marker rounds (ready low, ready high, restart word) %s" % rounds)
+    finish_segment(case, seg, 300)
+    case.step(MODE, 0xF, EXACT)
+    for p in range(4):
+        case.step(READ_DROPS, p)
+        mask = ONES if p < 2 else ONES & ~tm.STREAM_DROP
+        case.read(channel(p, STATUS), status_of(results[p]) | (tm.STREAM_DROP if p < 2 else 0), mask)
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+        case.read(channel(p, FIFO_LEVEL), 0)
+    part(case, 4, True)
+
+
+def hit_run(edges):
+    """Hits ahead of the longest run of one hit every cycle, and that run's first and last edge."""
+    best_start, best_length = 0, 0
+    start = 0
+    for i in range(1, len(edges) + 1):
+        if i == len(edges) or edges[i] != edges[i - 1] + 1:
+            if i - start > best_length:
+                best_start, best_length = start, i - start
+            start = i
+    if best_start + best_length != len(edges):
+        raise SystemExit("full-rate run: a bin is hit after its run of hits in every cycle")
+    return best_start, edges[best_start], edges[-1]
+
+
+def busy(case, track, base, offset, flags=0, limit=BUSY_ACCESS_LIMIT):
+    """One histogram operation under hits; a read or take goes to the bin that ADDR holds."""
+    case.step(READ_BUSY, track | flags, base + offset, 0, limit)
+
+
+def busy_bin(case, track, base, b, offset, flags=0):
+    case.write(base + HIST_ADDR, b)
+    busy(case, track, base, offset, flags)
+
+
+def hit_tracks(case, tracks):
+    """Hit runs of one bin each, from lists of hit edges, for the bench."""
+    found = {}
+    for track, edges in tracks.items():
+        before, first, last = hit_run(edges)
+        if last - first < 300:
+            raise SystemExit("full-rate run: track %d has no long run of hits" % track)
+        found[track] = (before, first, last, len(edges))
+        case.step(HITS, track, before, first, last)
+    case.notes.append("hit tracks (before, first, last, total) %s" % found)
+    return found
+
+
+def record_edges(result, polarity):
+    return [d.edge for d in result.dispatches if not tm.is_marker(d.item) and d.item & 1 == polarity]
+
+
+def busy_words(rng, lead, pattern, count, tail):
+    """Lanes with one pattern word after another on lane 0 or 2 and random pulses on the others."""
+    n = lead + count + tail
+    busy = [0] * lead + [pattern] * count
+    if pattern >> 31:
+        busy.append(0x0000_FFFF)
+    busy += [0] * (n - len(busy))
+    if pattern >> 31:
+        return [pulses(rng, n), pulses(rng, n), busy, pulses(rng, n)]
+    return [busy, pulses(rng, n), pulses(rng, n), pulses(rng, n)]
+
+
+def full_rate_histograms(case, rng):
+    """Histogram operations while one bin is hit in every cycle.
+
+    Every word of lane 0 holds four transitions, beyond the envelope, so once its record queue is
+    full pin 0 keeps the first record of each word, a rising one, and its period and jitter
+    histograms take a hit in every cycle. Pin 0 is its own skew reference, so its rise histogram
+    takes the same hits in bin 128. Reads, takes and clears must be acknowledged within a bound,
+    return counts between the hits before and after them, and leave every hit in place.
+    """
+    part(case, 5)
+    core_reset(case)
+    period_config = (64 << 8) | 2
+    jitter_config = (128 << 8) | 0
+    case.write(channel(0, PERIOD_CONFIG), period_config)
+    case.write(channel(0, JITTER_CONFIG), jitter_config)
+    for base in (channel(0, PERIOD), channel(0, JITTER), RISE):
+        case.hist_clear_all(base)
+    case.write(SKEW_CONTROL, 1)
+    lanes = busy_words(rng, 40, 0x0FF0_0FF0, 2000, 160)
+    seg = case.start(lanes, 0x0000_0333_0000)
+    results = seg.simulate([3] * 4, [period_config, 0, 0, 0], [jitter_config, 0, 0, 0])
+    if [bool(r.queue_drops) for r in results] != [True, False, False, False]:
+        raise SystemExit("full-rate run: only pin 0 may overflow its record queue")
+    for p in range(4):
+        case.expect(p, seg.stream(p, 3))
+
+    # Hit runs of the period, jitter and rise bins
+    period_bin = (128 - 64) >> 2
+    dispatches = results[0].dispatches
+    rise, fall = tm.skew_hits([r.dispatches for r in results], 0, 0, 0)
+    rise_edges = record_edges(results[0], 1)
+    if set(rise) != {128} or rise[128] != len(rise_edges):
+        raise SystemExit("full-rate run: the rise hits differ from pin 0's rising records")
+    tracks = hit_tracks(case, {0: [d.edge for d in dispatches if d.period_bin == period_bin],
+                               1: [d.edge for d in dispatches if d.jitter_bin == 128], 2: rise_edges})
+    case.step(HITS, 7, 0, 0, -1)
+
+    # Operations on pin 0's bins while they are hit in every cycle
+    period_base = channel(0, PERIOD)
+    jitter_base = channel(0, JITTER)
+    case.step(WAIT_SLOT, tracks[0][1] + SLOT_TO_DISPATCH + 64)
+    busy_bin(case, 0, period_base, period_bin, HIST_DATA)
+    busy_bin(case, 1, jitter_base, 128, HIST_DATA)
+    busy_bin(case, 2, RISE, 128, HIST_DATA)
+    busy_bin(case, 0, period_base, period_bin, HIST_TAKE, BUSY_TAKE)
+    busy_bin(case, 7, period_base, period_bin + 1, HIST_DATA)
+    busy_bin(case, 1, jitter_base, 128, HIST_CLEAR, BUSY_CLEAR)
+    busy_bin(case, 2, RISE, 128, HIST_TAKE, BUSY_TAKE)
+    busy_bin(case, 0, period_base, period_bin, HIST_DATA)
+    busy_bin(case, 1, jitter_base, 128, HIST_DATA)
+    busy(case, 1, jitter_base, HIST_CLEAR_ALL, BUSY_CLEAR, BUSY_CLEAR_ALL_LIMIT)
+    busy_bin(case, 2, RISE, 128, HIST_DATA)
+    busy_bin(case, 0, period_base, period_bin, HIST_TAKE, BUSY_TAKE)
+    busy_bin(case, 1, jitter_base, 128, HIST_DATA)
+    case.step(WAIT_SLOT, tracks[0][2] + SLOT_TO_DISPATCH - 64, 1)
+
+    # Final counts once the hits have stopped
+    case.step(WAIT_SLOT, tracks[0][2] + SLOT_TO_DISPATCH + 64)
+    busy_bin(case, 0, period_base, period_bin, HIST_DATA)
+    busy_bin(case, 1, jitter_base, 128, HIST_DATA)
+    busy_bin(case, 2, RISE, 128, HIST_DATA)
+    periods = histogram_of(dispatches, "period")
+    others = {b: c for b, c in periods.items() if b != period_bin}
+    others.update({period_bin - 1: periods.get(period_bin - 1, 0), period_bin + 1: periods.get(period_bin + 1, 0)})
+    case.hist_check(period_base, others, span=0)
+    jitters = histogram_of(dispatches, "jitter")
+    case.hist_check(jitter_base, {b: 0 for b in list(jitters) + [127, 129] if b != 128}, span=0)
+    case.hist_check(RISE, {127: 0, 129: 0}, span=0)
+    finish_segment(case, seg)
+    case.read(channel(0, STATUS), status_of(results[0]))
+    case.read(channel(0, QUEUE_DROPS), min(results[0].queue_drops, 0xFFFF))
+    case.write(SKEW_CONTROL, 0)
+    part(case, 5, True)
+
+
+def full_rate_fall_histogram(case, rng):
+    """The fall histogram while pin 2, its own skew reference, keeps a falling record of every word."""
+    part(case, 6)
+    core_reset(case)
+    case.hist_clear_all(FALL)
+    case.write(SKEW_CONTROL, 1 | (2 << 4) | (2 << 8))
+    lanes = busy_words(rng, 40, 0xF00F_F00F, 600, 160)
+    seg = case.start(lanes, 0x0000_0444_0000)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4)
+    if [bool(r.queue_drops) for r in results] != [False, False, True, False]:
+        raise SystemExit("full-rate run: only pin 2 may overflow its record queue")
+    for p in range(4):
+        case.expect(p, seg.stream(p, 3))
+    rise, fall = tm.skew_hits([r.dispatches for r in results], 2, 2, 0)
+    fall_edges = record_edges(results[2], 0)
+    if set(fall) != {128} or fall[128] != len(fall_edges):
+        raise SystemExit("full-rate run: the fall hits differ from pin 2's falling records")
+    tracks = hit_tracks(case, {3: fall_edges})
+
+    # Operations while the bin is hit in every cycle, then the final count
+    case.step(WAIT_SLOT, tracks[3][1] + SLOT_TO_DISPATCH + 64)
+    busy_bin(case, 3, FALL, 128, HIST_DATA)
+    busy_bin(case, 3, FALL, 128, HIST_TAKE, BUSY_TAKE)
+    busy_bin(case, 3, FALL, 128, HIST_DATA)
+    busy_bin(case, 3, FALL, 128, HIST_TAKE, BUSY_TAKE)
+    busy_bin(case, 3, FALL, 128, HIST_DATA)
+    case.step(WAIT_SLOT, tracks[3][2] + SLOT_TO_DISPATCH - 64, 1)
+    case.step(WAIT_SLOT, tracks[3][2] + SLOT_TO_DISPATCH + 64)
+    busy_bin(case, 3, FALL, 128, HIST_DATA)
+    case.hist_check(FALL, {127: 0, 129: 0}, span=0)
+    finish_segment(case, seg)
+    case.read(channel(2, STATUS), status_of(results[2]))
+    case.write(SKEW_CONTROL, 0)
+    part(case, 6, True)
+
+
+def full_rate_restart_pairs(case, rng):
+    """Two restarts a few words apart while pin 2 has a backlog ahead of the first marker.
+
+    On pins 0 and 1 each restart marker leaves at once, ahead of its word's records. On pin 2 the
+    second restart finds the first marker still waiting, takes its place, and drops the records that
+    wait behind it, which QUEUE_DROPS counts.
+    """
+    part(case, 7)
+    core_reset(case)
+    lead = 16
+    pairs = [(120, 2), (260, 3), (400, 5)]
+    busy = 520
+    value = 0x0333_3333_3333
+    plans = [[0] * lead + [1] * busy for _ in range(3)] + [[0] * (lead + busy)]
+    restarts = []
+    for k, spacing in pairs:
+        plans[2][k - 6:k] = [TRANSITIONS] * 6
+        plans[2][k + spacing + 1:k + spacing + 16] = [0] * 15
+        restarts += [(k, value), (k + spacing, value)]
+    lanes = [wave_from_plan(rng, close_low(plan + [0] * 24)) for plan in plans]
+    start = 0x0111_1000_0000
+    seg = case.start(lanes, start)
+    counts = segment_counts(seg.first_count, seg.n, restarts)
+    results = seg.simulate([3] * 4, [0] * 4, [0] * 4, counts=counts)
+    if [len(r.replaced_markers) for r in results] != [0, 0, len(pairs), 0] or results[3].queue_drops:
+        raise SystemExit("full-rate run: only pin 2 may have a start marker replaced")
+    check_streams(case, seg, results)
+    case.write(TB_START_HIGH, value >> 32)
+    case.write(TB_START_LOW, value & ONES)
+    for k, _ in restarts:
+        case.step(RESTART_AT, k)
+    finish_segment(case, seg)
+    for p in range(4):
+        case.read(channel(p, QUEUE_DROPS), results[p].queue_drops)
+        case.read(channel(p, STATUS), status_of(results[p]))
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    case.notes.append("restart pairs: pin 2 drops %d records behind replaced markers" % results[2].queue_drops)
+    part(case, 7, True)
+
+
+def run_full_rate(rng):
+    case = Case("full_rate", [1200, 2700, 4300, 5900])
+    full_rate_start(case, rng)
+    full_rate_restarts(case, rng)
+    full_rate_stream_enable(case, rng)
+    full_rate_owed_marker(case, rng)
+    full_rate_histograms(case, rng)
+    full_rate_fall_histogram(case, rng)
+    full_rate_restart_pairs(case, rng)
+    return case
+
+
 RUNS = [run_workload, run_phases, run_burst, run_skew, run_wrap, run_backpressure, run_registers,
-        run_resets, run_histogram, run_latency, run_restart]
+        run_resets, run_histogram, run_latency, run_restart, run_full_rate]
 
 
 def main():
