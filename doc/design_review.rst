@@ -300,3 +300,84 @@ the plan alone, before it was built (RV2-6 to RV2-10).
        The revision wires in ``tile_csr`` and ``tia_tile`` are held to lines and branches, not
        toggles.
      - ``tia_tile/test=registers``, the sign-off command's coverage and mutant checks
+
+Marker order and histogram access
+---------------------------------
+
+The repair of the marker order, of the owed marker's time and of histogram register access changed
+the plan's stamping, edge FIFO and histogram sections. The changed plan and interface were reviewed
+against the requirements alone, by working cases through them, before the layout was rebuilt. The
+first version of the change put every start marker into a record's dispatch cycle, which RV3-1 and
+RV3-2 show to be wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV3-1
+     - A pin with one transition in every word from before the release. Its start marker took the
+       dispatch cycle of the first record, and with no free cycle after it every record of that pin
+       stayed one cycle late, so the four pins' latencies differed and the skew unit paired edges one
+       word apart. Each later restart added a cycle, past 10 cycles after two restarts.
+     - serious
+     - The stamper offers a start or restart marker one cycle ahead of its word's records, and the
+       marker takes that cycle when it is free, as it always is for the first word after the
+       release. Only a restart on a pin that had a record in the cycle before costs a cycle, and the
+       interface states it.
+     - ``tia_channel/test=start_marker``, ``tia_channel/test=latency``, ``tia_tile/test=phases``
+       (FIGURE ``latency_spread_cycles`` 0), ``tia_tile/test=full_rate``
+   * - RV3-2
+     - A burst of eight words of three edges whose first word is a restart word, after an idle pin,
+       lost one record to the full queue, inside the customer's burst envelope.
+     - moderate
+     - The same fix: after an idle pin the marker takes a free cycle. A marker that waits counts as a
+       record against the envelope and the queue's depth, which the plan states.
+     - ``tia_channel/test=start_marker`` (backlog with restarts), ``tia_tile/test=burst``,
+       ``tia_tile/test=full_rate``
+   * - RV3-3
+     - The sentence that the first word read after the release creates a marker had been dropped,
+       while the rule of successive counts gives no marker for a first word that follows the
+       running time base.
+     - moderate
+     - The interface states that the first word after the release creates a start marker.
+     - ``tia_channel/test=start_marker``, ``tia_tile/test=full_rate`` (first start)
+   * - RV3-4
+     - The table of meeting requests still said that a hit and an operation in one cycle let the hit
+       enter first, and that a newer marker replaces an older one.
+     - moderate
+     - Both rows refer to the sections that state the new outcomes.
+     - ``tia_channel/test=histogram_access``, ``tia_channel/test=start_marker``
+   * - RV3-5
+     - What happens to a wrap that comes while a start marker waits, whether a restart clears it,
+       and a restart in the cycle in which the earlier marker leaves, were unstated.
+     - minor
+     - The interface states all three. The register takes the first multiple of 2^22 after the start
+       marker's count when the start marker leaves.
+     - ``tia_channel/test=start_marker`` (half wrap while a marker waits, wraps in the cycle in which
+       a restart marker is offered), ``tia_tile/test=full_rate``
+   * - RV3-6
+     - Beyond the envelope, hits on alternating bins in every cycle keep a displaced hit held, so a
+       second operation waits, and the register port with it, until such a cycle ends.
+     - moderate
+     - No change to the unit. Both SRAM ports are busy in every such cycle. The interface states
+       the condition, the port lock and how it ends, and the integration notes list it.
+     - ``tia_channel/test=histogram_access`` (a take that waits on alternating bins)
+   * - RV3-7
+     - The entry cycle of an operation and the arrival of a hit were given against internal events, so
+       a bench could not tell which hits a read includes.
+     - minor
+     - The interface gives both at the partition ports (c + 3 and d + 3).
+     - ``tia_channel/test=histogram_access`` and ``tia_channel/test=powerup`` (each operation's
+       acknowledge cycle and count at that entry cycle)
+   * - RV3-8
+     - The saturation of an update of two was not stated.
+     - minor
+     - The plan states it. The carry chain saturates on bits 31:1 for an update of two.
+     - ``tia_channel/test=powerup`` (updates of two on bins at their power-up counts, which the
+       sign-off command's mutant check starts at all ones). A bin at 0xFFFF_FFFE cannot be reached
+       from the ports, so that case has no test.

@@ -162,8 +162,8 @@ The stamper offers a start or restart marker one cycle ahead of its word's recor
 empty and no record arrives in that cycle, the marker is dispatched at once and the records keep their
 latency. Otherwise it waits in the marker register beside the queue with a count of the items ahead of
 it, the records arriving with it included. The count falls by one with each release, and the marker is
-dispatched in place of a release when it reaches zero, so a waiting marker counts against the depth
-like a record. A wrap marker that comes while a start marker
+dispatched in place of a release when it reaches zero. In that cycle the queue releases no record, so
+the records arriving in it find one place less. A wrap marker that comes while a start marker
 waits is kept as a flag, and the register then takes the time of the first multiple of 2^22 after the
 start marker's count when the start marker leaves. A restart that finds an earlier start marker still
 waiting takes its place, clears the flag, and drops the records queued or arriving behind that marker,
@@ -173,7 +173,7 @@ interval calculation, and writes the edge FIFO.
 
 Traffic envelope. A pin may average one edge per cycle, with bursts of up to eight words of
 ``TRANSITIONS`` edges. Formally the records offered to the queue must fit a leaky bucket of depth
-8 x (``TRANSITIONS`` − 1) that drains one record a cycle, with a waiting start or restart marker
+8 x (``TRANSITIONS`` − 1) that drains one record a cycle, with a start or restart marker that waits
 counted as a record. The record queue alone holds that backlog.
 
 Edge FIFO
@@ -309,21 +309,24 @@ observes ``tap_*``, ``rec_*`` and ``csr_*``. The tile bench drives all four lane
      - Bubbles on both sides of a word boundary against the model
    * - powerup
      - No clear after power-up: every bin is read, hit and read again, and must hold its power-up
-       count plus its hits, saturated at 2^32 - 1, partition
+       count plus its hits, saturated at 2^32 - 1, with reads that make updates of two on bins hit
+       every cycle, partition
    * - restart
      - Revision 1 only: ``RESTARTED`` across the first start, restarts, writes of 0 and 1, a clearing
        write one core edge before, at and after a restart's edge, each reset alone, and reads in the
        first cycle after each reset ends, tile
    * - start_marker
      - A record in every word from the release and a restart at word 3,000, a backlog with two
-       restarts two words apart and a half wrap while a marker waits, every record rebuilt to its
-       word's count, partition
+       restarts two words apart and a half wrap while a marker waits, wraps in the word before a
+       restart, a restart inside a burst beyond the envelope, every record rebuilt to its word's
+       count, partition
    * - owed_marker
      - ``STREAM_EN`` off across the start marker, and 18 stalls with drops around restarts at 16
        offsets and across a half wrap and a wrap, every owed marker and every rebuilt count, partition
    * - histogram_access
      - Reads, takes, clears and ``CLEAR_ALL`` while a bin is hit every cycle and while bins alternate,
-       the entry cycle of each operation, and every bin afterwards, partition
+       the entry cycle of each operation (three cycles after the request), and every bin afterwards,
+       partition
    * - full_rate
      - Starts and restarts at one record a cycle on two pins, ``STREAM_EN`` off across the start,
        restarts at 30 offsets around a stall of ``stream_ready``, register access to all four

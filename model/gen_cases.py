@@ -285,9 +285,9 @@ def write_lines(path, lines):
 #   3 words (N)                4 CONTROL                5 PERIOD_CONFIG
 #   6 JITTER_CONFIG            8 lane phase in ps       12 events
 #   13 histograms keep their power-up counts (1) instead of a clear
-#   14 histogram operations    15 bins in bins.hex       16 first entry offset
+#   14 histogram operations    15 bins in bins.hex       16 entry offset
 #   17 variants (1 or 2)       18 first and 19 last edge of the sustained window
-#   20 entry offsets           22 expect stream drops     others 0
+#   22 expect stream drops     others 0
 # The lane phase is the time from a core rising edge to the forwarded edge
 # that launches a word. Edge E means core edge E(0) + E, where E(0) loads
 # slot 0 (word 0) into the read register.
@@ -315,14 +315,14 @@ def write_lines(path, lines):
 #      number value; argument 24 calibrates the latency, 16 histogram (0 period,
 #      1 jitter), 15:8 register offset (1 DATA, 2 TAKE, 3 CLEAR, 4 CLEAR_ALL),
 #      7:0 bin. The bench writes ADDR before it and checks ADDR after it.
-# outcomes.hex, 64 bits, for each pair of entry offsets (reads and takes R, clears
-#   C, each from config word 16 on, config word 20 values) in the order R major:
-#   one line per operation, 63:48 cycles from the earliest entry to the entry of
-#   its last clear (CLEAR_ALL) or its own entry, 47:32 flags (1 value not
-#   compared), 31:0 value; then one line per bin of bins.hex with the bin's
-#   final count in 31:0
-# bins.hex, 16 bits: 15:8 histogram, 7:0 bin, the bins that any pair leaves
-#   nonzero; every other bin must read 0 at the end
+# outcomes.hex, 64 bits: one line per operation, 63:48 cycles from the earliest
+#   entry to the entry of its last clear (CLEAR_ALL) or its own entry, 47:32 flags
+#   (1 value not compared), 31:0 value counted from an empty bin; then one line per
+#   bin of bins.hex with the bin's final count in 31:0, counted the same way. In a
+#   case that keeps the power-up counts, a bin not yet cleared adds its power-up
+#   count, saturating.
+# bins.hex, 16 bits: 15:8 histogram, 7:0 bin, the bins that the operations and
+#   hits leave nonzero; every other bin must read 0 (or its power-up count) at the end
 # Variant 1 (files ending _alt) follows the record queue's other capacity
 # reading (tia_model.ChannelConfig.queue_rule); most runs have variant 0 only.
 # lane0.hex, 32 bits, per variant V at 12 V + index:
@@ -422,15 +422,14 @@ def write_case(case, out):
     config[18], config[19] = case.window
     config[22] = case.expect_stream_drops
 
-    # Outcomes of the histogram operations for every pair of entry offsets
+    # Outcomes of the histogram operations
     if case.histogram_operations:
         operations, checked, lines = operation_outcomes(case, expectations[0]["result"])
         write_lines(os.path.join(folder, "outcomes.hex"), lines)
         write_lines(os.path.join(folder, "bins.hex"), ["%02x%02x" % (which, b) for which, b in checked])
         config[14] = operations
         config[15] = len(checked)
-        config[16] = OFFSET_FIRST & ONES
-        config[20] = OFFSET_COUNT
+        config[16] = ENTRY_OFFSET & ONES
     write_lines(os.path.join(folder, "config.hex"), ["%08x" % v for v in config])
     return expectations
 
@@ -444,18 +443,16 @@ def write_registers(out):
 
 # Histogram operations
 #
-# The bench cannot see the cycle in which a request reaches a histogram unit. The model therefore
-# serves every operation for each pair of entry offsets, one for reads and takes and one for clears,
-# each counted from the request's edge to the first cycle in which the operation may enter, on the
-# scale of the tap edges of the hits. The bench keeps the pairs that match every outcome.
-OFFSET_FIRST = -3
-OFFSET_COUNT = 14
+# A request sampled at edge E is high at the partition port in cycle E - 1, so it reaches the unit
+# three cycles later, in the cycle in which the hits of the record at the tap in cycle E - 1 arrive.
+# On the scale of the tap edges the operation may therefore enter from edge E - 1 on.
+ENTRY_OFFSET = -1
 OPERATION_KINDS = {1: "read", 2: "take", 3: "clear", 4: "clear_all"}
 NOT_COMPARED = 1
 
 
-def operation_outcomes(case, result):
-    """Rows of outcomes.hex, combination by combination, and the bins that the final reads check."""
+def operation_outcomes(case, result, entry_offset=ENTRY_OFFSET):
+    """Rows of outcomes.hex and the bins that the final reads check."""
     hits = ({}, {})
     for d in result.dispatches:
         if d.period_bin != tm.NO_BIN:
@@ -463,35 +460,23 @@ def operation_outcomes(case, result):
             hits[1][d.edge] = d.jitter_bin
     operations = case.histogram_operations
     flags = [NOT_COMPARED if kind in (3, 4) else 0 for _, _, kind, _ in operations]
-    offsets = range(OFFSET_FIRST, OFFSET_FIRST + OFFSET_COUNT)
 
-    # Serve the operations of each histogram for every pair of offsets
-    combinations = []
-    for read_offset in offsets:
-        for clear_offset in offsets:
-            rows = [None] * len(operations)
-            finals = []
-            for which in (0, 1):
-                chosen = [j for j, op in enumerate(operations) if op[1] == which]
-                requests = []
-                for j in chosen:
-                    edge, _, kind, target = operations[j]
-                    offset = clear_offset if kind in (3, 4) else read_offset
-                    requests.append((edge + offset, OPERATION_KINDS[kind], target))
-                outcomes, bins = tm.run_histogram_unit(hits[which], requests)
-                for j, request, (_, last, value) in zip(chosen, requests, outcomes):
-                    rows[j] = (last - request[0], value or 0)
-                finals.append(bins)
-            combinations.append((rows, finals))
+    # Serve the operations of each histogram against its hits
+    rows = [None] * len(operations)
+    finals = []
+    for which in (0, 1):
+        chosen = [j for j, op in enumerate(operations) if op[1] == which]
+        requests = [(operations[j][0] + entry_offset, OPERATION_KINDS[operations[j][2]], operations[j][3])
+                    for j in chosen]
+        outcomes, bins = tm.run_histogram_unit(hits[which], requests)
+        for j, request, (_, last, value) in zip(chosen, requests, outcomes):
+            rows[j] = (last - request[0], value or 0)
+        finals.append(bins)
 
     # Write the rows
-    checked = sorted({(w, b) for _, finals in combinations for w in (0, 1) for b in range(256) if finals[w][b]})
-    lines = []
-    for rows, finals in combinations:
-        for j, (wait, value) in enumerate(rows):
-            lines.append("%04x%04x%08x" % (wait & 0xFFFF, flags[j], value))
-        for w, b in checked:
-            lines.append("%04x%04x%08x" % (0, 0, finals[w][b]))
+    checked = sorted((w, b) for w in (0, 1) for b in range(256) if finals[w][b])
+    lines = ["%04x%04x%08x" % (wait & 0xFFFF, flags[j], value) for j, (wait, value) in enumerate(rows)]
+    lines += ["%04x%04x%08x" % (0, 0, finals[w][b]) for w, b in checked]
     return len(operations), checked, lines
 
 
@@ -957,6 +942,23 @@ def run_powerup(t, rng):
             pin.word([8, 20])
             pin.idle(spacing - 1)
     pin.idle(24)
+
+    # Reads while both histograms take a hit on one new bin in every cycle. Each read displaces a hit,
+    # which retires in the next cycle with that cycle's hit as one update of two on the power-up count
+    # plus the earlier hits. When the SRAM starts with ones, every such update must leave all ones.
+    period_bin = tm.period_bin(128, case.period_config)
+    jitter_bin = tm.jitter_bin(128, case.jitter_config)
+    quiet = len(pin.words)
+    pin.idle(60)
+    case.histogram_operation(quiet + 20, 0, 1, period_bin, True)
+    case.histogram_operation(quiet + 40, 1, 1, jitter_bin, True)
+    busy = len(pin.words)
+    for _ in range(400):
+        pin.raw(0x00FF_FF00)
+    for n in range(8):
+        which = n % 2
+        case.histogram_operation(busy + 40 + 40 * n, which, 1, jitter_bin if which else period_bin)
+    pin.idle(40)
     case.words = pin.words
     case.counts = counts_from(0x0000_0C4A_0000, len(pin.words))
     case.event(5, 0)
@@ -984,6 +986,35 @@ def run_start_marker(t, rng):
     for _ in range(40):
         pin.word([16])
     pin.idle(24)
+
+    # Wraps and half wraps in the word before a restart, so that the wrap marker is created in the
+    # cycle in which the restart marker is offered. The words around them are idle, hold a record, or
+    # follow a backlog, and idle words after each leave free cycles for a marker that was not cancelled.
+    jumps = {}
+    wrap_words = []
+    for n, (before, wrap_word, after, boundary) in enumerate([
+            (0, [], [], 0x40_0000), (0, [16], [16], 0x80_0000), (0, [16], [], 0x40_0000),
+            (0, [], [16], 0x80_0000), (5, [4, 12, 20], [4, 12, 20], 0x40_0000), (5, [], [16], 0x80_0000)]):
+        jumps[len(pin.words)] = ((0x00A1 + n) << 23) + boundary - 6 - before
+        pin.idle(6)
+        for _ in range(before):
+            pin.word([4, 12, 20])
+        wrap_words.append(len(pin.words))
+        pin.word(wrap_word)
+        jumps[len(pin.words)] = ((0x0123_4000 + 0x100 * n) << 23) | (0x10_0000 * n)
+        pin.word(after)
+        pin.idle(30)
+
+    # Beyond the envelope, a restart in a burst of three records a word. Its marker waits behind eight
+    # records while the queue fills, and is dispatched in place of a release in a cycle whose arrivals
+    # find the queue full.
+    beyond = len(pin.words)
+    beyond_restart = 0x0077_1234_0000
+    for k in range(16):
+        if k == 4:
+            jumps[len(pin.words)] = beyond_restart
+        pin.word([4, 12, 20])
+    pin.idle(40)
     case.words = pin.words
 
     # Start a few cycles past a count with bits 21:0 at zero, and restart 3,000 words later
@@ -992,14 +1023,31 @@ def run_start_marker(t, rng):
     case.counts += counts_from(0x003C_3000_3039, backlog + 7 - restart)
     case.counts += counts_from(0x0052_0000_1234, 2)
     case.counts += counts_from(0x0052_7FBF_FFFD, len(pin.words) - len(case.counts))
+    for k in range(backlog + 9, len(pin.words)):
+        if k in jumps:
+            case.counts[k:] = counts_from(jumps[k], len(pin.words) - k)
     case.event(5, 0)
 
     # The second restart replaces the first one's marker, which still waits, and drops the two
     # records behind it
     exp = lane_expectation(case, "held")
-    if exp["result"].replaced_markers != [backlog + 8 + tm.DISPATCH_DELAY] or exp["result"].queue_drops != 2:
+    result = exp["result"]
+    early_drops = sum(n for edge, n in result.drop_edges if edge < beyond + tm.DISPATCH_DELAY)
+    if result.replaced_markers != [backlog + 8 + tm.DISPATCH_DELAY] or early_drops != 2:
         raise SystemExit("case start_marker: replacements at %s, %d records dropped" % (
-            exp["result"].replaced_markers, exp["result"].queue_drops))
+            result.replaced_markers, early_drops))
+
+    # Every wrap marker created with a restart's offer is cancelled
+    marker_counts = [d.count for d in result.dispatches if tm.is_marker(d.item)]
+    for k in wrap_words:
+        if case.counts[k] & tm.MASK22 or case.counts[k] in marker_counts:
+            raise SystemExit("case start_marker: word %d holds no wrap, or its marker was not cancelled" % k)
+
+    # The marker of the restart beyond the envelope leaves with arrivals dropped in its cycle
+    marker_edge = [d.edge for d in result.dispatches if tm.is_marker(d.item) and d.count == beyond_restart]
+    if len(marker_edge) != 1 or marker_edge[0] not in dict(result.drop_edges):
+        raise SystemExit("case start_marker: the marker beyond the envelope leaves at %s, drops at %s" % (
+            marker_edge, result.drop_edges))
     return case
 
 

@@ -363,9 +363,11 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
             marker = None
             new_marker = None
 
-        # Load the dispatch register. A waiting start marker takes the place of a release.
+        # Load the dispatch register. A waiting start marker takes the place of a release, so in
+        # the cycle in which it leaves the queue releases no record and has one place less.
         loaded = None
         held = sum(1 for q in queue if not is_marker(q[0]))
+        held += int(bool(queue) and is_marker(queue[0][0]))
         if queue:
             loaded = queue.pop(0)
         elif arrivals:

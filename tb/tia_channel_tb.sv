@@ -875,58 +875,32 @@ module tia_channel_tb;
     end
   endtask
 
-  // Histogram operations timed against the hits, checked against the model's outcome for every
-  // pair of entry offsets (reads and takes, clears) that still fits
-  localparam int MAX_COMBINATIONS = 256;
-  localparam int MAX_OUTCOMES = 16384;
+  // Histogram operations timed against the hits, each checked against the model's outcome for an
+  // entry three cycles after the request and hits three cycles after the tap
+  localparam int MAX_OUTCOMES = 1024;
   logic [63:0] outcomes [0:MAX_OUTCOMES-1];
   logic [15:0] checked_bins [0:255];
   int operation_count = 0;
   int checked_count = 0;
-  int offset_first = 0;
-  int offset_count = 0;
-  int row_length = 0;
-  bit alive [0:MAX_COMBINATIONS-1];
-  bit was_alive [0:MAX_COMBINATIONS-1];
+  int entry_offset = 0;
   int idle_latency [0:1][0:4];
   int operations_done = 0;
+  int operation_errors = 0;
+  bit cleared_since_power_up [0:1][0:255];
   string operation_names [0:4] = '{"", "DATA", "TAKE", "CLEAR", "CLEAR_ALL"};
 
-  function automatic int read_offset(int c);
-    return offset_first + c / offset_count;
+  // The model counts from empty bins. A bin that kept its power-up count adds it until a clear enters.
+  function automatic logic [31:0] expected_count(int which, int b, logic [31:0] from_empty);
+    if (!keep_power_up || cleared_since_power_up[which][b])
+      return from_empty;
+    if (longint'(power_up[which][b]) + longint'(from_empty) > 64'hFFFF_FFFF)
+      return 32'hFFFF_FFFF;
+    return power_up[which][b] + from_empty;
   endfunction
 
-  function automatic int clear_offset(int c);
-    return offset_first + c % offset_count;
-  endfunction
-
-  function automatic int alive_count();
-    int n = 0;
-    for (int c = 0; c < offset_count * offset_count; c++)
-      if (alive[c])
-        n++;
-    return n;
-  endfunction
-
-  // Whether combination c accepts one operation's latency and count. A CLEAR_ALL is acknowledged as a
-  // CLEAR would be after its last clear.
-  function automatic bit operation_fits(int c, int index, int which, int kind, int latency, logic [31:0] data,
-                                        output string expected);
-    logic [63:0] row;
-    int waited;
-    int reference;
-    bit fits;
-    row = outcomes[c * row_length + index];
-    waited = int'(signed'(row[63:48]));
-    reference = idle_latency[which][kind == HIST_CLEAR_ALL ? HIST_CLEAR : kind];
-    expected = $sformatf("csr_ack after %0d cycles", reference + waited);
-    fits = latency == reference + waited;
-    if (!row[32]) begin
-      expected = $sformatf("%s, count %0d", expected, row[31:0]);
-      fits &= data === row[31:0];
-    end
-    expected = $sformatf("%s (entry offsets %0d and %0d)", expected, read_offset(c), clear_offset(c));
-    return fits;
+  function automatic void operation_fail(string message);
+    operation_errors++;
+    fail(message);
   endfunction
 
   task automatic scheduled_operation(logic [95:0] entry);
@@ -937,11 +911,12 @@ module tia_channel_tb;
     int target;
     int request;
     int latency;
-    int fitting;
+    int expected_latency;
     int seen;
     logic [7:0] base;
     logic [31:0] data;
-    string expected;
+    logic [63:0] row;
+    logic [31:0] expected;
     string note;
     position = int'(entry[87:64]);
     index = int'(entry[31:0]);
@@ -949,6 +924,7 @@ module tia_channel_tb;
     kind = int'(entry[47:40]);
     target = int'(entry[39:32]);
     base = which ? JITTER_BASE : PERIOD_BASE;
+    row = outcomes[index];
 
     // Set the address, then request at the scheduled edge
     while (cyc - slot0_edge < position - 24)
@@ -959,95 +935,73 @@ module tia_channel_tb;
     csr_access(kind == HIST_CLEAR || kind == HIST_CLEAR_ALL, base + 8'(kind), 32'h0, data, edge_of(position));
     request = request_edge - slot0_edge;
     latency = ack_edge - request_edge;
+    operations_done++;
     if (ack_count == seen) begin
-      for (int c = 0; c < offset_count * offset_count; c++)
-        alive[c] = 1'b0;
-      fail($sformatf("operation %0d: no csr_ack for %s %s", index, which ? "JITTER" : "PERIOD", operation_names[kind]));
+      operation_fail($sformatf("operation %0d: no csr_ack for %s %s", index, which ? "JITTER" : "PERIOD",
+                               operation_names[kind]));
       return;
     end
+    if (request != position)
+      operation_fail($sformatf("operation %0d: requested at edge %0d, scheduled for edge %0d", index, request,
+                               position));
     if (entry[56])
       idle_latency[which][kind] = latency;
+    if (idle_latency[which][kind == HIST_CLEAR_ALL ? HIST_CLEAR : kind] < 0)
+      operation_fail($sformatf("operation %0d: no reference latency for %s_%s", index, which ? "JITTER" : "PERIOD",
+                               operation_names[kind]));
 
-    // Keep the pairs of offsets that give this outcome
-    fitting = alive_count();
-    for (int c = 0; c < offset_count * offset_count; c++) begin
-      was_alive[c] = alive[c];
-      if (alive[c] && !operation_fits(c, index, which, kind, latency, data, expected))
-        alive[c] = 1'b0;
-    end
-    operations_done++;
+    // Compare the acknowledge cycle and the count with the model's
+    expected_latency = idle_latency[which][kind == HIST_CLEAR_ALL ? HIST_CLEAR : kind] + int'(signed'(row[63:48]));
+    expected = expected_count(which, target, row[31:0]);
     note = entry[56] ? " (reference)" : "";
-    $display("operation %0d: %s_%s bin %0d at edge %0d, csr_ack after %0d cycles%s, count %0d, %0d offset pairs fit",
-             index, which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency, note, data,
-             alive_count());
-    if (fitting > 0 && alive_count() == 0) begin
-      int shown = 0;
-      fail($sformatf("operation %0d: %s_%s bin %0d at edge %0d gave csr_ack after %0d cycles and count %0d", index,
-                     which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency, data));
-      for (int c = 0; c < offset_count * offset_count && shown < 3; c++) begin
-        if (was_alive[c]) begin
-          void'(operation_fits(c, index, which, kind, latency, data, expected));
-          $display("  the model expects %s", expected);
-          shown++;
-        end
-      end
-    end
+    $display("operation %0d: %s_%s bin %0d at edge %0d, csr_ack after %0d cycles%s, count %h", index,
+             which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency, note, data);
+    if (latency != expected_latency)
+      operation_fail($sformatf("operation %0d: %s_%s bin %0d at edge %0d gave csr_ack after %0d cycles, expected %0d",
+                               index, which ? "JITTER" : "PERIOD", operation_names[kind], target, request, latency,
+                               expected_latency));
+    if (!row[32] && data !== expected)
+      operation_fail($sformatf("operation %0d: %s_%s bin %0d at edge %0d returned %h, expected %h", index,
+                               which ? "JITTER" : "PERIOD", operation_names[kind], target, request, data, expected));
+
+    // Note the bins that no longer hold their power-up count
+    if (kind == HIST_TAKE || kind == HIST_CLEAR)
+      cleared_since_power_up[which][target] = 1'b1;
+    if (kind == HIST_CLEAR_ALL)
+      for (int b = 0; b < 256; b++)
+        cleared_since_power_up[which][b] = 1'b1;
 
     // Check the address
     if (kind != HIST_CLEAR_ALL)
       csr_expect(base + HIST_ADDR, 32'((target + 1) % 256), "histogram address after an operation");
   endtask
 
-  // Read every bin at the end and keep the pairs of offsets whose final counts match
+  // Read every bin at the end and compare it with the model's count
   task automatic final_operation_check();
-    logic [31:0] counts_read [0:1][0:255];
-    int fitting;
-    fitting = alive_count();
-    for (int which = 0; which < 2; which++) begin
-      csr_write((which ? JITTER_BASE : PERIOD_BASE) + HIST_ADDR, 32'h0);
-      for (int b = 0; b < 256; b++)
-        csr_read((which ? JITTER_BASE : PERIOD_BASE) + HIST_DATA, counts_read[which][b]);
-    end
-    for (int c = 0; c < offset_count * offset_count; c++) begin
-      logic [31:0] expected [0:1][0:255];
-      if (!alive[c])
-        continue;
-      for (int which = 0; which < 2; which++)
-        for (int b = 0; b < 256; b++)
-          expected[which][b] = 32'h0;
-      for (int j = 0; j < checked_count; j++)
-        expected[checked_bins[j][8]][checked_bins[j][7:0]] = outcomes[c * row_length + operation_count + j][31:0];
-      for (int which = 0; which < 2; which++)
-        for (int b = 0; b < 256; b++)
-          if (counts_read[which][b] !== expected[which][b]) begin
-            if (fitting == 1)
-              fail($sformatf("%s bin %0d holds %0d after the hits, the model expects %0d",
-                             which ? "jitter" : "period", b, counts_read[which][b], expected[which][b]));
-            alive[c] = 1'b0;
-          end
-    end
-    if (fitting > 1 && alive_count() == 0)
-      fail("no pair of entry offsets gives the bins read after the hits");
-
-    // Every register operation enters the unit at the same offset from its request
-    fitting = alive_count();
-    for (int c = 0; c < offset_count * offset_count; c++)
-      if (read_offset(c) != clear_offset(c))
-        alive[c] = 1'b0;
-    if (fitting > 0 && alive_count() == 0)
-      fail("the outcomes fit only with different entry offsets for reads and clears");
+    logic [31:0] from_empty [0:1][0:255];
+    logic [31:0] data;
     for (int which = 0; which < 2; which++)
       for (int b = 0; b < 256; b++)
-        if (counts_read[which][b] != 0)
-          $display("%s bin %0d holds %0d", which ? "jitter" : "period", b, counts_read[which][b]);
-    for (int c = 0; c < offset_count * offset_count; c++)
-      if (alive[c])
-        $display("histogram operations and bins match the model with entry offsets %0d (reads) and %0d (clears)",
-                 read_offset(c), clear_offset(c));
-    if (alive_count() == 0)
-      $display("HISTOGRAM ACCESS FAIL after %0d of %0d operations", operations_done, operation_count);
+        from_empty[which][b] = 32'h0;
+    for (int j = 0; j < checked_count; j++)
+      from_empty[checked_bins[j][8]][checked_bins[j][7:0]] = outcomes[operation_count + j][31:0];
+    for (int which = 0; which < 2; which++) begin
+      csr_write((which ? JITTER_BASE : PERIOD_BASE) + HIST_ADDR, 32'h0);
+      for (int b = 0; b < 256; b++) begin
+        csr_read((which ? JITTER_BASE : PERIOD_BASE) + HIST_DATA, data);
+        if (data !== expected_count(which, b, from_empty[which][b]))
+          operation_fail($sformatf("%s bin %0d holds %h after the hits, expected %h", which ? "jitter" : "period", b,
+                                   data, expected_count(which, b, from_empty[which][b])));
+        else if (data != 0)
+          $display("%s bin %0d holds %h", which ? "jitter" : "period", b, data);
+      end
+    end
+    if (operation_errors > 0)
+      $display("HISTOGRAM ACCESS FAIL, %0d mismatches in %0d of %0d operations and the final bins", operation_errors,
+               operations_done, operation_count);
     else
-      $display("HISTOGRAM ACCESS PASS, %0d operations", operations_done);
+      $display("HISTOGRAM ACCESS PASS, %0d operations, each entering with the hits of the tap in cycle E%0d of its request edge E",
+               operations_done, entry_offset);
   endtask
 
   // Register reset values and write masks
@@ -1153,20 +1107,15 @@ module tia_channel_tb;
     // Histogram operations and the model's outcomes
     operation_count = int'(config_mem[14]);
     checked_count = int'(config_mem[15]);
-    offset_first = int'(config_mem[16]);
-    offset_count = int'(config_mem[20]);
-    row_length = operation_count + checked_count;
+    entry_offset = int'(signed'(config_mem[16]));
     if (operation_count > 0) begin
-      if (offset_count * offset_count > MAX_COMBINATIONS || offset_count * offset_count * row_length > MAX_OUTCOMES ||
-          checked_count > 256) begin
+      if (operation_count + checked_count > MAX_OUTCOMES || checked_count > 256) begin
         fail($sformatf("case %s: outcome table too large", folder));
         $finish;
       end
-      $readmemh({folder, "/outcomes.hex"}, outcomes, 0, offset_count * offset_count * row_length - 1);
+      $readmemh({folder, "/outcomes.hex"}, outcomes, 0, operation_count + checked_count - 1);
       if (checked_count > 0)
         $readmemh({folder, "/bins.hex"}, checked_bins, 0, checked_count - 1);
-      for (int c = 0; c < offset_count * offset_count; c++)
-        alive[c] = 1'b1;
     end
     phase = real'(config_mem[8]) / 1000.0;
     begin
@@ -1204,8 +1153,12 @@ module tia_channel_tb;
           final_hits[v][h][b] = 0;
           slack_hits[v][h][b] = 0;
           power_up[h][b] = '0;
+          cleared_since_power_up[h][b] = 1'b0;
         end
     end
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < 5; k++)
+        idle_latency[h][k] = -1;
     for (int r = 0; r < 16; r++)
       registers[r] = {16'hFFFF, 80'h0};
     for (int b = 0; b < 512; b++) begin
