@@ -57,9 +57,11 @@ CHANNEL_LIBERTY_slow = $(CHANNEL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.li
 CHANNEL_LIBERTY_fast = $(CHANNEL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHANNEL_SRAM_LIB)_fast_1p32V_m55C.lib
 CHANNEL_OPENROAD = openroad -no_splash -exit -threads $(CHANNEL_CORES)
 
-# Measure both trees and the lane at one corner a session
+# Measure both trees and the lane at one corner a session. Skew is the worst
+# pair's late arrival less its early arrival, with the common path's
+# pessimism removed, and is judged at the slow corner.
 $(CHANNEL_FIGURES)/lanes_%.rpt $(CHANNEL_FIGURES)/clocks_%.rpt: $(CHANNEL_SOURCE) $(CHANNEL_ROOT)/scripts/clock_figures.tcl \
-	$(CHANNEL_ROOT)/flow/platform/layer_rc.tcl $(CHANNEL_ROOT)/flow/platform/corner_spef.tcl
+	$(CHANNEL_ROOT)/scripts/clock_skew.tcl $(CHANNEL_ROOT)/flow/platform/layer_rc.tcl $(CHANNEL_ROOT)/flow/platform/corner_spef.tcl
 	@test -n "$(CHANNEL_SOURCE)" || { echo "No placed tia_channel under $(CHANNEL_RESULTS)"; exit 1; }
 	mkdir -p $(CHANNEL_FIGURES)
 	set -o pipefail; FIGURES_DB=$(CHANNEL_SOURCE) FIGURES_SPEF="$(CHANNEL_SPEF)" FIGURES_CORNER=$* \

@@ -140,7 +140,9 @@ tia_tile-flat: $(TILE_FLAT_NETLISTS) | $(TILE_FLAT_DIR)
 		$(foreach mode,func shift,$(foreach corner,slow fast,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).rpt))
 
 # Core clock insertion and skew from the tile pin to every flop and SRAM, judged
-# at the slow corner and reported at the fast one for the chip's balancing
+# at the slow corner and reported at the fast one for the chip's balancing.
+# Skew, here and for the lanes, is the worst pair's late arrival less its early
+# arrival, with the common path's pessimism removed.
 tia_tile-clocks: $(TILE_FLAT_NETLISTS) | $(TILE_FLAT_DIR)
 	script=tile_core_clock.tcl stem=clocks modes=func corners="slow fast"; $(TILE_FLAT_SESSIONS)
 	$(TILE_JUDGE) -limit 'insertion_ns <= 5.1' -limit 'skew_ns <= 0.8' -limit 'u_channel*_skew_ns <= 0.5' \

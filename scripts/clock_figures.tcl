@@ -1,6 +1,7 @@
 # Clock and lane figures at one corner
 
 source [file join [file dirname [info script]] .. flow tia_channel scan.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
 
 # Take the database, corner, Liberty files, parasitics and report folder from the environment
 foreach name {FIGURES_DB FIGURES_CORNER FIGURES_LIBERTY FIGURES_SDC FIGURES_DIR LAYER_PARASITICS_FILE} {
@@ -9,6 +10,10 @@ foreach name {FIGURES_DB FIGURES_CORNER FIGURES_LIBERTY FIGURES_SDC FIGURES_DIR 
   }
 }
 set corner $::env(FIGURES_CORNER)
+
+# Remove the last reports first, so that a failed session leaves none
+file delete $::env(FIGURES_DIR)/clocks_$corner.rpt $::env(FIGURES_DIR)/lanes_$corner.rpt
+
 set spef [expr {[info exists ::env(FIGURES_SPEF)] ? $::env(FIGURES_SPEF) : ""}]
 puts "Measuring clocks of $::env(FIGURES_DB) at the $corner corner"
 
@@ -68,15 +73,24 @@ proc sink_pins {domain} {
   return $pins
 }
 
-# Measure early, late and nominal clock arrivals over a set of pins
-proc latencies {pins} {
+# Measure early, late and nominal clock arrivals over a set of pins, and
+# record each pin's clock path for the skew
+proc latencies {pins clock} {
   set rows {}
   foreach pin $pins {
-    set early [arrival $pin min]
-    set late [arrival $pin max]
-    lappend rows [list [get_full_name $pin] $early $late [expr {($early + $late) / 2.0}]]
+    set found [clock_skew::record $pin $clock]
+    if {![llength $found]} {
+      error "No $clock arrival at [get_full_name $pin]: [join [clock_skew::problems] {, }]"
+    }
+    lassign $found early late
+    lappend rows [list [get_full_name $pin] $early $late [expr {($early + $late) / 2.0}] $pin]
   }
   return $rows
+}
+
+# Find the worst pair over measured rows
+proc worst_pair {rows clock} {
+  return [clock_skew::worst [lmap row $rows {lindex $row 4}] $clock]
 }
 
 proc column {rows index function} {
@@ -99,20 +113,20 @@ proc write_report {file_name header figures details} {
 }
 
 set header [list "Source [file tail $::env(FIGURES_DB)], $corner corner, parasitics $parasitics" \
-  "Insertion is the latest arrival with derates, skew the spread of nominal arrivals"]
+  "Insertion is the latest late arrival with derates. Skew is the worst pair's late arrival less its early arrival, less the early/late difference on the clock path the two share (common path pessimism removed)."]
 file mkdir $::env(FIGURES_DIR)
 
 # Measure the core clock at every flop and SRAM clock pin
-set core [latencies [sink_pins core]]
+set core [latencies [sink_pins core] core_clk]
 set srams [lsearch -all -inline -regexp -index 0 $core {/[AB]_CLK$}]
 set core_insertion [column $core 2 max]
-set core_skew [expr {[column $core 3 max] - [column $core 3 min]}]
-set details {}
-foreach row [lrange [lsort -real -index 3 $core] 0 2] {
-  lappend details [format "earliest %s %.3f" [lindex $row 0] [lindex $row 3]]
+set core_worst [worst_pair $core core_clk]
+set details [clock_skew::describe core $core_worst]
+foreach row [lrange [lsort -real -index 1 $core] 0 2] {
+  lappend details [format "earliest early %s %.3f" [lindex $row 0] [lindex $row 1]]
 }
-foreach row [lrange [lsort -real -decreasing -index 3 $core] 0 2] {
-  lappend details [format "latest %s %.3f" [lindex $row 0] [lindex $row 3]]
+foreach row [lrange [lsort -real -decreasing -index 2 $core] 0 2] {
+  lappend details [format "latest late %s %.3f" [lindex $row 0] [lindex $row 2]]
 }
 foreach row $srams {
   lappend details [format "sram %s %.3f" [lindex $row 0] [lindex $row 3]]
@@ -123,20 +137,21 @@ write_report $::env(FIGURES_DIR)/clocks_$corner.rpt $header [list \
   sram_clock_pins [llength $srams] \
   core_insertion_ns [format %.3f $core_insertion] \
   core_insertion_min_ns [format %.3f [column $core 1 min]] \
-  core_skew_ns [format %.3f $core_skew] \
+  core_skew_ns [format %.3f [dict get $core_worst skew]] \
   sram_arrival_min_ns [format %.3f [column $srams 3 min]] \
   sram_arrival_max_ns [format %.3f [column $srams 3 max]]] $details
 
 # Measure the forwarded clock at the capture flops and over the whole tree
 set capture_pins [get_pins u_lane_capture/capture_*/CLK]
-set capture [latencies $capture_pins]
-set fwd [latencies [sink_pins fwd]]
+set capture [latencies $capture_pins fwd_clk]
+set fwd [latencies [sink_pins fwd] fwd_clk]
+set capture_worst [worst_pair $capture fwd_clk]
 set entries [lsearch -all -inline -glob -index 0 $fwd {u_lane_capture/entry*}]
 
 # Measure each lane bit's delay from its pin to the capture flop, as the
 # difference of the arrivals at the flop and at the pin
 set delays {}
-set details {}
+set details [clock_skew::describe capture $capture_worst]
 foreach pin $capture_pins {
   set flop [get_full_name [get_cells -of_objects $pin]]
   if {![regexp {capture_(data\[[0-9]+\]|marker)} $flop -> bit]} {
@@ -156,7 +171,7 @@ write_report $::env(FIGURES_DIR)/lanes_$corner.rpt $header [list \
   capture_flops [llength $capture] \
   capture_insertion_ns [format %.3f [column $capture 2 max]] \
   capture_insertion_min_ns [format %.3f [column $capture 1 min]] \
-  capture_skew_ns [format %.3f [expr {[column $capture 3 max] - [column $capture 3 min]}]] \
+  capture_skew_ns [format %.3f [dict get $capture_worst skew]] \
   data_delay_min_ns [format %.3f [column $delays 1 min]] \
   data_delay_max_ns [format %.3f [column $delays 2 max]] \
   data_spread_ns [format %.3f $spread] \

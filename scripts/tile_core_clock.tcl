@@ -1,6 +1,7 @@
 # Core clock insertion and skew across the flat tile
 
 source [file join [file dirname [info script]] tile_flat.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
 
 # Return a pin's early or late arrival of a rising edge, in ns
 proc arrival {pin side} {
@@ -25,33 +26,47 @@ foreach sram $srams {
 set sinks [clock_sinks core_clk $sram_pins]
 puts "Measuring core_clk at [llength $sinks] clock pins of [llength $srams] SRAMs and the registers"
 
-# Group the arrivals into the top and each partition
+# Group the arrivals into the top and each partition, and record each sink's
+# clock path
 set rows {}
 foreach sink $sinks {
   lassign $sink pin early late
   set name [get_full_name $pin]
+  if {![llength [clock_skew::record $pin core_clk]]} {
+    lappend ::flat_missing "one clock path to $name: [join [clock_skew::problems] {, }]"
+    continue
+  }
   set group top
   regexp {^(u_channel[0-3])/} $name -> group
-  lappend rows [list $name $early $late [expr {($early + $late) / 2.0}] $group]
+  lappend rows [list $name $early $late [expr {($early + $late) / 2.0}] $group $pin]
+}
+if {![llength $rows]} {
+  lappend ::flat_missing "core_clk sinks"
+  flat_stop $header
 }
 
-# Insertion is the latest arrival with derates, skew the spread of nominal arrivals
+# Judge skew on the worst pair, its late arrival less the other's early
+# arrival, less the early/late difference where their clock paths part
+set worst [clock_skew::worst [lmap row $rows {lindex $row 5}] core_clk]
 set figures [list \
   core_clock_pins [llength $rows] \
   sram_clock_pins [llength [lsearch -all -regexp -index 0 $rows {/[AB]_CLK$}]] \
   insertion_ns [format %.3f [column $rows 2 max]] \
-  skew_ns [format %.3f [expr {[column $rows 3 max] - [column $rows 3 min]}]]]
+  skew_ns [format %.3f [dict get $worst skew]]]
+set pairs [clock_skew::describe tile $worst]
 foreach group [concat top $::flat_partitions] {
   set members [lsearch -all -inline -exact -index 4 $rows $group]
   if {![llength $members]} {
     lappend ::flat_missing "core_clk sinks in $group"
     continue
   }
+  set group_worst [clock_skew::worst [lmap row $members {lindex $row 5}] core_clk]
+  lappend pairs {*}[clock_skew::describe $group $group_worst]
   lappend figures ${group}_sinks [llength $members] \
-    ${group}_arrival_min_ns [format %.3f [column $members 3 min]] \
-    ${group}_arrival_max_ns [format %.3f [column $members 3 max]] \
+    ${group}_arrival_min_ns [format %.3f [column $members 1 min]] \
+    ${group}_arrival_max_ns [format %.3f [column $members 2 max]] \
     ${group}_insertion_ns [format %.3f [column $members 2 max]] \
-    ${group}_skew_ns [format %.3f [expr {[column $members 3 max] - [column $members 3 min]}]]
+    ${group}_skew_ns [format %.3f [dict get $group_worst skew]]
 }
 
 # Measure the trunk to each partition, at the first cells inside behind its clock pin
@@ -68,12 +83,13 @@ foreach instance $::flat_partitions {
   }
   lappend figures ${instance}_pin_ns [format %.3f [tcl::mathfunc::max {*}$inside]]
 }
-lappend header "Insertion is the latest arrival with derates, skew the spread of nominal arrivals"
-foreach row [lrange [lsort -real -index 3 $rows] 0 2] {
-  lappend header [format "earliest %s %.3f" [lindex $row 0] [lindex $row 3]]
+lappend header "Insertion is the latest late arrival with derates. Skew is the worst pair's late arrival less its early arrival, less the early/late difference on the clock path the two share (common path pessimism removed). Arrival min and max are the earliest early and the latest late arrival."
+lappend header {*}$pairs
+foreach row [lrange [lsort -real -index 1 $rows] 0 2] {
+  lappend header [format "earliest early %s %.3f" [lindex $row 0] [lindex $row 1]]
 }
-foreach row [lrange [lsort -real -decreasing -index 3 $rows] 0 2] {
-  lappend header [format "latest %s %.3f" [lindex $row 0] [lindex $row 3]]
+foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 2] {
+  lappend header [format "latest late %s %.3f" [lindex $row 0] [lindex $row 2]]
 }
 flat_report $header $figures
 if {[llength $::flat_missing]} {

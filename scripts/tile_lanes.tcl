@@ -5,6 +5,7 @@ set bits_report [file rootname $::env(FLAT_REPORT)]_bits.rpt
 file delete $bits_report
 
 source [file join [file dirname [info script]] tile_flat.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
 
 proc column {rows index function} {
   return [tcl::mathfunc::$function {*}[lmap row $rows {lindex $row $index}]]
@@ -46,7 +47,7 @@ lappend lane_bits marker
 
 set figures {}
 set bit_rows {}
-lappend header "Insertion is the latest arrival with derates, skew the spread of nominal arrivals" \
+lappend header "Insertion is the latest late arrival with derates. Skew is the worst pair's late arrival less its early arrival, less the early/late difference on the clock path the two share (common path pessimism removed)." \
   "Data spread is the latest pin-to-flop delay less the earliest over the lane"
 foreach instance $::flat_partitions {
   set lane [string index $instance end]
@@ -66,13 +67,13 @@ foreach instance $::flat_partitions {
       lappend ::flat_missing "one capture flop for lane $lane bit $bit, found a second one $flop"
       continue
     }
-    set arrivals [clock_arrivals $pin]
-    if {![dict exists $arrivals $clock]} {
-      lappend ::flat_missing "$clock at [get_full_name $pin]"
+    set arrivals [clock_skew::record $pin $clock]
+    if {![llength $arrivals]} {
+      lappend ::flat_missing "one $clock path to [get_full_name $pin]: [join [clock_skew::problems] {, }]"
       continue
     }
-    lassign [dict get $arrivals $clock] early late
-    dict set capture $bit [list $flop $early $late [expr {($early + $late) / 2.0}]]
+    lassign $arrivals early late
+    dict set capture $bit [list $flop $early $late [expr {($early + $late) / 2.0}] $pin]
   }
   foreach bit $lane_bits {
     if {![dict exists $capture $bit]} {
@@ -93,36 +94,40 @@ foreach instance $::flat_partitions {
     if {![dict exists $capture $bit]} {
       continue
     }
-    lassign [dict get $capture $bit] flop early late nominal
+    lassign [dict get $capture $bit] flop early late nominal pin
     lassign [data_arrival [get_pins $flop/D]] flop_early flop_late
     lassign [data_arrival [sta::get_port_pin [get_ports lane${lane}_$bit]]] pin_early pin_late
+    set skew 0.0
+    foreach other [dict values $capture] {
+      set skew [expr {max($skew, [clock_skew::pair $pin [lindex $other 4] $clock])}]
+    }
     dict set rows $bit [list $early $late $nominal [expr {$flop_early - $pin_early}] [expr {$flop_late - $pin_late}] \
-      [get_property [get_pins $flop/D] slack_min]]
+      [get_property [get_pins $flop/D] slack_min] $skew]
   }
 
-  # Hold each bit to the lane's earliest clock arrival and data delay
+  # Hold each bit to its worst pair in the lane and to the lane's earliest data delay
   set measured [dict values $rows]
-  set earliest_clock [column $measured 2 min]
   set earliest_data [column $measured 3 min]
   foreach bit $lane_bits {
     if {![dict exists $rows $bit]} {
       lappend bit_rows [list $instance $bit missing]
       continue
     }
-    lassign [dict get $rows $bit] early late nominal delay_min delay_max hold_slack
-    set skew [expr {$nominal - $earliest_clock}]
+    lassign [dict get $rows $bit] early late nominal delay_min delay_max hold_slack skew
     set spread [expr {$delay_max - $earliest_data}]
     set verdict [expr {$skew <= $skew_limit && $late <= $insertion_limit && $spread <= $spread_limit ? "pass" : "FAIL"}]
     lappend bit_rows [list $instance $bit $verdict $nominal $skew $late $delay_min $delay_max $spread $hold_slack]
   }
 
   set capture_rows [dict values $capture]
+  set worst [clock_skew::worst [lmap row $capture_rows {lindex $row 4}] $clock]
+  lappend header {*}[clock_skew::describe lane$lane $worst]
   lappend figures \
     lane${lane}_fwd_sinks [llength $tree] \
     lane${lane}_insertion_ns [format %.3f [column $tree 2 max]] \
     lane${lane}_capture_flops [llength $capture_rows] \
     lane${lane}_capture_insertion_ns [format %.3f [column $capture_rows 2 max]] \
-    lane${lane}_capture_skew_ns [format %.3f [expr {[column $capture_rows 3 max] - [column $capture_rows 3 min]}]] \
+    lane${lane}_capture_skew_ns [format %.3f [dict get $worst skew]] \
     lane${lane}_data_delay_min_ns [format %.3f $earliest_data] \
     lane${lane}_data_delay_max_ns [format %.3f [column $measured 4 max]] \
     lane${lane}_data_spread_ns [format %.3f [expr {[column $measured 4 max] - $earliest_data}]] \
@@ -134,7 +139,7 @@ set output [open $bits_report w]
 puts $output "# Lane bits of the flat tia_tile, mode $::flat_mode, $::flat_corner corner"
 puts $output "# [lindex $header 1]"
 puts $output "# Arrival is the nominal arrival of the forwarded clock at the capture flop, the mean of its early and late arrival with derates"
-puts $output "# Skew is the arrival less the lane's earliest arrival (limit $skew_limit ns)"
+puts $output "# Skew is the bit's late arrival less the earliest early arrival over the lane's capture flops, less the early/late difference on the clock path the two share (limit $skew_limit ns)"
 puts $output "# Insertion is the latest arrival with derates (limit $insertion_limit ns)"
 puts $output "# Delay min and max are the earliest and latest pin-to-flop data delay with derates"
 puts $output "# Spread is the bit's latest delay less the lane's earliest delay (limit $spread_limit ns)"

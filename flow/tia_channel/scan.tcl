@@ -53,20 +53,37 @@ proc is_spare {inst} {
   return [regexp {^(g_spare|u_fwd_spare/)} [$inst getName]]
 }
 
-# Move the last flop with a reset in the chain's final clock domain to its
-# end, so that scan_out is known once reset has been applied
-proc end_on_reset_flop {chain} {
+# Tell a flop that can end a chain: it has a reset and is neither a
+# synchronizer's first stage nor a spare
+proc can_end_chain {inst} {
+  return [expr {[has_reset $inst] && ![is_first_stage $inst] && ![is_spare $inst]}]
+}
+
+# Return the index of the last flop that can end the chain within its final
+# clock domain, or -1
+proc chain_end_index {chain} {
   set domain [clock_domain [[lindex $chain end] findITerm CLK]]
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
     set inst [lindex $chain $i]
     if {[clock_domain [$inst findITerm CLK]] ne $domain} {
       break
     }
-    if {[has_reset $inst] && ![is_first_stage $inst] && ![is_spare $inst]} {
-      return [linsert [lreplace $chain $i $i] end $inst]
+    if {[can_end_chain $inst]} {
+      return $i
     }
   }
-  error "No flop with a reset near the end of the chain from [[lindex $chain 0] getName]"
+  return -1
+}
+
+# Move the last flop with a reset in the chain's final clock domain to its
+# end, so that scan_out is known once reset has been applied
+proc end_on_reset_flop {chain} {
+  set i [chain_end_index $chain]
+  if {$i < 0} {
+    error "No flop with a reset near the end of the chain from [[lindex $chain 0] getName]"
+  }
+  set inst [lindex $chain $i]
+  return [linsert [lreplace $chain $i $i] end $inst]
 }
 
 # Return fwd or core for a clock pin, following its net up through buffers,

@@ -80,6 +80,21 @@ set chains {}
 for {set index 0} {$index < $::scan_chain_count} {incr index} {
   set first [expr {$index * $total / $::scan_chain_count}]
   set last [expr {($index + 1) * $total / $::scan_chain_count - 1}]
+  # Swap the nearest later flop that can end a chain into the last place when
+  # the chain's final clock domain has none, as when its tail holds only
+  # datapath registers
+  if {[chain_end_index [lrange $order $first $last]] < 0} {
+    set domain [clock_domain [[lindex $order $last] findITerm CLK]]
+    for {set later [expr {$last + 1}]} {$later < $total} {incr later} {
+      set inst [lindex $order $later]
+      if {[clock_domain [$inst findITerm CLK]] eq $domain && [can_end_chain $inst]} {
+        set order [lreplace $order $later $later [lindex $order $last]]
+        set order [lreplace $order $last $last $inst]
+        puts "Swapped [$inst getName] to the end of chain $index"
+        break
+      }
+    }
+  }
   set chain [lrange $order $first $last]
 
   # End the chain on a flop with a reset, and never on a synchronizer's first stage

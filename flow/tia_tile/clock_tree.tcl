@@ -308,6 +308,7 @@ proc sharpen {} {
   }
   puts "Added $sharpened buffers beside sinks with slow clock edges"
   refresh
+  return $sharpened
 }
 sharpen
 
@@ -369,6 +370,45 @@ foreach inst [$block getInsts] {
 }
 balance $cfg_sinks "cfg_clk"
 
+# Take out each balance buffer that drives sharpening buffers alone, within
+# the fanout limit of the net in front of it, and feed those from that net, so
+# that the sharpening buffer stands in for the balance buffer's delay
+proc merge_sharpened {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [lmap inst [$block getInsts] {expr {[string match core_clock_balance* [$inst getName]] ? $inst : [continue]}}] {
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads] || [lsearch -not -glob [lmap iterm $loads {[$iterm getInst] getName}] clock_sharpen*] >= 0} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set input_loads [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$input_loads - 1 + [llength $loads] > $::env(TILE_CLOCK_MAX_FANOUT)} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr merged
+  }
+  puts "Merged $merged balance buffers into the sharpening buffers behind them"
+  refresh
+}
+
+# Sharpen again behind the balance buffers before the tap is delayed, since
+# each sharpening buffer makes its sinks about 0.2 ns later. Added after the
+# delay, as in T14, they took a spare flop and the register port's answer past
+# the partitions' latest registers. Where one stands behind a balance buffer it
+# takes that buffer's place, which saved about 700 balance buffers at CTS.
+for {set pass 0} {$pass < 3 && [sharpen]} {incr pass} {
+  merge_sharpened
+  balance $sinks "Top core"
+}
+
 # Delay the top's tap until its sinks sit in the middle of the partitions'
 # register latency, as seen from the partition pins
 set latency [partition_latency $::env(CHANNEL_VIEWS)/tia_channel_slow.lib]
@@ -376,8 +416,14 @@ set partition_pins [lmap index {0 1 2 3} {[$block findInst u_channel$index] find
 set partition_arrivals [lmap iterm $partition_pins {late_arrival $iterm}]
 set pin_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / 4.0}]
 set target [expr {$pin_mean + ([lindex $latency 0] + [lindex $latency 1]) / 2.0 + $::env(TILE_CLOCK_TARGET_OFFSET)}]
-puts [format "Partition pins arrive at %s ns, registers inside %.3f to %.3f ns later, top target %.3f ns" \
-  [join [lmap time $partition_arrivals {format %.3f $time}] ", "] {*}$latency $target]
+
+# Keep the top's latest sink at or before the partitions' latest register,
+# which bounds the target's offset. Past it, the top's own sinks set the
+# tile's skew, as a spare flop and the register port did in T14 (0.2 ns after
+# the partitions).
+set ceiling [expr {[tcl::mathfunc::max {*}$partition_arrivals] + [lindex $latency 1]}]
+puts [format "Partition pins arrive at %s ns, registers inside %.3f to %.3f ns later, top target %.3f ns, latest %.3f ns" \
+  [join [lmap time $partition_arrivals {format %.3f $time}] ", "] {*}$latency $target $ceiling]
 
 # Delay with buffers alone, not delay cells, so that the top's sinks follow the
 # partitions' buffer trees from the slow corner to the fast one
@@ -387,7 +433,7 @@ set added 0
 for {set count 0} {$count < 60} {incr count} {
   lassign [arrival_range $sinks] earliest latest
   set middle [expr {($earliest + $latest) / 2.0}]
-  set deficit [expr {$target - $middle}]
+  set deficit [expr {min($target - $middle, $ceiling - $latest)}]
   set cell ""
   dict for {master delay} $expected {
     if {$delay <= $deficit + $::env(TILE_CLOCK_TOLERANCE)} {
@@ -406,11 +452,7 @@ for {set count 0} {$count < 60} {incr count} {
   incr added
 }
 lassign [arrival_range $sinks] earliest latest
-puts [format "Added %d delay cells before the top's tap: top sinks %.3f to %.3f ns, target %.3f ns" $added $earliest $latest $target]
-
-# Sharpen again behind the balance buffers
-sharpen
-lassign [arrival_range $sinks] earliest latest
+puts [format "Added %d delay cells before the top's tap: top sinks %.3f to %.3f ns, target %.3f ns, latest %.3f ns" $added $earliest $latest $target $ceiling]
 
 # Keep the hand-built clock cells as they are
 foreach inst [$block getInsts] {

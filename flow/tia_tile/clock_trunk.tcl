@@ -57,7 +57,8 @@ set branch_y [expr {$leaf_y + $row_height}]
 set trunk_y [expr {$leaf_y + 2 * $row_height}]
 
 # Move the top's own sinks to a tap of their own in the middle of the logic band,
-# which the tree builder then fans out
+# which the tree builder then fans out. The tap hangs on the port buffer only
+# until the trunk stands.
 set top_y [expr {($trunk_y + [dict get $geometry sram_y]) / 2.0}]
 set top_root [clock_cell $::env(TILE_TRUNK_CELL) core_clock_top_root $root_net $pin_x $top_y]
 set top_net [[$top_root findITerm X] getNet]
@@ -97,6 +98,16 @@ foreach side {west east} pair {{0 1} {2 3}} {
   }
 }
 puts [format "Built the core clock trunk in rows from y %.2f um to partition pins at x %s um" $leaf_y [join [lmap x $pins_x {format %.2f $x}] ", "]]
+
+# Feed the top's tap from the trunk root through a branch cell of its own. Skew
+# is judged with early and late derates, and only the path that a top sink
+# shares with a partition sink is spared them. Split at the port buffer, as in
+# T14, that path was the buffer alone. The branch cell keeps the delay cells
+# that the tap gets after the tree off the root's dont_touch net.
+set top_branch [clock_cell $::env(TILE_TRUNK_CELL) core_clock_top_branch $root_out $center_x [expr {$trunk_y + $row_height}]]
+[$top_root findITerm A] disconnect
+[$top_root findITerm A] connect [[$top_branch findITerm X] getNet]
+puts "Fed [$top_root getName] from [$root getName] through [$top_branch getName]"
 
 # Keep the trunk as built through repair and legalization
 set trunk_cells [get_cells core_clock_trunk*]

@@ -184,7 +184,8 @@ export TILE_CLOCK_BALANCE_ROUNDS = 12
 
 # Aim the top's sinks 0.25 ns later than the partitions' middle, because the
 # routed top tree read that much faster than its placement estimate while the
-# partition pins read slower
+# partition pins read slower. The tree script stops short of it where the top's
+# latest sink would pass the partitions' latest register.
 export TILE_CLOCK_TARGET_OFFSET = 0.25
 
 # Timing repair after the tree, at both corners. Flat timing read the top's
