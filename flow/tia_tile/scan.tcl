@@ -48,6 +48,23 @@ proc has_reset {inst} {
   return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# Tell a flop whose output also drives a kept cell, such as a port buffer. At
+# a chain's end its net reaches the scan_out buffer at the north edge, and the
+# placement's repair cannot buffer a net with a dont_touch load.
+proc drives_kept_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] isDoNotTouch]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Move the last flop with a reset in the chain's final clock domain to its
 # end, so that scan_out is known once reset has been applied
 proc end_on_reset_flop {chain} {
@@ -57,7 +74,7 @@ proc end_on_reset_flop {chain} {
     if {[clock_domain [$inst findITerm CLK]] ne $domain} {
       break
     }
-    if {[has_reset $inst] && ![is_first_stage $inst]} {
+    if {[has_reset $inst] && ![is_first_stage $inst] && ![drives_kept_cell $inst]} {
       return [linsert [lreplace $chain $i $i] end $inst]
     }
   }
