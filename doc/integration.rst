@@ -630,9 +630,11 @@ Core clock figures for balancing
 ``make tia_tile-clocks`` times the flat tile in mode ``func`` at the slow and fast corners and writes
 ``build/flat/tia_tile/clocks_func_slow.rpt`` and ``clocks_func_fast.rpt``. The sinks are the register
 clock pins that ``core_clk`` reaches, without the clock gates, and the ``A_CLK`` and ``B_CLK`` pins of
-the 14 SRAMs. Insertion is the latest arrival at a sink with the 5% late derate. The earliest and latest
-sinks are taken at their nominal arrival, the mean of the early and late arrival with derates. Skew is
-the spread of nominal arrivals, across the tile and within each partition. The arrival at a partition's
+the 14 SRAMs. Insertion is the latest arrival at a sink with the 5% late derate. Skew is taken for every
+pair of sinks as the late arrival of one less the early arrival of the other, with the 5% derates,
+less the difference of late and early arrival at the last clock pin that the two share (common path
+pessimism removed), and the figure is the worst pair, across the tile and within each partition. The
+report names that pair and their common pin. The arrival at a partition's
 clock pin is the latest arrival with derates at the first cells behind that pin. The target judges the
 slow corner against 5.1 ns of insertion, 0.8 ns of skew across the tile, 0.5 ns within a partition and
 2.0 ns to the partition pins. The fast corner is reported for balancing and not judged. The typical
@@ -696,8 +698,9 @@ clock's insertion must stay within 2.7 ns, and the pin-to-flop data delay must s
 ``make tia_tile-lanes`` times the flat tile in mode ``func`` at the slow and fast corners, with the
 routed partition in each of the four instances. The figures are defined as follows.
 
-* Skew is the nominal arrival of the forwarded clock at a capture flop, the mean of its early and late
-  arrival with 5% derates, less the earliest such arrival in the lane.
+* Skew is the worst pair of capture flops of the lane, taken as the late arrival of the forwarded
+  clock at one less the early arrival at the other, with 5% derates, less the difference of late and
+  early arrival at their last common clock pin. A bit's skew column gives its own worst pair.
 * Insertion is the latest arrival with derates, at each capture flop and at the latest sink of the
   whole forwarded-clock tree.
 * The data delay of a bit runs from its tile pin to the D pin of its capture flop, earliest and latest,

@@ -73,9 +73,12 @@ module edge_fifo (
     // Keep the full time of the latest dispatched item, written or not. Items of a pin lie less
     // than 2^22 counts apart, because a pin without records dispatches every half-wrap marker, so a
     // count whose bit 22 falls from 1 to 0 has wrapped.
+    // The increment starts from the registers alone and the item only selects it, since the
+    // marker bits reach the SRAM's data pins behind their hold delay cells.
     wire        is_marker   = item_valid & item_data[31];
     wire        count_fell  = latest_half & ~item_data[30];
-    wire [24:0] next_high   = is_marker ? item_data[24:0] : latest_high + {24'd0, is_record & count_fell};
+    wire [24:0] high_step   = latest_high + 25'd1;
+    wire [24:0] next_high   = is_marker ? item_data[24:0] : (is_record & count_fell) ? high_step : latest_high;
     wire        next_half   = is_marker ? item_data[25] : is_record ? item_data[30] : latest_half;
     wire        latest_clock;
 

@@ -400,3 +400,27 @@ A dash means the stage did not produce that figure.
      - 0 (sign-off DRC)
      - 298,467 cells
      - Release 2.0 record (t14_release_2_0.rst)
+   * - P17
+     - ``tia_channel`` with the marker and histogram repair (``make signoff`` of 7dfa51f in a clean
+       clone)
+     - GDS and views; SIGNOFF FAIL (27 passed, setup missed); utilization 53.24% missed, other own
+       checks passed
+     - −0.314 (sign-off), 7 endpoints
+     - −0.767 (sign-off)
+     - +0.003 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 325,414 cells, 288,800 SRAM
+     - Repair build record (p17_t15_repair_build.rst)
+   * - T15
+     - ``tia_tile`` on P17's views, top tap on the trunk root
+     - GDS after the setup ECO stage (no round needed); sign-off stopped; flat timing missed by the
+       partition's path, other own checks passed (tile skew 0.692 ns with common-path pessimism
+       removed)
+     - +0.389 (flow extraction)
+     - 0
+     - +0.126 (fast, flow extraction)
+     - 0
+     - not run
+     - not read
+     - Repair build record (p17_t15_repair_build.rst)
