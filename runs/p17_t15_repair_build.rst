@@ -1,4 +1,4 @@
-P17 and T15: build of the marker and histogram repair
+P17 to T16: builds of the marker and histogram repair
 =====================================================
 
 P17 and T15 are the partition and the tile of ``make signoff`` of commit 7dfa51f, in a fresh clone with
@@ -50,7 +50,7 @@ data pin. Every other check passed, with hold +0.003 ns, power 16.29 mW (14.11 i
 buffers), 13,013 synthesized cells and the bench's 16 items. The mutant check's only survivor is 108
 (control, ``u_edge_fifo.stream_enable_previous`` never reset).
 
-The fix (commit after 7dfa51f) takes the increment from the registers alone and lets the item only
+The fix (commit b76f600) takes the increment from the registers alone and lets the item only
 select it, so the ripple starts at the clock edge. The partition bench passes on it (16 of 16).
 
 The partition's own checks, on the skew measure with common-path pessimism removed:
@@ -144,8 +144,71 @@ comparisons (``make handoff-compare``, ``make handoff-pins``) passed. The tile's
 stopped after the partition's had failed, so T15 has no sign-off verdict, and the netlist latency run
 was stopped with it.
 
+P18 and T16
+-----------
+
+P18 and T16 are ``make signoff`` of b76f600 in another fresh clone with an empty build folder and an
+empty home folder, at the same thread counts, from 03:00 (partition 1,869 s, tile flow 1,155 s). The
+edge FIFO's path is gone, and two other misses remain::
+
+    FAIL  slack        35 of 36 items passed, 125 s
+          fail setup/func/slow_1p08V_125C: -0.11876 ns (at least 0), u_channel_csr/jitter_config[5]$_DFF_PN0_/Q to u_interval_calc/jitter_offset[23]$_DFF_P_/D; 1 of 4845 endpoints miss, by 0.1188 ns in all
+    FAIL  clocks       11 of 13 items passed, 149 s
+          fail slew/func/typ_1p20V_25C: 225.35 ps (at most 150), u_channel_csr/record_count[16]$_DFF_PN0_/CLK; 4 of 2327 pins over
+    SIGNOFF FAIL tia_channel (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The setup path is the jitter offset's 24-bit subtraction, whose last XNOR (``sg13g2_xnor2_1``, 0.75 ns)
+drives 64 fF to a placement buffer. Neither this path nor the record counter's clock net changed in
+the RTL; both follow from the new placement and tree. Every other check passed: hold +0.059 ns, DRC with
+the kit's extra rules (1,184 s), LVS, IR drop 0.121%, bench 16 of 16, coverage 99.6% of lines and 99.5%
+of branches, 30 of 30 and 19 of 20 mutants (survivor 108, control). The clock balancing's first-round
+target was 2.277 ns and 576 leaf nets were delayed (574 balance buffers), so utilization reads 52.87%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow, own scripts)
+     - Limit
+     - P18
+     - T16
+   * - Partition utilization
+     - 52% within 0.2 points
+     - 52.87% (missed)
+     -
+   * - Core insertion
+     - 5.1 ns (tile)
+     - 2.220 ns
+     - 4.062 ns (1.740 fast)
+   * - Core skew, within a partition
+     - 0.5 ns
+     - 0.456 ns (``g_spare[20]`` against the edge FIFO SRAM's ``A_CLK``)
+     - 0.456 ns in each copy
+   * - Core skew, across the tile
+     - 0.8 ns
+     -
+     - 0.679 ns (``u_channel0/g_spare[20]`` late against ``u_skew_unit/u_fall_hist/clear_index[1]``
+       early, common pin ``core_clock_trunk_root/X``)
+   * - Arrival at the partition pins
+     - 2.0 ns
+     -
+     - 1.813 to 1.848 ns
+   * - Lane skew, insertion, data spread
+     - 0.2, 2.7, 0.4 ns
+     - 0.033, 0.764 (capture), 0.039 ns
+     - 0.033, 1.346, 0.062 ns in every instance
+   * - Flat timing, setup
+     - 0 ns
+     -
+     - −0.119 ns (the partition's path), none in the top (missed)
+
+T16's setup ECO found +0.336 ns and made no round, and its flow extraction reads hold +0.104 ns at
+fast. The tile's floorplan, scan shift (20 chains), four-state, hand-off comparison, abstract pin and
+routed-netlist latency checks passed: 7 and 8 cycles in the four-phase run, the four pins equal in
+every phase set. The tile's sign-off run went on beside the records and had not ended when they were
+written.
+
 Not run
 -------
 
-No sign-off run of the fix, no rebuild of the partition's clock balancing, no tile sign-off, no
-latency run with SDF, no release run.
+No partition setup ECO, no rebuild of the partition's clock balancing, no tile sign-off verdict, no
+latency run on the RTL or with SDF, no release run, no layout picture of T16.

@@ -424,3 +424,26 @@ A dash means the stage did not produce that figure.
      - not run
      - not read
      - Repair build record (p17_t15_repair_build.rst)
+   * - P18
+     - ``tia_channel`` with the edge FIFO's increment from its registers (``make signoff`` of b76f600
+       in a clean clone)
+     - GDS and views; SIGNOFF FAIL (26 passed, setup and clock slew missed); utilization 52.87%
+       missed, other own checks passed
+     - −0.119 (sign-off), 1 endpoint
+     - −0.119 (sign-off)
+     - +0.059 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 321,120 cells, 288,800 SRAM
+     - Repair build record (p17_t15_repair_build.rst)
+   * - T16
+     - ``tia_tile`` on P18's views
+     - GDS after the setup ECO stage (no round needed); flat timing missed by the partition's path,
+       other own checks passed (tile skew 0.679 ns with common-path pessimism removed)
+     - +0.336 (flow extraction; the ECO stage read the same on sign-off's)
+     - 0
+     - +0.104 (fast, flow extraction)
+     - 0
+     - not read
+     - not read
+     - Repair build record (p17_t15_repair_build.rst)

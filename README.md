@@ -20,8 +20,18 @@ set of base layers for both levels with the function of revision 1: the revision
 into `rtl/`, each level carries spare cell groups and spare flops for later metal-only fixes (21
 groups in the partition, 31 in the top), and `ID.REVISION` reads 0x02 from tie cells that a metal
 change can swap. The outlines grow for the spare cells (partition 897.12 by 1,338.12 um, tile
-3,669.12 by 1,701.00 um) and every pin keeps its edge and order. Later commits change documents and
-run records only.
+3,669.12 by 1,701.00 um) and every pin keeps its edge and order.
+
+**The design on `main` is not signed off.** After release 2.0 the RTL was repaired where a receiver got
+wrong 48-bit edge times or the register port hung: start and restart full markers now go out after
+the records of earlier words and before those of their own word, the marker owed after a drop or when
+`STREAM_EN` returns carries the time of the pin's latest dispatched item, and a histogram register
+operation takes a hit's slot instead of waiting for a cycle without hits. Core and lane skew are now
+judged with early and late derates and common-path pessimism removed, which release 2.0's tile misses
+(0.920 ns across the tile at the tree stage against 0.8), and the tile's tree was changed to meet it.
+The layouts of the repaired design (P18, T16, `make signoff` of b76f600) miss the partition's setup
+by 0.119 ns, its clock slew and its utilization, so the tile is not signed off either. The table below
+gives their figures, and `signoff/pending` lists each miss.
 
 ## Releases
 
@@ -50,55 +60,47 @@ and "Integration notes" gives their figures.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` in a clean clone of commit 1e87a3a with an empty
-build folder (partition P16, tile T14, `runs/runs.rst`), or from the latency targets run on that
-build afterwards. "bench" rows come from the sign-off command's bench check in that run. Sign-off
-figures come from the sign-off command on its own extraction. Rows marked "own script" come from the
-project's checks, which read the flow's extraction at sign-off's corner scales. Limits are the
-specification's.
+Every figure below comes from the `make signoff` of commit b76f600 in a clean clone with an empty
+build folder (partition P18, tile T16, `runs/p17_t15_repair_build.rst`). "bench" rows come from the
+sign-off command's bench check in that run. Sign-off figures come from the sign-off command on its own
+extraction. Rows marked "own script" come from the project's checks, which read the flow's extraction
+at sign-off's corner scales. Limits are the specification's. Release 2.0's figures are in its record
+(`runs/t14_release_2_0.rst`).
 
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 29 passed | met | P16 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock N/A in the clean clone); release run SIGNOFF PASS, 30 passed | met | T14 |
-| Partition setup, slow corner, both modes | 0 ns | +0.246 ns (shift +18.18 ns) | met | P16 |
-| Partition hold, fast corner, both modes | 0 ns | +0.058 ns | met | P16 |
-| Partition slew, capacitance, fanout | Liberty | no pin over; worst slew 0.521 ns against 0.595 at an SRAM data input | met | P16 |
-| Partition clock slew | 150 ps | 101.0 ps at typical | met | P16 |
-| Tile setup, slow corner, both modes | 0 ns | +0.475 ns with no ECO round needed (shift +18.26 ns) | met | T14 |
-| Tile hold, fast corner, both modes | 0 ns | +0.102 ns | met | T14 |
-| Tile slew, capacitance, fanout | Liberty | no pin over at any corner; worst slew 0.217 ns against 0.595, worst capacitance 35.7 fF against 64 | met | T14 |
-| Tile clock slew | 150 ps | 74.7 ps at typical | met | T14 |
-| DRC and LVS | clean, no waiver | clean at both levels, the kit's extra rules included (tile DRC 10,930 s, partition 2,106 s) | met | P16, T14 |
-| Antennas | kit's rule | sign-off's check passed at both levels | met | P16, T14 |
-| Static IR drop | 3% a rail, shared 2.0% partition and 1.0% tile | 0.110% partition, 0.139% tile | met | P16, T14 |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,200,454 um2 (897.12 by 1,338.12 um) | met | P16 |
-| Tile die area | at most 6,305,800 um2 | 6,241,173 um2 (3,669.12 by 1,701.00 um) | met | T14 |
-| Partition outline | about 2:3 | core aspect 1.5000 (own script) | met | P16 |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.00% after routing, spare cells included (own script) | met | P16 |
-| Spare cells | plan (Base-layer revision 2) | 21 groups of 15 cells and a flop pair in each partition (318 cells, 4,059 um2); 31 groups, a flop pair and 16 revision ties in the top; farthest logic cell 161.4 um (partition) and 146.1 um (top) from a group (own script) | met | P16, T14 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T14 |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.016 ns slow, 0.007 ns fast (own script) | met | T14 |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.358 ns slow, 0.582 ns fast (own script) | met | T14 |
-| Lane data spread, all four instances | 0.4 ns | 0.080 ns slow, 0.028 ns fast (own script) | met | T14 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.127 ns slow, 1.721 ns fast (own script) | met | T14 |
-| Core skew across the tile | 0.8 ns | 0.563 ns slow (own script) | met | T14 |
-| Core skew inside a partition | 0.5 ns | 0.299 ns slow, 0.159 ns fast in each placed copy (own script) | met | T14 |
-| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T14 |
-| Scan shift through every chain | pass | 4 partition chains of 573, 574, 574 and 574 flops, 20 tile chains, top chains of 504, 505, 504 and 505 (own script) | met | P16, T14 |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P16, T14 |
-| Hand-off views against the layout | 20 ps (own tolerance) | within 3.1 ps at every corner, abstract as the layout (own script) | met | T14 |
-| Abstract pins against release 1.1 | same edge and order | every pin of both abstracts kept its edge and order; partition pins moved up to 8.48 um, tile pins up to 20.64 um (own script) | met | P16, T14 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast, every cell as release 1.0's | met | bench, T14 |
-| Latency spread across pins | 0 cycles | 0 in every phase set and run | met | bench, T14 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack and clocks failed | missed | P18 |
+| Sign-off, tile | SIGNOFF PASS | not reached (the tile's run reads the partition's verdict) | missed | T16 |
+| Partition setup, slow corner, both modes | 0 ns | −0.119 ns at one endpoint (`u_interval_calc/jitter_offset[23]`) | missed | P18 |
+| Partition hold, fast corner, both modes | 0 ns | +0.059 ns | met | P18 |
+| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P18 |
+| Partition clock slew | 150 ps | 225 ps at typical at four pins of the record counter | missed | P18 |
+| Tile setup and hold, top only | 0 ns | +0.336 ns at slow, +0.104 ns hold at fast (own script, flow extraction) | met, estimate | T16 |
+| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,184 s) | met | P18 |
+| Antennas, partition | kit's rule | sign-off's check passed | met | P18 |
+| Static IR drop, partition | 2.0% of the 3% | 0.121% | met | P18 |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,200,454 um2 (897.12 by 1,338.12 um) | met | P18 |
+| Tile die area | at most 6,305,800 um2 | 6,241,173 um2 (3,669.12 by 1,701.00 um) | met | T16 |
+| Partition outline | about 2:3 | core aspect 1.5000 (own script) | met | P18 |
+| Partition utilization | 52% (own check: within 0.2 points) | 52.87% after routing (own script) | missed | P18 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T16 |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.033 ns slow (own script, common-path pessimism removed) | met | T16 |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.346 ns slow (own script) | met | T16 |
+| Lane data spread, all four instances | 0.4 ns | 0.062 ns slow (own script) | met | T16 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.062 ns slow, 1.740 ns fast (own script) | met | T16 |
+| Core skew across the tile | 0.8 ns | 0.679 ns slow, late less early with common-path pessimism removed (own script) | met | T16 |
+| Core skew inside a partition | 0.5 ns | 0.456 ns slow in each placed copy (own script, same measure) | met | T16 |
+| Flat timing across the hierarchy, both modes | 0 ns | −0.119 ns at slow, the partition's path; none in the top (own script) | missed | T16 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P18, T16 |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P18, T16 |
+| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T16 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T16 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench and routed netlist) | met | bench, T16 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.4% partition, 99.2% and 99.0% tile | met | P16, T14 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 partition; 28 of 30 (one more proved equivalent) and 19 of 20 tile | met | P16, T14 |
-| Placed cells (estimate about 78,000) | informative | 89,837: 18,655 in each of four partitions and 15,217 in the top, antenna diodes and spare cells included, fill aside (sign-off's placement figures) | informative, 15% above the estimate | P16, T14 |
-| Partition cells (estimate 16,000) | informative | 12,354 logic cells, 18,655 placed | informative | P16 |
-| Tile own cells (estimate 14,000) | informative | 5,668 logic cells, 15,217 placed | informative | T14 |
-| Power on the sustained workload, typical corner | informative | 14.11 mW a partition, 74.01 mW for the tile (typical Liberty only) | informative, estimate | P16, T14 |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition | met | P18 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition | met | P18 |
+| Power on the sustained workload, typical corner | informative | 15.42 mW a partition (14.11 in release 2.0, the clock buffers; typical Liberty only) | informative, estimate | P18 |
 
 ## Revision 2
 
@@ -127,14 +129,37 @@ Each release rebuilds from its own commit in a clean clone with an empty build f
     git clone REPOSITORY tia && cd tia && git checkout 1e87a3a && make signoff    # release 2.0
 
 Release 1.1's `make signoff` builds release 1.0's tile first, since its revision 1 ECO starts from
-that routed database. Commits from 2.0 on build neither 1.0 nor 1.1.
+that routed database. Commits from 2.0 on build neither 1.0 nor 1.1. The revision 1 ECO's RTL and
+bench patches, its ECO script, flow targets, design file and sign-off configuration are kept in
+`eco/rev1/`, outside the build and CI. They run where they sit at their own paths, at commit e5f288a
+(release 1.1, ae2a75b, ran the same script and RTL patch with an earlier bench patch).
 
 ## Known weaknesses
 
-Release 1.1's weaknesses are listed in its commit's README. These stand at release 2.0:
+On `main`, from P18 and T16 unless another run is named:
 
-- The partition's sign-off setup slack fell from +0.439 ns (P13) to +0.246 ns (P15 and P16), on the same path
-  (`rec_ready` to the edge FIFO's output clock gates) through a weaker placement buffer.
+- The partition misses setup by 0.119 ns on one endpoint, the clock slew limit at four pins of the
+  record counter (225 ps at typical), and its utilization target (52.87%). The repaired RTL synthesizes
+  to release 2.0's area, but the partition's clock balancing now aims at a latest sink about 0.2 ns
+  later and adds about 470 more balance buffers. The die is already at its goal's maximum for a 2:3
+  core. The partition has no setup ECO stage on its routed database, as the tile has.
+- The tile has no sign-off verdict on the repaired design, and no latency run with SDF, hand-off
+  comparison of the latency tables or release run was made on it.
+- Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
+  a histogram operation that follows another waits, with the register port, until a cycle brings no
+  hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
+  cycle.
+- A restart on a pin that had a record in the cycle before its word costs that pin one cycle of
+  latency until it has a cycle without a record, and a restart while an earlier start marker waits
+  drops the records behind that marker (counted in `QUEUE_DROPS`).
+- An update of two on a bin at 0xFFFF_FFFE cannot be reached from the ports, so its saturation has no
+  test.
+- The tile's core skew at the tree stage read 0.581 ns on placement estimates and 1.125 ns on a global
+  route estimate of the same tree. T16's routed figure (0.679 ns) is the judge, with 0.12 ns to spare.
+- The partition's sign-off hold slack is +0.059 ns (P17 read +0.003 ns).
+
+These stand as at release 2.0:
+
 - The spare flops are not dont_touch while the tree builder connects them and while global routing's
   repairs run (in the top also through placement), because the tools refuse to buffer a net that a
   dont_touch pin loads. A sizing in those windows is found by the floorplan checks, not prevented. In
@@ -143,20 +168,19 @@ Release 1.1's weaknesses are listed in its commit's README. These stand at relea
 - The four south strip groups bring ten signal nets and four clock lines 1.3 mm across the
   partitions, with repeaters in the south strip that serve only the spares (32 cells, up to 332 um
   from a group, left out of the distance check).
-- The latest core clock sinks of the tile are spare flops (`g_spare[15]` at 3.931 ns nominal at
-  slow in T14), so the spare groups set part of the tile's 0.563 ns skew.
-- Mutant survivors of release 2.0's runs are named in `runs/t14_release_2_0.rst`, those of the extra
-  draws in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by
-  `word_active` stuck at 1, a survivor of the partition's seed 3 draw, differs from the design only if
-  `read_release` falls without a core reset, which the specification excludes (an analysis by
-  reading, no test). Whether the command proves record queue slot 12's wrap compare equivalent still
-  varies between runs.
+- Spare flops are among the tile's latest core clock sinks (`g_spare[28]` at 4.062 ns late in T16).
+- Mutant survivors: partition 108 (control, a never-reset flop); tile 10 and 104 (never-reset flops)
+  and 98 (control, a clock-gate enable stuck at 1, equal in function), from the bench checks on
+  1741526. Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
+  in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by `word_active` stuck at 1 differs from the
+  design only if `read_release` falls without a core reset, which the specification excludes (an
+  analysis by reading, no test).
 - One review finding of revision 1 has no test of its own (DR-16, a statement of the specification).
   RV2-5 (antenna repair of a metal-only change) is covered only when such a change is made.
 - The sign-off command's DRC did not check density (its note), and its release runs leave out the
   kit's extra rules above 10,000 cells. In a clean clone it finds no locked limits (lock N/A).
-- The own checks time the slow and fast corners only. Each release layout was built once, so the
-  run-to-run spread of the tile's figures is not known.
+- The own checks time the slow and fast corners only. Each layout was built once, so the run-to-run
+  spread of the figures is not known.
 
 ## Using the repository
 
@@ -195,6 +219,7 @@ Builds go to `build/`. The test command is `make test`.
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Flow settings and Tcl hooks for each level, the partition views and the hand-off views |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `eco/` | The revision 1 ECO, kept outside the build (Rebuilding releases) |
 | `designs/` | Design descriptions for the sign-off command |
 | `scripts/` | Project checks and helpers |
 | `doc/` | Specification (`plan.rst`, `interface.rst`), integration notes and the design review |
