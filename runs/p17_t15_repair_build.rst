@@ -158,7 +158,10 @@ edge FIFO's path is gone, and two other misses remain::
     SIGNOFF FAIL tia_channel (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The setup path is the jitter offset's 24-bit subtraction, whose last XNOR (``sg13g2_xnor2_1``, 0.75 ns)
-drives 64 fF to a placement buffer. Neither this path nor the record counter's clock net changed in
+drives 64 fF to a placement buffer. The slow clock edges are at four flops of the record counter, behind
+two balance buffers in series: the balancing's second round took the first round's buffer output for a
+new leaf net and put a ``sg13g2_buf_4`` at the centroid of four sinks far apart, which drives 192 fF
+(225 ps at typical). Neither this path nor the record counter's clock net changed in
 the RTL; both follow from the new placement and tree. Every other check passed: hold +0.059 ns, DRC with
 the kit's extra rules (1,184 s), LVS, IR drop 0.121%, bench 16 of 16, coverage 99.6% of lines and 99.5%
 of branches, 30 of 30 and 19 of 20 mutants (survivor 108, control). The clock balancing's first-round
