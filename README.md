@@ -118,7 +118,10 @@ The RTL was frozen at commit 2795c55 for releases 1.0 and 1.1, whose revision 1 
 by a patch. Revision 2 changes `rtl/` for three reasons: the signed-off revision 1 change is folded in
 (commit e577a7a, whose `rtl/` equals release 1.1's patched copy file for file), the spare groups and
 spare flop pairs are added, and `ID.REVISION` comes from tie cells. "Cascara-TIA tile" (Base-layer
-revision 2) derives the spare groups and the new outline.
+revision 2) derives the spare groups and the new outline. After release 2.0, `rtl/` changes again for
+the repair of the full markers and of histogram register access (commit 1741526, and b76f600 for the
+edge FIFO's timing), on the specification's changed sections ("Interface", Edge records and full
+markers, Edge stream, Histogram access), which the design review's RV3 rows cover.
 
 ## Rebuilding releases
 
