@@ -207,8 +207,12 @@ target was 2.277 ns and 576 leaf nets were delayed (574 balance buffers), so uti
 T16's setup ECO found +0.336 ns and made no round, and its flow extraction reads hold +0.104 ns at
 fast. The tile's floorplan, scan shift (20 chains), four-state, hand-off comparison, abstract pin and
 routed-netlist latency checks passed: 7 and 8 cycles in the four-phase run, the four pins equal in
-every phase set. The tile's sign-off run went on beside the records and had not ended when they were
-written.
+every phase set. The tile's sign-off run (``-j 12``) had passed 27 checks when the records were
+written, slack on the partition's timing views, LVS with the partition as a black box, IR drop, bench
+(20 of 20), coverage and mutants among them, and its DRC was still running. Its mutant check names
+survivor 31, ``position >= SLOTS`` stuck at 0 in slot 12 of ``u_channel3``'s record queue, which is
+equal in function: a position of 16 or more wraps to 0 to 2, never to 12. Its levels check reads the
+partition's failed verdict, so the run cannot end in a pass.
 
 Not run
 -------

@@ -70,7 +70,7 @@ at sign-off's corner scales. Limits are the specification's. Release 2.0's figur
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack and clocks failed | missed | P18 |
-| Sign-off, tile | SIGNOFF PASS | not reached (the tile's run reads the partition's verdict) | missed | T16 |
+| Sign-off, tile | SIGNOFF PASS | no verdict: the run passed 27 checks (slack on the partition's views, LVS, IR, bench, coverage, mutants among them) and its DRC was still running when the records were written; its levels check reads the partition's failed verdict | missed | T16 |
 | Partition setup, slow corner, both modes | 0 ns | −0.119 ns at one endpoint (`u_interval_calc/jitter_offset[23]`) | missed | P18 |
 | Partition hold, fast corner, both modes | 0 ns | +0.059 ns | met | P18 |
 | Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P18 |
@@ -172,9 +172,10 @@ These stand as at release 2.0:
   partitions, with repeaters in the south strip that serve only the spares (32 cells, up to 332 um
   from a group, left out of the distance check).
 - Spare flops are among the tile's latest core clock sinks (`g_spare[28]` at 4.062 ns late in T16).
-- Mutant survivors: partition 108 (control, a never-reset flop); tile 10 and 104 (never-reset flops)
-  and 98 (control, a clock-gate enable stuck at 1, equal in function), from the bench checks on
-  1741526. Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
+- Mutant survivors: partition 108 (control, a never-reset flop) in P18; tile 10 and 104 (never-reset
+  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's sign-off run,
+  31 (record queue slot 12's wrap compare stuck at 0, equal in function because a wrapped position is
+  at most 2, an analysis by reading). Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
   in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by `word_active` stuck at 1 differs from the
   design only if `read_release` falls without a core reset, which the specification excludes (an
   analysis by reading, no test).
