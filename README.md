@@ -28,7 +28,7 @@ the records of earlier words and before those of their own word, the marker owed
 `STREAM_EN` returns carries the time of the pin's latest dispatched item, and a histogram register
 operation takes a hit's slot instead of waiting for a cycle without hits. Core and lane skew are now
 judged with early and late derates and common-path pessimism removed, which release 2.0's tile misses
-(0.920 ns across the tile at the tree stage against 0.8), and the tile's tree was changed to meet it.
+(0.920 ns across the tile at the tree stage, an estimate on placement wires, against 0.8), and the tile's tree was changed to meet it.
 The layouts of the repaired design (P18, T16, `make signoff` of b76f600) miss the partition's setup
 by 0.119 ns, its clock slew and its utilization, so the tile is not signed off either. The table below
 gives their figures, and `signoff/pending` lists each miss.
