@@ -358,6 +358,34 @@ for {set round 0} {$round < 4} {incr round} {
   set inserted {}
 }
 
+# Size up a balance buffer whose edge at a sink passes the sharpening limit. A
+# second round's buffer can sit behind a first round's in front of sinks far
+# apart, where a buf_4 drove 192 fF with 225 ps at the typical corner.
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clock_balance* [$inst getName]]} {
+    continue
+  }
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$slew > $::env(CLOCK_SHARPEN_SLEW)} {
+    if {!$resized} {
+      begin_edits
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_BALANCE_STRONG_CELL)]
+    incr resized
+  }
+}
+puts "Sized up $resized balance buffers with slow edges at their sinks"
+if {$resized} {
+  route_and_time
+}
+
 # Read the constraints again now that the tree is final, so that the port
 # budgets count from the mean clock arrival
 set ::clock_tree_built 1

@@ -104,9 +104,13 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Keep the interval calculation south of the strips, then stitch the scan
-# chains by location once the cells are placed
-export MAIN_REGION_MODULES ?= u_interval_calc/*
+# Keep the interval calculation and its configuration registers south of the
+# strips, then stitch the scan chains by location once the cells are placed.
+# Left in the histogram channel, the jitter configuration reached the
+# interval calculation round the strips, and P18 missed setup by 0.119 ns on
+# the jitter offset's subtraction.
+export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
+	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
 export MAIN_REGION_RETURN_ROWS = 24
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
@@ -150,6 +154,7 @@ export CLOCK_SHARPEN_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_BAND = 0.2
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_OVERSHOOT = 0.03
+export CLOCK_BALANCE_STRONG_CELL = sg13g2_buf_8
 
 # Match the lane bits' delay when hold at the capture register has less than this margin
 export LANE_HOLD_MARGIN = 0.1
@@ -166,8 +171,9 @@ export SPARE_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.08
 
 # Keep setup margin, since sign-off's slow extraction reads long nets with
-# about a fifth more capacitance than the flow's
-export SETUP_SLACK_MARGIN ?= 0.2
+# about a fifth more capacitance than the flow's. P18's worst path lost
+# 0.176 ns between the estimate after global routing and sign-off.
+export SETUP_SLACK_MARGIN ?= 0.3
 export SRAM_HOLD_MARGIN = 0.1
 
 # Global routing, with more vertical tracks for the side columns beside the SRAM strips
