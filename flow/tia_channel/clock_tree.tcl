@@ -249,17 +249,124 @@ proc late_arrival {iterm} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Balance the core tree. The sinks on each leaf net whose latest one arrives
-# more than the band ahead of the partition's latest sink get a buffer in
-# front of them. The target stays that of the first round, so that a sink that
-# a buffer takes past it cannot pull the others after it. Spare flops sit at
+# Balance the core tree against the latest functional sink. Spare flops sit at
 # the far ends of the regions and carry no functional path, so they set no
 # target; they still count in the partition's skew.
 set spare_sinks {}
 dict for {index cells} [spare_groups $block] {
   dict set spare_sinks [dict get $cells u_flop] 1
 }
-set target ""
+
+# Return the latest arrival at the core sinks below a clock buffer or gate
+proc subtree_latest {inst} {
+  if {[dict exists $::subtree_latest $inst]} {
+    return [dict get $::subtree_latest $inst]
+  }
+  set latest 0.0
+  foreach iterm [tree_loads $inst] {
+    set load [$iterm getInst]
+    if {[tree_node $load]} {
+      set time [subtree_latest $load]
+    } elseif {[is_scan_flop $load] || [[$load getMaster] isBlock]} {
+      set time [late_arrival $iterm]
+    } else {
+      continue
+    }
+    set latest [expr {max($latest, $time)}]
+  }
+  dict set ::subtree_latest $inst $latest
+  return $latest
+}
+
+proc tree_node {inst} {
+  return [expr {[regexp {^sg13g2_(buf_|slgcp_1)} [[$inst getMaster] getName]] \
+    && ![regexp {^(core_clk_input_buffer|test_clock_buffer|fwd_capture_)} [$inst getName]]}]
+}
+
+proc tree_input {inst} {
+  return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+}
+
+proc tree_loads {inst} {
+  set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+# Delay whole subtrees that arrive early, from the root down. A buffer in front
+# of a node whose every sink is more than the band ahead of the target delays
+# all of them at once, where the leaf nets below it would each take one. In
+# P18, balanced by leaf nets alone, the histogram channel's late registers set
+# the target 0.2 ns above the rest, and 574 balance buffers took utilization
+# to 52.87%. A trial on the same floorplan delayed 21 subtrees with 44 buffers.
+set functional {}
+foreach inst [$block getInsts] {
+  if {[dict exists $spare_sinks $inst]} {
+    continue
+  }
+  if {[is_scan_flop $inst]} {
+    set pins [list [$inst findITerm CLK]]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+  } else {
+    continue
+  }
+  foreach iterm $pins {
+    if {[clock_domain $iterm] eq "core"} {
+      lappend functional [late_arrival $iterm]
+    }
+  }
+}
+set target [tcl::mathfunc::max {*}$functional]
+set roots [lmap iterm [tree_loads $input_buffer] {
+  expr {[tree_node [$iterm getInst]] && [clock_domain $iterm] eq "core" ? [$iterm getInst] : [continue]}
+}]
+set subtree_buffers 0
+for {set round 0} {$round < $::env(CLOCK_SUBTREE_ROUNDS)} {incr round} {
+  set ::subtree_latest {}
+  set early {}
+  set queue $roots
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set latest [subtree_latest $inst]
+    if {$latest > 0.0 && $latest < $target - $::env(CLOCK_BALANCE_BAND)} {
+      lappend early [list $inst $latest]
+      continue
+    }
+    foreach iterm [tree_loads $inst] {
+      if {[tree_node [$iterm getInst]]} {
+        lappend queue [$iterm getInst]
+      }
+    }
+  }
+  puts [format "Subtree round %d: %d early subtrees below the target %.3f ns" $round [llength $early] $target]
+  if {![llength $early]} {
+    break
+  }
+  begin_edits
+  foreach entry $early {
+    lassign $entry inst latest
+    set gap [expr {$target - $::env(CLOCK_BALANCE_BAND) / 2.0 - $latest}]
+    set steps [expr {max(1, min($::env(CLOCK_SUBTREE_MAX_STEPS), round($gap / $::env(CLOCK_SUBTREE_STEP))))}]
+    set pin [tree_input $inst]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_subtree
+      incr subtree_buffers
+    }
+  }
+  route_and_time
+}
+puts "Delayed early subtrees with $subtree_buffers buffers"
+
+# Delay the sinks on each leaf net whose latest one still arrives more than
+# the band ahead of the target. The target stays fixed, so that a sink that a
+# buffer takes past it cannot pull the others after it.
 set inserted {}
 set settled {}
 for {set round 0} {$round < 4} {incr round} {
@@ -292,9 +399,6 @@ for {set round 0} {$round < 4} {incr round} {
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   puts [format "Core clock arrivals %.3f to %.3f ns at the slow corner, %.3f ns at the latest functional sink" \
     $earliest $latest [tcl::mathfunc::max {*}$functional]]
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}$functional]
-  }
   set delayed 0
   begin_edits
   dict for {net time} $arrivals {

@@ -150,11 +150,16 @@ export CLOCK_SHARPEN_SLEW = 0.14
 export CLOCK_SHARPEN_REACH = 60
 export CLOCK_SHARPEN_CELL = sg13g2_buf_4
 
-# Delay early core leaves until every sink lies within 0.2 ns of the latest
+# Delay early core subtrees, then early leaves, until every sink lies within
+# 0.2 ns of the latest. A subtree takes a chain of up to three buffers, one for
+# each 0.1 ns that it lies ahead of the middle of the band.
 export CLOCK_BALANCE_BAND = 0.2
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_OVERSHOOT = 0.03
 export CLOCK_BALANCE_STRONG_CELL = sg13g2_buf_8
+export CLOCK_SUBTREE_ROUNDS = 4
+export CLOCK_SUBTREE_STEP = 0.1
+export CLOCK_SUBTREE_MAX_STEPS = 3
 
 # Match the lane bits' delay when hold at the capture register has less than this margin
 export LANE_HOLD_MARGIN = 0.1
