@@ -104,13 +104,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Keep the interval calculation and its configuration registers south of the
-# strips, then stitch the scan chains by location once the cells are placed.
-# Left in the histogram channel, the jitter configuration reached the
-# interval calculation round the strips, and P18 missed setup by 0.119 ns on
-# the jitter offset's subtraction.
-export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
-	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
+# Keep the interval calculation south of the strips, then stitch the scan
+# chains by location once the cells are placed
+export MAIN_REGION_MODULES ?= u_interval_calc/*
 export MAIN_REGION_RETURN_ROWS = 24
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
@@ -176,9 +172,8 @@ export SPARE_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.08
 
 # Keep setup margin, since sign-off's slow extraction reads long nets with
-# about a fifth more capacitance than the flow's. P18's worst path lost
-# 0.176 ns between the estimate after global routing and sign-off.
-export SETUP_SLACK_MARGIN ?= 0.3
+# about a fifth more capacitance than the flow's
+export SETUP_SLACK_MARGIN ?= 0.2
 export SRAM_HOLD_MARGIN = 0.1
 
 # Global routing, with more vertical tracks for the side columns beside the SRAM strips
@@ -195,6 +190,13 @@ export ROUTE_SLEW_MARGIN = 30
 # figures) cost 29 buffers and 5 hold buffers more and 0.07 points, enough to take
 # the partition past 52.2% (P9 52.26% at 50, trial P9a 52.19% at 43).
 export ROUTE_CAP_MARGIN = 43
+
+# Setup ECO at the end of detailed routing, on the flow's own extraction at
+# sign-off's scales, by resizing only
+export POST_DETAIL_ROUTE_TCL = $(CHANNEL_FLOW)/route_eco.tcl
+export CHANNEL_ECO_SETUP_MARGIN = 0.1
+export CHANNEL_ECO_SETUP_TARGET = 0.02
+export CHANNEL_ECO_ROUNDS = 3
 
 # Detailed routing and fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
