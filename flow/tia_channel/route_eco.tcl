@@ -6,7 +6,9 @@
 # path 0.18 ns better than its extraction, so the earlier repairs cannot see
 # such a path. This runs inside the detailed routing step, which owns the
 # routes, and the flow's extraction equalled sign-off's slack on P18.
-source [file join [file dirname [info script]] .. platform corner_spef.tcl]
+# Read the corner scales at global level, since the flow sources this hook
+# inside a procedure
+uplevel #0 [list source [file join [file dirname [info script]] .. platform corner_spef.tcl]]
 set ::eco_extract_script [file join [file dirname [info script]] .. tia_tile eco_extract.tcl]
 
 # Extract the routed partition in a session of its own, since
