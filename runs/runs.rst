@@ -447,3 +447,37 @@ A dash means the stage did not produce that figure.
      - not read
      - not read
      - Repair build record (p17_t15_repair_build.rst)
+   * - P19a
+     - ``tia_channel`` trial on P18's floorplan: configuration registers returned south, subtree
+       balancing (scratch build, 4 to 6 threads)
+     - detailed routing; not signed off
+     - −0.251 (flow extraction at sign-off's scale), +0.145 estimated after global routing
+     - not read
+     - +0.052 (fast, flow extraction)
+     - 0
+     - 0 (router)
+     - 314,858 cells, 288,800 SRAM; 52.33%
+     - Closure record (p19_t17_closure_build.rst)
+   * - P19
+     - ``tia_channel`` with subtree balancing and the setup ECO at the end of detailed routing
+       (``make signoff`` of 812ee99 in a clean clone)
+     - GDS and views; SIGNOFF FAIL on the pending rows of P18's fixed misses only (26 passed), then
+       the repeated run on the same build (below); utilization 52.28% missed, other own checks passed
+     - +0.047 (sign-off), after three ECO rounds from −0.069
+     - 0
+     - +0.047 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 314,240 cells, 288,800 SRAM
+     - Closure record (p19_t17_closure_build.rst)
+   * - T17
+     - ``tia_tile`` on P19's views
+     - GDS after the setup ECO stage (no round needed); every own check passed (tile skew 0.675 ns
+       with common-path pessimism removed, flat timing without a violation)
+     - +0.257 (flow extraction; the ECO stage read +0.231 on sign-off's)
+     - 0
+     - +0.125 (fast, flow extraction)
+     - 0
+     - see the record
+     - not read
+     - Closure record (p19_t17_closure_build.rst)

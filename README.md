@@ -10,10 +10,11 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of release 2.0 (run T14): four partitions in a row under the north
-strip, which holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/`
-also has the routed partition (P16), with its three SRAM strips against the north edge and the lane
-group on the south edge.
+The picture shows the routed tile of run T17, the latest build of the repaired design on `main`, which
+is not signed off: four partitions in a row under the north strip, which holds the top's logic, its two
+skew SRAMs and the core clock trunk. `runs/pictures/` also has the routed partition (P19), with its
+three SRAM strips against the north edge and the lane group on the south edge. Release 2.0's pictures
+are those of commit 1e87a3a.
 
 The latest release is 2.0, commit 1e87a3a, signed off at both levels. Release 2.0 is revision 2, a new
 set of base layers for both levels with the function of revision 1: the revision 1 change is folded
@@ -29,9 +30,13 @@ the records of earlier words and before those of their own word, the marker owed
 operation takes a hit's slot instead of waiting for a cycle without hits. Core and lane skew are now
 judged with early and late derates and common-path pessimism removed, which release 2.0's tile misses
 (0.920 ns across the tile at the tree stage, an estimate on placement wires, against 0.8), and the tile's tree was changed to meet it.
-The layouts of the repaired design (P18, T16, `make signoff` of b76f600) miss the partition's setup
-by 0.119 ns, its clock slew and its utilization, so the tile is not signed off either. The table below
-gives their figures, and `signoff/pending` lists each miss.
+The layouts of the repaired design (P19, T17, `make signoff` of 812ee99, record
+`runs/p19_t17_closure_build.rst`) meet every target but one: the partition's utilization reads 52.28%
+against 52% within 0.2 points, because the repaired RTL's placement takes about 2,400 um2 more of repair
+buffers and the die is already near its goal's maximum. The partition's sign-off run gave SIGNOFF PASS when
+it was repeated on the same build, once the pending rows of P18's fixed misses were taken out. The
+tile's sign-off run had passed every check that had ended when these records were written, and was in
+its DRC. The table below gives the figures, and `signoff/pending` lists the miss.
 
 ## Releases
 
@@ -55,13 +60,13 @@ the whole runs ran and passed.
 | `tia_channel` | `signoff run signoff/tia_channel.toml --release -j 5 --out build/signoff/release_tia_channel` | SIGNOFF PASS, 29 checks passed |
 | `tia_tile` | `signoff run signoff/tia_tile.toml --release -j 14 --out build/signoff/release_tia_tile` | SIGNOFF PASS, 30 checks passed |
 
-`signoff/pending` is empty. The hand-off views come from `make` on the same build (`build/handoff/`),
-and "Integration notes" gives their figures.
+At release 2.0 `signoff/pending` was empty. The hand-off views come from `make` on the same build
+(`build/handoff/`), and "Integration notes" gives their figures.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` of commit b76f600 in a clean clone with an empty
-build folder (partition P18, tile T16, `runs/p17_t15_repair_build.rst`). "bench" rows come from the
+Every figure below comes from the `make signoff` of commit 812ee99 in a clean clone with an empty
+build folder (partition P19, tile T17, `runs/p19_t17_closure_build.rst`). "bench" rows come from the
 sign-off command's bench check in that run. Sign-off figures come from the sign-off command on its own
 extraction. Rows marked "own script" come from the project's checks, which read the flow's extraction
 at sign-off's corner scales. Limits are the specification's. Release 2.0's figures are in its record
@@ -69,38 +74,40 @@ at sign-off's corner scales. Limits are the specification's. Release 2.0's figur
 
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack and clocks failed | missed | P18 |
-| Sign-off, tile | SIGNOFF PASS | no verdict: the run passed 27 checks (slack on the partition's views, LVS, IR, bench, coverage, mutants among them) and its DRC was still running when the records were written; its levels check reads the partition's failed verdict | missed | T16 |
-| Partition setup, slow corner, both modes | 0 ns | −0.119 ns at one endpoint (`u_interval_calc/jitter_offset[23]`) | missed | P18 |
-| Partition hold, fast corner, both modes | 0 ns | +0.059 ns | met | P18 |
-| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P18 |
-| Partition clock slew | 150 ps | 225 ps at typical at four pins of the record counter | missed | P18 |
-| Tile setup and hold, top only | 0 ns | +0.336 ns at slow, +0.104 ns hold at fast (own script, flow extraction) | met, estimate | T16 |
-| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,184 s) | met | P18 |
-| Antennas, partition | kit's rule | sign-off's check passed | met | P18 |
-| Static IR drop, partition | 2.0% of the 3% | 0.121% | met | P18 |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,200,454 um2 (897.12 by 1,338.12 um) | met | P18 |
-| Tile die area | at most 6,305,800 um2 | 6,241,173 um2 (3,669.12 by 1,701.00 um) | met | T16 |
-| Partition outline | about 2:3 | core aspect 1.5000 (own script) | met | P18 |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.87% after routing (own script) | missed | P18 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T16 |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.033 ns slow (own script, common-path pessimism removed) | met | T16 |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.346 ns slow (own script) | met | T16 |
-| Lane data spread, all four instances | 0.4 ns | 0.062 ns slow (own script) | met | T16 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.062 ns slow, 1.740 ns fast (own script) | met | T16 |
-| Core skew across the tile | 0.8 ns | 0.679 ns slow, late less early with common-path pessimism removed (own script) | met | T16 |
-| Core skew inside a partition | 0.5 ns | 0.456 ns slow in each placed copy (own script, same measure) | met | T16 |
-| Flat timing across the hierarchy, both modes | 0 ns | −0.119 ns at slow, the partition's path; none in the top (own script) | missed | T16 |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P18, T16 |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P18, T16 |
-| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T16 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T16 |
-| Latency spread across pins | 0 cycles | 0 in every phase set (bench and routed netlist) | met | bench, T16 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in the run repeated on the same build; the first run failed slack and clocks only on the pending rows of P18's fixed misses | met | P19 |
+| Sign-off, tile | SIGNOFF PASS | no verdict yet: every check that had ended passed (slack on the partition's views, LVS, IR, bench 20 of 20, coverage, mutants among them) and its DRC was running when the records were written | open | T17 |
+| Partition setup, slow corner, both modes | 0 ns | +0.047 ns, after the setup ECO at the end of detailed routing | met | P19 |
+| Partition hold, fast corner, both modes | 0 ns | +0.047 ns | met | P19 |
+| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P19 |
+| Partition clock slew | 150 ps | sign-off's clock check passed | met | P19 |
+| Tile setup and hold, top only | 0 ns | +0.257 ns at slow, +0.125 ns hold at fast (own script, flow extraction); sign-off's slack check on the partition's views passed | met | T17 |
+| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,270 s) | met | P19 |
+| DRC and LVS, tile | clean, no waiver | LVS clean; DRC running | open | T17 |
+| Antennas, partition and tile | kit's rule | sign-off's check passed | met | P19, T17 |
+| Static IR drop, partition | 2.0% of the 3% | 0.121% | met | P19 |
+| Static IR drop, tile | 1.0% of the 3% | sign-off's check passed | met | T17 |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,200,454 um2 (897.12 by 1,338.12 um) | met | P19 |
+| Tile die area | at most 6,305,800 um2 | 6,241,173 um2 (3,669.12 by 1,701.00 um) | met | T17 |
+| Partition outline | about 2:3 | core aspect 1.5000 (own script) | met | P19 |
+| Partition utilization | 52% (own check: within 0.2 points) | 52.28% after routing (own script) | missed | P19 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T17 |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.035 ns slow (own script, common-path pessimism removed) | met | T17 |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.350 ns slow (own script) | met | T17 |
+| Lane data spread, all four instances | 0.4 ns | 0.062 ns slow (own script) | met | T17 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.150 ns slow, 1.735 ns fast (own script) | met | T17 |
+| Core skew across the tile | 0.8 ns | 0.675 ns slow, late less early with common-path pessimism removed (own script) | met | T17 |
+| Core skew inside a partition | 0.5 ns | 0.467 ns slow in each placed copy (own script, same measure) | met | T17 |
+| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T17 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P19, T17 |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P19, T17 |
+| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T17 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T17 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench and routed netlist) | met | bench, T17 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition | met | P18 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition | met | P18 |
-| Power on the sustained workload, typical corner | informative | 15.42 mW a partition (14.11 in release 2.0, the clock buffers; typical Liberty only) | informative, estimate | P18 |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition | met | P19 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition | met | P19 |
+| Power on the sustained workload, typical corner | informative | 14.66 mW a partition (14.11 in release 2.0; typical Liberty only) | informative, estimate | P19 |
 
 ## Revision 2
 
@@ -139,15 +146,18 @@ bench patches, its ECO script, flow targets, design file and sign-off configurat
 
 ## Known weaknesses
 
-On `main`, from P18 and T16 unless another run is named:
+On `main`, from P19 and T17 unless another run is named:
 
-- The partition misses setup by 0.119 ns on one endpoint, the clock slew limit at four pins of the
-  record counter (225 ps at typical), and its utilization target (52.87%). The repaired RTL synthesizes
-  to release 2.0's area, but the partition's clock balancing now aims at a latest sink about 0.2 ns
-  later and adds about 470 more balance buffers. The die is already at its goal's maximum for a 2:3
-  core. The partition has no setup ECO stage on its routed database, as the tile has.
-- The tile has no sign-off verdict on the repaired design, and no latency run with SDF, hand-off
-  comparison of the latency tables or release run was made on it.
+- The partition misses its utilization target (52.28% against 52% within 0.2 points). The repaired
+  RTL's placement takes 186 more repair buffers than release 2.0's, and the die is 4,950 um2 below its
+  goal's maximum. The largest 2:3 outline within the goal (898.08 by 1,341.90 um) would give 52.07% on
+  P19's cell area; it has not been built.
+- The partition's setup closes only through the ECO at the end of detailed routing (three rounds, from
+  −0.069 to +0.047 ns). The estimate after global routing reads the jitter offset's path 0.1 to 0.4 ns
+  better than the routed extraction, so the earlier repairs do not see it.
+- The partition's sign-off verdict comes from a second run on the same build, after the pending rows of
+  P18's fixed misses were taken out. The tile's sign-off run had no verdict when these records were
+  written, and no latency run with SDF or release run was made on the repaired design.
 - Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
   a histogram operation that follows another waits, with the register port, until a cycle brings no
   hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
@@ -158,8 +168,9 @@ On `main`, from P18 and T16 unless another run is named:
 - An update of two on a bin at 0xFFFF_FFFE cannot be reached from the ports, so its saturation has no
   test.
 - The tile's core skew at the tree stage read 0.581 ns on placement estimates and 1.125 ns on a global
-  route estimate of the same tree. T16's routed figure (0.679 ns) is the judge, with 0.12 ns to spare.
-- The partition's sign-off hold slack is +0.059 ns (P17 read +0.003 ns).
+  route estimate of the same tree in T16. The routed figure (0.675 ns in T17) is the judge, with
+  0.12 ns to spare. The partition's skew (0.467 ns) has 0.033 ns to spare.
+- The partition's sign-off hold slack is +0.047 ns (P18 +0.059 ns, P17 +0.003 ns).
 
 These stand as at release 2.0:
 
@@ -171,9 +182,9 @@ These stand as at release 2.0:
 - The four south strip groups bring ten signal nets and four clock lines 1.3 mm across the
   partitions, with repeaters in the south strip that serve only the spares (32 cells, up to 332 um
   from a group, left out of the distance check).
-- Spare flops are among the tile's latest core clock sinks (`g_spare[28]` at 4.062 ns late in T16).
-- Mutant survivors: partition 108 (control, a never-reset flop) in P18; tile 10 and 104 (never-reset
-  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's sign-off run,
+- Spare flops are among the tile's latest core clock sinks (`g_spare[28]` at 4.150 ns late in T17).
+- Mutant survivors: partition 108 (control, a never-reset flop) in P18 and P19; tile 10 and 104 (never-reset
+  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's and T17's sign-off runs,
   31 (record queue slot 12's wrap compare stuck at 0, equal in function because a wrapped position is
   at most 2, an analysis by reading). Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
   in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by `word_active` stuck at 1 differs from the
@@ -198,7 +209,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 |---|---|
 | `make test` | What CI runs: lock, both benches with coverage and mutants, partition flow through placement, floorplan check, early sign-off at both levels |
 | `make signoff` | Every level from RTL to GDS, the tile's setup ECO included, the sign-off command on both levels, the own checks and the hand-off views with their comparisons (hours) |
-| `make tia_channel-gds`, `make tia_tile-gds` | Each level to GDS |
+| `make tia_channel-gds`, `make tia_tile-gds` | Each level to GDS; the partition's setup ECO runs at the end of its detailed routing (`flow/tia_channel/route_eco.tcl`) |
 | `make tia_tile-eco` | The tile's setup ECO on its routed database, from sign-off's extraction and then in rounds of repair, routing and extraction (flow variant `eco`, the tile's final results) |
 | `make` (or `make views`) | Hand-off views of the routed tile in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode |
 | `make handoff-compare` | Holds the hand-off views to the layout and to flat timing, and writes the lane pin order |
