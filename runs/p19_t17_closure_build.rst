@@ -224,3 +224,12 @@ corner (P18's path had failed it in T16). The tile's own checks:
 The floorplan check, scan shift through the 20 chains, the four-state simulations, the hand-off
 comparison (``make handoff-compare``), the abstract pin check against release 1.1 and the four-phase
 latency on the routed netlist (7 and 8 cycles, the four pins equal in every phase set) passed.
+
+The latency targets on the RTL and with the SDF of both routed levels ran afterwards on the same build
+(``make tia_tile-latency-rtl``, ``make tia_tile-latency-sdf``). The release rule took the slow corner's
+insertions, C = 3.649 ns to the read register and F = 1.293 ns to the FIFO entries (T14: 3.452 and
+1.303 ns)::
+
+    latency rtl: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+    latency sdf_slow: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+    latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)

@@ -107,11 +107,10 @@ while {$round < $::env(CHANNEL_ECO_ROUNDS)} {
     }
   }
   puts "Partition ECO round $round changed $changed cells on [dict size $nets] nets"
-  if {!$changed} {
-    break
-  }
 
-  # Route the changed nets again, and protect them from antennas
+  # Route the changed nets again and protect them from antennas, also after a
+  # round without changes. In a trial, a round whose repair tried nine pin
+  # swaps and took them back left nets unrouted.
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
   if {[repair_antennas]} {
@@ -132,4 +131,7 @@ while {$round < $::env(CHANNEL_ECO_ROUNDS)} {
 
   read_routed_extraction $round
   report_slack "Round $round routed and extracted"
+  if {!$changed} {
+    break
+  }
 }

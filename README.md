@@ -101,8 +101,8 @@ at sign-off's corner scales. Limits are the specification's. Release 2.0's figur
 | Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P19, T17 |
 | Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P19, T17 |
 | Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T17 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T17 |
-| Latency spread across pins | 0 cycles | 0 in every phase set (bench and routed netlist) | met | bench, T17 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast | met | bench, T17 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench, RTL, routed netlist, SDF) | met | bench, T17 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
 | Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition | met | P19 |
@@ -157,7 +157,7 @@ On `main`, from P19 and T17 unless another run is named:
   better than the routed extraction, so the earlier repairs do not see it.
 - The partition's sign-off verdict comes from a second run on the same build, after the pending rows of
   P18's fixed misses were taken out. The tile's sign-off run had no verdict when these records were
-  written, and no latency run with SDF or release run was made on the repaired design.
+  written, and no release run was made on the repaired design.
 - Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
   a histogram operation that follows another waits, with the register port, until a cycle brings no
   hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
