@@ -233,3 +233,53 @@ insertions, C = 3.649 ns to the read register and F = 1.293 ns to the FIFO entri
     latency rtl: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
     latency sdf_slow: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
     latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+
+Outline trial
+-------------
+
+While the tile's sign-off ran, the partition was built once more in a scratch folder (4 threads) with
+the largest 2:3 outline within the goal, ``DIE_AREA = 0 0 898.08 1341.90`` and ``CORE_AREA = 10.08 11.34
+888.00 1330.56`` (1,829 sites by 349 rows), and the scripts of commit f714984. Its first routing stopped
+in the setup ECO: the second round tried nine pin swaps, took them back and changed no cell, and the
+step then failed with ``Design has unrouted nets``. Commit f714984 routes again after such a round, and
+the rerun finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow, own scripts)
+     - Limit
+     - P19
+     - Outline trial
+   * - Utilization
+     - 52% within 0.2 points
+     - 52.28%
+     - 51.90% (cells 312,278 um2)
+   * - Core aspect
+     - 1.5 within 0.003
+     - 1.5000
+     - 1.5027
+   * - Core skew
+     - 0.5 ns
+     - 0.467 ns
+     - 0.508 ns (``u_jitter_hist/newer_count[21]`` late against ``g_spare[4]`` early)
+   * - Routed setup, flow extraction at sign-off's scale
+     - 0 ns
+     - +0.047 ns
+     - −0.082 ns at ``u_interval_calc/period_excess[23]``; the ECO went from −0.114 to −0.064 in one
+       round and found no further resize
+   * - Routed hold, fast
+     - 0 ns
+     - +0.047 ns
+     - +0.053 ns
+
+The larger outline meets the utilization target, and the new placement moves the worst path to the
+period excess's subtraction, the twin of the jitter offset's, where resizing alone stalls. The skew
+comes within 8 ps of its limit. The next build of both levels needs that outline, a setup repair of the
+interval calculation that goes beyond resizing, and more skew margin in the balancing. No tile was built
+on this partition.
+
+Not run
+-------
+
+No release run, no layout of both levels with the larger outline.

@@ -481,3 +481,14 @@ A dash means the stage did not produce that figure.
      - see the record
      - not read
      - Closure record (p19_t17_closure_build.rst)
+   * - P19b
+     - ``tia_channel`` trial with the largest 2:3 outline within the goal (898.08 by 1,341.90 um),
+       scripts of f714984 (scratch build, 4 threads)
+     - GDS; not signed off; core skew 0.508 ns missed
+     - −0.082 (flow extraction at sign-off's scale), after one ECO round from −0.114
+     - not read
+     - +0.053 (fast, flow extraction)
+     - 0
+     - 0 (router)
+     - 312,278 cells, 288,800 SRAM; 51.90%
+     - Closure record (p19_t17_closure_build.rst)
