@@ -150,8 +150,9 @@ On `main`, from P19 and T17 unless another run is named:
 
 - The partition misses its utilization target (52.28% against 52% within 0.2 points). The repaired
   RTL's placement takes 186 more repair buffers than release 2.0's, and the die is 4,950 um2 below its
-  goal's maximum. The largest 2:3 outline within the goal (898.08 by 1,341.90 um) would give 52.07% on
-  P19's cell area; it has not been built.
+  goal's maximum. A partition trial with the largest 2:3 outline within the goal (898.08 by 1,341.90 um)
+  read 51.90%, but its placement missed the core skew (0.508 ns) and setup (−0.082 ns after the route
+  ECO), and no layout of both levels was built with it.
 - The partition's setup closes only through the ECO at the end of detailed routing (three rounds, from
   −0.069 to +0.047 ns). The estimate after global routing reads the jitter offset's path 0.1 to 0.4 ns
   better than the routed extraction, so the earlier repairs do not see it.
