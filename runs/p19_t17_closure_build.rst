@@ -279,6 +279,15 @@ comes within 8 ps of its limit. The next build of both levels needs that outline
 interval calculation that goes beyond resizing, and more skew margin in the balancing. No tile was built
 on this partition.
 
+A second trial on the larger outline (scratch build, 6 threads) also narrowed the balancing band to
+0.15 ns and returned each interval-calculation cell placed north of the strips to the mean place of
+its neighbours south of them (698 of 704 cells), in place of the rows around the module's mean height.
+The tree took 67 subtree buffers and 14 leaf nets, with sinks within 2.146 to 2.378 ns, but the repair
+after the tree ended at −1.468 ns and the repair after global routing was at −2.8 ns on
+``u_interval_calc/jitter_offset`` when the trial was stopped. Drawn to their neighbours, the returned
+cells lie no closer to the configuration registers and the histogram datapath, which also drive the
+subtractions. Neither change was kept.
+
 Not run
 -------
 

@@ -492,3 +492,14 @@ A dash means the stage did not produce that figure.
      - 0 (router)
      - 312,278 cells, 288,800 SRAM; 51.90%
      - Closure record (p19_t17_closure_build.rst)
+   * - P19c
+     - ``tia_channel`` trial: P19b's outline, balancing band 0.15 ns, interval calculation returned beside
+       its southern neighbours (scratch build, 6 threads)
+     - global routing; stopped
+     - −1.468 after the tree's repair, about −2.8 during global routing's repair
+     - −29.8 (after the tree)
+     - +0.075 (fast, after the tree)
+     - not read
+     - −
+     - not read
+     - Closure record (p19_t17_closure_build.rst)
