@@ -225,6 +225,20 @@ The floorplan check, scan shift through the 20 chains, the four-state simulation
 comparison (``make handoff-compare``), the abstract pin check against release 1.1 and the four-phase
 latency on the routed netlist (7 and 8 cycles, the four pins equal in every phase set) passed.
 
+The tile's sign-off run (``-j 12``, from 07:07, 6,047 s) passed every check but one::
+
+    PASS  lvs          11 of 11 items passed, 427 s
+    PASS  drc          3 of 3 items passed, 6044 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tia_channel: build/signoff/tia_channel/report.json says FAIL
+    SIGNOFF FAIL tia_tile (not signed off): 28 passed; failed: levels
+
+Its levels check read the partition's report while the partition's repeated run was under way, and
+found the first run's FAIL. The other figures: setup +0.257 ns and hold +0.125 ns on the partition's
+timing views, bench 20 of 20, mutant survivors 10 and 31 (all) and 98 and 104 (control), power
+76.37 mW at typical (an estimate), 6,154 synthesized cells of the top. The tile's sign-off run was
+started again at 09:11 with the same command on the same build (``-j 14``).
+
 The latency targets on the RTL and with the SDF of both routed levels ran afterwards on the same build
 (``make tia_tile-latency-rtl``, ``make tia_tile-latency-sdf``). The release rule took the slow corner's
 insertions, C = 3.649 ns to the read register and F = 1.293 ns to the FIFO entries (T14: 3.452 and

@@ -472,14 +472,15 @@ A dash means the stage did not produce that figure.
      - Closure record (p19_t17_closure_build.rst)
    * - T17
      - ``tia_tile`` on P19's views
-     - GDS after the setup ECO stage (no round needed); every own check passed (tile skew 0.675 ns
-       with common-path pessimism removed, flat timing without a violation)
+     - GDS after the setup ECO stage (no round needed); SIGNOFF FAIL on levels only (28 passed), which
+       read the partition's first verdict; every own check passed (tile skew 0.675 ns with common-path
+       pessimism removed, flat timing without a violation)
      - +0.257 (flow extraction; the ECO stage read +0.231 on sign-off's)
      - 0
      - +0.125 (fast, flow extraction)
      - 0
-     - see the record
-     - not read
+     - 0 (sign-off DRC)
+     - 300,720 cells (sign-off)
      - Closure record (p19_t17_closure_build.rst)
    * - P19b
      - ``tia_channel`` trial with the largest 2:3 outline within the goal (898.08 by 1,341.90 um),

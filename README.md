@@ -31,12 +31,12 @@ operation takes a hit's slot instead of waiting for a cycle without hits. Core a
 judged with early and late derates and common-path pessimism removed, which release 2.0's tile misses
 (0.920 ns across the tile at the tree stage, an estimate on placement wires, against 0.8), and the tile's tree was changed to meet it.
 The layouts of the repaired design (P19, T17, `make signoff` of 812ee99, record
-`runs/p19_t17_closure_build.rst`) meet every target but one: the partition's utilization reads 52.28%
+`runs/p19_t17_closure_build.rst`) meet every limit of the specification but one: the partition's utilization reads 52.28%
 against 52% within 0.2 points, because the repaired RTL's placement takes about 2,400 um2 more of repair
 buffers and the die is already near its goal's maximum. The partition's sign-off run gave SIGNOFF PASS when
 it was repeated on the same build, once the pending rows of P18's fixed misses were taken out. The
-tile's sign-off run had passed every check that had ended when these records were written, and was in
-its DRC. The table below gives the figures, and `signoff/pending` lists the miss.
+tile's sign-off run passed 28 checks, DRC and LVS among them, and failed only its levels check, which
+had read the partition's first verdict. It is being repeated on the same build. The table below gives the figures, and `signoff/pending` lists the miss.
 
 ## Releases
 
@@ -75,14 +75,14 @@ at sign-off's corner scales. Limits are the specification's. Release 2.0's figur
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in the run repeated on the same build; the first run failed slack and clocks only on the pending rows of P18's fixed misses | met | P19 |
-| Sign-off, tile | SIGNOFF PASS | no verdict yet: every check that had ended passed (slack on the partition's views, LVS, IR, bench 20 of 20, coverage, mutants among them) and its DRC was running when the records were written | open | T17 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed (slack on the partition's views, DRC, LVS, IR, bench 20 of 20, coverage, mutants among them); levels failed on the partition's first verdict, read before the partition's repeated run had ended | missed | T17 |
 | Partition setup, slow corner, both modes | 0 ns | +0.047 ns, after the setup ECO at the end of detailed routing | met | P19 |
 | Partition hold, fast corner, both modes | 0 ns | +0.047 ns | met | P19 |
 | Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P19 |
 | Partition clock slew | 150 ps | sign-off's clock check passed | met | P19 |
 | Tile setup and hold, top only | 0 ns | +0.257 ns at slow, +0.125 ns hold at fast (own script, flow extraction); sign-off's slack check on the partition's views passed | met | T17 |
 | DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,270 s) | met | P19 |
-| DRC and LVS, tile | clean, no waiver | LVS clean; DRC running | open | T17 |
+| DRC and LVS, tile | clean, no waiver | clean, the kit's extra rules included (6,044 s) | met | T17 |
 | Antennas, partition and tile | kit's rule | sign-off's check passed | met | P19, T17 |
 | Static IR drop, partition | 2.0% of the 3% | 0.121% | met | P19 |
 | Static IR drop, tile | 1.0% of the 3% | sign-off's check passed | met | T17 |
@@ -157,8 +157,8 @@ On `main`, from P19 and T17 unless another run is named:
   −0.069 to +0.047 ns). The estimate after global routing reads the jitter offset's path 0.1 to 0.4 ns
   better than the routed extraction, so the earlier repairs do not see it.
 - The partition's sign-off verdict comes from a second run on the same build, after the pending rows of
-  P18's fixed misses were taken out. The tile's sign-off run had no verdict when these records were
-  written, and no release run was made on the repaired design.
+  P18's fixed misses were taken out. The tile's sign-off run failed only its levels check on the
+  partition's first verdict, and no release run was made on the repaired design.
 - Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
   a histogram operation that follows another waits, with the register port, until a cycle brings no
   hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
