@@ -85,12 +85,12 @@ tia_channel-clocks: $(CHANNEL_FIGURES)/clocks_slow.rpt $(CHANNEL_FIGURES)/clocks
 	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'sram_clock_pins>=6' 'core_insertion_ns<=2.7' \
 		'core_skew_ns<=0.5'
 
-# Hold the die to the outline of revision 2 (897.12 by 1,338.12 um) and the core to
+# Hold the die to the partition's outline (898.08 by 1,341.90 um) and the core to
 # 2:3 and 52%, each within what snapping to half a site (0.24 um) and half a
 # row (1.89 um) can move. One more row and one more column of sites move the
 # utilization by 0.18 points.
 tia_channel-area: $(CHANNEL_FIGURES)/floorplan.rpt
-	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'die_width_um=897.12+-0.24' 'die_height_um=1338.12+-1.89' \
+	tclsh $(CHANNEL_ROOT)/scripts/check_figures.tcl $^ -- 'die_width_um=898.08+-0.24' 'die_height_um=1341.90+-1.89' \
 		'core_aspect=1.5+-0.003' 'utilization_pct=52+-0.2'
 
 # Hold the placed partition to its floorplan targets in both modes

@@ -44,13 +44,17 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Outline of revision 2. Release 1.1's routed cells and SRAMs (595,366 um2),
 # the spare cells (4,059 um2) and the clock buffers of their sinks (about
-# 75 um2) fill a 2:3 core of 1,152,900 um2 to 52%. On the cell grid that core
-# is 1,827 sites (876.96 um) by 348 rows (1,315.44 um), inside margins of 21
-# sites and 3 rows, which gives a die of 897.12 by 1,338.12 um (1,200,455 um2).
+# 75 um2) first gave a 2:3 core of 1,827 sites by 348 rows (876.96 by
+# 1,315.44 um). The repaired design routed 314,240 um2 of cells (P19), 52.28%
+# of that core, and at 52% would need a die of about 1,207,600 um2, over the
+# goal's 1,205,400. The core is therefore the largest 2:3 one on the cell grid
+# within the goal: 1,829 sites by 349 rows (877.92 by 1,319.22 um, aspect
+# 1.5027), inside margins of 21 sites and 3 rows, a die of 898.08 by
+# 1,341.90 um (1,205,134 um2).
 export CORE_TARGET_UTILIZATION = 52
 export CORE_HEIGHT_TO_WIDTH = 1.5
-export DIE_AREA = 0 0 897.12 1338.12
-export CORE_AREA = 10.08 11.34 887.04 1326.78
+export DIE_AREA = 0 0 898.08 1341.90
+export CORE_AREA = 10.08 11.34 888.00 1330.56
 
 # Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
 # placement sources the platform's setRC.tcl itself, which the hook redirects.
@@ -147,9 +151,11 @@ export CLOCK_SHARPEN_REACH = 60
 export CLOCK_SHARPEN_CELL = sg13g2_buf_4
 
 # Delay early core subtrees, then early leaves, until every sink lies within
-# 0.2 ns of the latest. A subtree takes a chain of up to three buffers, one for
-# each 0.1 ns that it lies ahead of the middle of the band.
-export CLOCK_BALANCE_BAND = 0.2
+# 0.15 ns of the latest. A subtree takes a chain of up to three buffers, one for
+# each 0.1 ns that it lies ahead of the middle of the band. With a band of
+# 0.2 ns the larger outline's first trial routed a core skew of 0.508 ns (late
+# less early with common-path pessimism removed), over the 0.5 ns limit.
+export CLOCK_BALANCE_BAND = 0.15
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_OVERSHOOT = 0.03
 export CLOCK_BALANCE_STRONG_CELL = sg13g2_buf_8
@@ -172,8 +178,10 @@ export SPARE_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.08
 
 # Keep setup margin, since sign-off's slow extraction reads long nets with
-# about a fifth more capacitance than the flow's
-export SETUP_SLACK_MARGIN ?= 0.2
+# about a fifth more capacitance than the flow's, and P19's routed extraction
+# read the jitter offset's path 0.1 to 0.4 ns worse than global routing's
+# estimate
+export SETUP_SLACK_MARGIN ?= 0.3
 export SRAM_HOLD_MARGIN = 0.1
 
 # Global routing, with more vertical tracks for the side columns beside the SRAM strips
