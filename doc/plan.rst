@@ -656,3 +656,10 @@ and 30.24 um of south strip, 1,338.12 um of partition and a north strip of 309.9
 SRAM height with its halo and the 160 um band, as released) give 1,678.32 um. With the margins the die
 is 3,669.12 by 1,701.00 um, 6,241,173 um2, within its goal of at most 6,305,800 um2. The abstracts
 change with the outlines. Every pin keeps its edge and its order.
+
+The repaired design (the full markers and histogram access after release 2.0) routed 314,240 um2 of
+cells in that outline (P19), 52.28%, outside the check. At 52% those cells need a die of about
+1,207,600 um2, over the goal's maximum. The partition therefore takes the largest 2:3 core on the cell
+grid within the goal: 1,829 sites by 349 rows, 877.92 by 1,319.22 um (aspect 1.5027), with the same
+margins a die of 898.08 by 1,341.90 um, 1,205,134 um2, 266 um2 below the goal's maximum. The tile
+follows as before: 3,672.96 by 1,704.78 um, 6,261,589 um2 (T18). P20 routed 52.03% in this outline.

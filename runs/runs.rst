@@ -504,3 +504,60 @@ A dash means the stage did not produce that figure.
      - −
      - not read
      - Closure record (p19_t17_closure_build.rst)
+   * - P19r
+     - ``tia_channel``, ``make signoff`` of 761081e (P19's design) in a clean clone on another machine
+     - GDS and views; SIGNOFF PASS (28 passed); utilization 52.28% missed; the same ECO rounds and
+       figures as P19
+     - +0.047 (sign-off), after three ECO rounds from −0.069
+     - 0
+     - +0.047 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 314,240 cells, 288,800 SRAM
+     - Outline build record (p20_t18_outline_build.rst)
+   * - T17r
+     - ``tia_tile`` on P19r's views, the same build
+     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed, levels on P19r's
+       verdict); own checks passed
+     - +0.257 (sign-off)
+     - 0
+     - +0.125 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 300,720 cells (sign-off)
+     - Outline build record (p20_t18_outline_build.rst)
+   * - P20a
+     - ``tia_channel`` trial: P19b's outline, balancing band 0.15 ns, setup margin 0.3 ns, then the
+       return of repair buffers below the strips (scratch build, 5 and 6 threads)
+     - GDS; not signed off; own area, clock and lane checks passed
+     - −0.163 estimated after global routing before the buffer return; after it +0.303 estimated and
+       +0.463 routed (flow extraction at sign-off's scale), no ECO round
+     - 0
+     - +0.043 (fast, flow extraction)
+     - 0
+     - 0 (router)
+     - 313,755 cells, 288,800 SRAM; 52.03%
+     - Outline build record (p20_t18_outline_build.rst)
+   * - P20
+     - ``tia_channel`` on the larger outline with the buffer return (``make signoff`` of c904407 in a
+       clean clone); routed DEF equal to P20a's
+     - GDS and views; SIGNOFF PASS (28 passed); every own check passed (utilization 52.03%, skew
+       0.479 ns)
+     - +0.451 (sign-off), no ECO round
+     - 0
+     - +0.043 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 313,755 cells, 288,800 SRAM
+     - Outline build record (p20_t18_outline_build.rst)
+   * - T18
+     - ``tia_tile`` on P20's views (3,672.96 by 1,704.78 um)
+     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed); every own check
+       passed (tile skew 0.724 ns, flat timing without a violation)
+     - +0.185 (sign-off)
+     - 0
+     - +0.123 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 298,846 cells (sign-off)
+     - Outline build record (p20_t18_outline_build.rst)

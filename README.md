@@ -10,9 +10,9 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of run T17, the latest build of the repaired design on `main`, which
-is not signed off: four partitions in a row under the north strip, which holds the top's logic, its two
-skew SRAMs and the core clock trunk. `runs/pictures/` also has the routed partition (P19), with its
+The picture shows the routed tile of run T18, the latest build of the repaired design on `main`, which
+gave SIGNOFF PASS at both levels but is not a release: four partitions in a row under the north strip, which holds the top's logic, its two
+skew SRAMs and the core clock trunk. `runs/pictures/` also has the routed partition (P20), with its
 three SRAM strips against the north edge and the lane group on the south edge. Release 2.0's pictures
 are those of commit 1e87a3a.
 
@@ -23,20 +23,20 @@ groups in the partition, 31 in the top), and `ID.REVISION` reads 0x02 from tie c
 change can swap. The outlines grow for the spare cells (partition 897.12 by 1,338.12 um, tile
 3,669.12 by 1,701.00 um) and every pin keeps its edge and order.
 
-**The design on `main` is not signed off.** After release 2.0 the RTL was repaired where a receiver got
-wrong 48-bit edge times or the register port hung: start and restart full markers now go out after
-the records of earlier words and before those of their own word, the marker owed after a drop or when
-`STREAM_EN` returns carries the time of the pin's latest dispatched item, and a histogram register
-operation takes a hit's slot instead of waiting for a cycle without hits. Core and lane skew are now
-judged with early and late derates and common-path pessimism removed, which release 2.0's tile misses
-(0.920 ns across the tile at the tree stage, an estimate on placement wires, against 0.8), and the tile's tree was changed to meet it.
-The layouts of the repaired design (P19, T17, `make signoff` of 812ee99, record
-`runs/p19_t17_closure_build.rst`) meet every limit of the specification but one: the partition's utilization reads 52.28%
-against 52% within 0.2 points, because the repaired RTL's placement takes about 2,400 um2 more of repair
-buffers and the die is already near its goal's maximum. The partition's sign-off run gave SIGNOFF PASS when
-it was repeated on the same build, once the pending rows of P18's fixed misses were taken out. The
-tile's sign-off run passed 28 checks, DRC and LVS among them, and failed only its levels check, which
-had read the partition's first verdict. It is being repeated on the same build. The table below gives the figures, and `signoff/pending` lists the miss.
+**The design on `main` is signed off at both levels and is not a release.** After release 2.0 the RTL
+was repaired where a receiver got wrong 48-bit edge times or the register port hung: start and restart
+full markers now go out after the records of earlier words and before those of their own word, the
+marker owed after a drop or when `STREAM_EN` returns carries the time of the pin's latest dispatched
+item, and a histogram register operation takes a hit's slot instead of waiting for a cycle without
+hits. Core and lane skew are now judged with early and late derates and common-path pessimism
+removed, which release 2.0's tile misses (0.920 ns across the tile at the tree stage, an estimate on
+placement wires, against 0.8), and the tile's tree was changed to meet it. The repaired design's
+partition takes the largest 2:3 outline within its goal (898.08 by 1,341.90 um, tile 3,672.96 by
+1,704.78 um), and the repair buffers between the interval calculation's cells now follow those cells
+below the SRAM strips. The layouts of commit c904407 (P20, T18, `make signoff` in a clean clone, all
+24 steps passed, record `runs/p20_t18_outline_build.rst`) gave SIGNOFF PASS `tia_channel` (28 checks
+passed) and SIGNOFF PASS `tia_tile` (29 checks passed) and meet every limit of the specification in
+the table below. `signoff/pending` is empty. No release run was made on this build.
 
 ## Releases
 
@@ -65,49 +65,49 @@ At release 2.0 `signoff/pending` was empty. The hand-off views come from `make` 
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` of commit 812ee99 in a clean clone with an empty
-build folder (partition P19, tile T17, `runs/p19_t17_closure_build.rst`). "bench" rows come from the
-sign-off command's bench check in that run. Sign-off figures come from the sign-off command on its own
-extraction. Rows marked "own script" come from the project's checks, which read the flow's extraction
-at sign-off's corner scales. Limits are the specification's. Release 2.0's figures are in its record
-(`runs/t14_release_2_0.rst`).
+Every figure below comes from the `make signoff` of commit c904407 in a clean clone with an empty
+build folder and an empty home folder (partition P20, tile T18, `runs/p20_t18_outline_build.rst`).
+"bench" rows come from the sign-off command's bench check in that run. Sign-off figures come from the
+sign-off command on its own extraction. Rows marked "own script" come from the project's checks, which
+read the flow's extraction at sign-off's corner scales. Limits are the specification's. Release 2.0's
+figures are in its record (`runs/t14_release_2_0.rst`).
 
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in the run repeated on the same build; the first run failed slack and clocks only on the pending rows of P18's fixed misses | met | P19 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed (slack on the partition's views, DRC, LVS, IR, bench 20 of 20, coverage, mutants among them); levels failed on the partition's first verdict, read before the partition's repeated run had ended | missed | T17 |
-| Partition setup, slow corner, both modes | 0 ns | +0.047 ns, after the setup ECO at the end of detailed routing | met | P19 |
-| Partition hold, fast corner, both modes | 0 ns | +0.047 ns | met | P19 |
-| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P19 |
-| Partition clock slew | 150 ps | sign-off's clock check passed | met | P19 |
-| Tile setup and hold, top only | 0 ns | +0.257 ns at slow, +0.125 ns hold at fast (own script, flow extraction); sign-off's slack check on the partition's views passed | met | T17 |
-| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,270 s) | met | P19 |
-| DRC and LVS, tile | clean, no waiver | clean, the kit's extra rules included (6,044 s) | met | T17 |
-| Antennas, partition and tile | kit's rule | sign-off's check passed | met | P19, T17 |
-| Static IR drop, partition | 2.0% of the 3% | 0.121% | met | P19 |
-| Static IR drop, tile | 1.0% of the 3% | sign-off's check passed | met | T17 |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,200,454 um2 (897.12 by 1,338.12 um) | met | P19 |
-| Tile die area | at most 6,305,800 um2 | 6,241,173 um2 (3,669.12 by 1,701.00 um) | met | T17 |
-| Partition outline | about 2:3 | core aspect 1.5000 (own script) | met | P19 |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.28% after routing (own script) | missed | P19 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T17 |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.035 ns slow (own script, common-path pessimism removed) | met | T17 |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.350 ns slow (own script) | met | T17 |
-| Lane data spread, all four instances | 0.4 ns | 0.062 ns slow (own script) | met | T17 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.150 ns slow, 1.735 ns fast (own script) | met | T17 |
-| Core skew across the tile | 0.8 ns | 0.675 ns slow, late less early with common-path pessimism removed (own script) | met | T17 |
-| Core skew inside a partition | 0.5 ns | 0.467 ns slow in each placed copy (own script, same measure) | met | T17 |
-| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T17 |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P19, T17 |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P19, T17 |
-| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T17 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met | P20 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels on P20's verdict, slack on the partition's views, DRC, LVS, IR, bench 20 of 20, coverage, mutants among them) | met | T18 |
+| Partition setup, slow corner, both modes | 0 ns | +0.451 ns; the setup ECO at the end of detailed routing read +0.463 ns and needed no round | met | P20 |
+| Partition hold, fast corner, both modes | 0 ns | +0.043 ns | met | P20 |
+| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P20 |
+| Partition clock slew | 150 ps | sign-off's clock check passed | met | P20 |
+| Tile setup and hold, top only | 0 ns | +0.185 ns at slow, +0.123 ns hold at fast (sign-off); the tile's ECO stage read +0.185 ns and needed no round | met | T18 |
+| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,223 s) | met | P20 |
+| DRC and LVS, tile | clean, no waiver | clean, the kit's extra rules included (5,772 s) | met | T18 |
+| Antennas, partition and tile | kit's rule | sign-off's check passed | met | P20, T18 |
+| Static IR drop, partition | 2.0% of the 3% | 0.145% | met | P20 |
+| Static IR drop, tile | 1.0% of the 3% | 0.126% | met | T18 |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,205,134 um2 (898.08 by 1,341.90 um) | met | P20 |
+| Tile die area | at most 6,305,800 um2 | 6,261,589 um2 (3,672.96 by 1,704.78 um) | met | T18 |
+| Partition outline | about 2:3 | core aspect 1.5027 (own script) | met | P20 |
+| Partition utilization | 52% (own check: within 0.2 points) | 52.03% after routing (own script) | met | P20 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T18 |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.035 ns slow (own script, common-path pessimism removed) | met | T18 |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.381 ns slow (own script) | met | T18 |
+| Lane data spread, all four instances | 0.4 ns | 0.049 ns slow (own script) | met | T18 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.189 ns slow, 1.765 ns fast (own script) | met | T18 |
+| Core skew across the tile | 0.8 ns | 0.724 ns slow, late less early with common-path pessimism removed (own script) | met | T18 |
+| Core skew inside a partition | 0.5 ns | 0.479 ns slow in each placed copy (own script, same measure) | met | T18 |
+| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T18 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P20, T18 |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P20, T18 |
+| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T18 |
 | Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast | met | bench, T17 |
 | Latency spread across pins | 0 cycles | 0 in every phase set (bench, RTL, routed netlist, SDF) | met | bench, T17 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition | met | P19 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition | met | P19 |
-| Power on the sustained workload, typical corner | informative | 14.66 mW a partition (14.11 in release 2.0; typical Liberty only) | informative, estimate | P19 |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 98.7% and 98.4% tile | met | P20, T18 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition; 28 of 30 (one more proved equal) and 18 of 20 tile | met | P20, T18 |
+| Power on the sustained workload, typical corner | informative | 14.55 mW a partition, 75.95 mW the tile (14.11 and 74.01 mW in release 2.0; typical Liberty only) | informative, estimate | P20, T18 |
 
 ## Revision 2
 
@@ -146,19 +146,12 @@ bench patches, its ECO script, flow targets, design file and sign-off configurat
 
 ## Known weaknesses
 
-On `main`, from P19 and T17 unless another run is named:
+On `main`, from P20 and T18 unless another run is named:
 
-- The partition misses its utilization target (52.28% against 52% within 0.2 points). The repaired
-  RTL's placement takes 186 more repair buffers than release 2.0's, and the die is 4,950 um2 below its
-  goal's maximum. A partition trial with the largest 2:3 outline within the goal (898.08 by 1,341.90 um)
-  read 51.90%, but its placement missed the core skew (0.508 ns) and setup (−0.082 ns after the route
-  ECO), and no layout of both levels was built with it.
-- The partition's setup closes only through the ECO at the end of detailed routing (three rounds, from
-  −0.069 to +0.047 ns). The estimate after global routing reads the jitter offset's path 0.1 to 0.4 ns
-  better than the routed extraction, so the earlier repairs do not see it.
-- The partition's sign-off verdict comes from a second run on the same build, after the pending rows of
-  P18's fixed misses were taken out. The tile's sign-off run failed only its levels check on the
-  partition's first verdict, and no release run was made on the repaired design.
+- No release run (`--release`) was made on the repaired design, and no tag or release row names it.
+- The partition's utilization (52.03%) rests on the largest 2:3 outline within the die goal: the die
+  is 266 um2 below the goal's maximum, so a later growth of the partition's cells cannot be met by a
+  larger outline.
 - Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
   a histogram operation that follows another waits, with the register port, until a cycle brings no
   hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
@@ -169,9 +162,11 @@ On `main`, from P19 and T17 unless another run is named:
 - An update of two on a bin at 0xFFFF_FFFE cannot be reached from the ports, so its saturation has no
   test.
 - The tile's core skew at the tree stage read 0.581 ns on placement estimates and 1.125 ns on a global
-  route estimate of the same tree in T16. The routed figure (0.675 ns in T17) is the judge, with
-  0.12 ns to spare. The partition's skew (0.467 ns) has 0.033 ns to spare.
-- The partition's sign-off hold slack is +0.047 ns (P18 +0.059 ns, P17 +0.003 ns).
+  route estimate of the same tree in T16. The routed figure (0.724 ns in T18) is the judge, with
+  0.076 ns to spare. The partition's skew (0.479 ns) has 0.021 ns to spare.
+- The partition's sign-off hold slack is +0.043 ns (P19 +0.047 ns, P18 +0.059 ns).
+- The return of repair buffers below the strips covers buffer trees whose driver and every load lie
+  below them. A buffer with loads on both sides of the strips stays where placement put it.
 
 These stand as at release 2.0:
 
@@ -183,9 +178,9 @@ These stand as at release 2.0:
 - The four south strip groups bring ten signal nets and four clock lines 1.3 mm across the
   partitions, with repeaters in the south strip that serve only the spares (32 cells, up to 332 um
   from a group, left out of the distance check).
-- Spare flops are among the tile's latest core clock sinks (`g_spare[28]` at 4.150 ns late in T17).
-- Mutant survivors: partition 108 (control, a never-reset flop) in P18 and P19; tile 10 and 104 (never-reset
-  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's and T17's sign-off runs,
+- Spare flops are among the tile's latest core clock sinks (`g_spare[26]` at 4.189 ns late in T18).
+- Mutant survivors: partition 108 (control, a never-reset flop) in P18, P19 and P20; tile 10 and 104 (never-reset
+  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's, T17's and T18's sign-off runs,
   31 (record queue slot 12's wrap compare stuck at 0, equal in function because a wrapped position is
   at most 2, an analysis by reading). Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
   in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by `word_active` stuck at 1 differs from the
@@ -195,8 +190,9 @@ These stand as at release 2.0:
   RV2-5 (antenna repair of a metal-only change) is covered only when such a change is made.
 - The sign-off command's DRC did not check density (its note), and its release runs leave out the
   kit's extra rules above 10,000 cells. In a clean clone it finds no locked limits (lock N/A).
-- The own checks time the slow and fast corners only. Each layout was built once, so the run-to-run
-  spread of the figures is not known.
+- The own checks time the slow and fast corners only. P19 and T17 rebuilt on another machine gave the
+  same figures, and P20's routed DEF equals that of its trial at other thread counts; the spread of the
+  figures across machines beyond these is not known.
 
 ## Using the repository
 
