@@ -230,6 +230,18 @@ check, the hand-off comparison (every figure within 2.4 ps of flat timing) and t
 edges and order against release 1.1 passed. The four-phase latency on the routed netlist gave 7 and
 8 cycles in 6 sets, four pins identical in each.
 
+The latency targets on the RTL and with the SDF of both routed levels ran afterwards on the same build
+(``make tia_tile-latency-rtl``, ``make tia_tile-latency-sdf``). The release rule took the slow corner's
+insertions, C = 3.666 ns to the read register and F = 1.323 ns to the FIFO entries (T17: 3.649 and
+1.293 ns)::
+
+    latency rtl: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+    latency sdf_slow: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+    latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
+
+CI's command (``.ci/run``) passed on a clean clone of c904407 with an empty home folder: 7 steps
+passed in 7 min 4 s.
+
 Not run
 -------
 

@@ -101,8 +101,8 @@ figures are in its record (`runs/t14_release_2_0.rst`).
 | Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P20, T18 |
 | Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P20, T18 |
 | Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T18 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast | met | bench, T17 |
-| Latency spread across pins | 0 cycles | 0 in every phase set (bench, RTL, routed netlist, SDF) | met | bench, T17 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast | met | bench, T18 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench, RTL, routed netlist, SDF) | met | bench, T18 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
 | Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 98.7% and 98.4% tile | met | P20, T18 |
