@@ -240,7 +240,7 @@ insertions, C = 3.666 ns to the read register and F = 1.323 ns to the FIFO entri
     latency sdf_fast: PASS (6 sets, four pins identical in each, 7 and 8 cycles, ...)
 
 CI's command (``.ci/run``) passed on a clean clone of c904407 with an empty home folder: 7 steps
-passed in 7 min 4 s.
+passed in 7 min 4 s, and again on 24480ce (this record's earlier state) in 6 min 42 s.
 
 Not run
 -------
