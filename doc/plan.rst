@@ -155,8 +155,8 @@ word's count. Full markers are created as the interface states, from the word's 
 
 The record queue accepts up to ``TRANSITIONS`` records a cycle, in index order, and releases one a
 cycle into the dispatch register. When the queue is empty a new record bypasses it. Its depth is
-8 x (``TRANSITIONS`` − 1) + 1, and the record that it releases in a cycle still counts against the depth
-when that cycle's arrivals are accepted. Records that do not fit are dropped, the latest first.
+8 x (``TRANSITIONS`` − 1) + 1 (2 with ``TRANSITIONS`` 1), and the record that it releases in a cycle
+still counts against the depth when that cycle's arrivals are accepted. Records that do not fit are dropped, the latest first.
 
 The stamper offers a start or restart marker one cycle ahead of its word's records. If the queue is
 empty and no record arrives in that cycle, the marker is dispatched at once and the records keep their
