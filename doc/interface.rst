@@ -311,9 +311,9 @@ as always for the first word after the release, so the records keep their latenc
 dispatch cycle of its word's first record, and the records of that word and of later words wait one
 cycle in the record queue until the pin has a cycle without a record to dispatch. A marker that takes a
 record's cycle counts as one record in the traffic envelope ("Cascara-TIA tile", Stamping and dispatch). A start or restart
-that comes while the marker of an earlier one still waits takes its place, and the records behind the
-earlier marker are dropped and counted in ``QUEUE_DROPS``. A restart whose marker is created in the
-cycle in which an earlier marker is dispatched leaves the earlier one and its records as they are.
+that comes while the marker of an earlier one still waits leaves that marker in place, and its own
+marker waits behind it. The pin dispatches the earlier marker, the records of the earlier time base,
+the later marker, and then the records after it, so a restart drops no record within the envelope.
 
 A wrap or half-wrap marker waits in a one-entry marker register instead and is dispatched in the first
 cycle in which the queue is empty and no item arrives, so a pin busy at the full rate loses no record to
@@ -585,24 +585,31 @@ bin in consecutive cycles, or a run of hits on one bin in every cycle, are count
 A register operation enters the unit in the first cycle in which the unit holds no displaced hit,
 whether or not a hit arrives. A hit that arrives in that cycle is displaced. It is held, and it retires
 in the next cycle, after the operation, together with a hit on the same bin that arrives in that next
-cycle. A hit that arrives on another bin is held in its place while the held hit retires, so hits are
-never lost. The unit holds no displaced hit after a cycle that brings no hit or a hit on the held bin.
+cycle. A hit that arrives on another bin is held in its place while the held hit retires. The unit holds no displaced hit after a cycle that brings no hit or a hit on the held bin.
+
+An operation that finds a displaced hit held waits one cycle, in which the held hit retires as above.
+It enters in the next cycle whether or not a hit is held then. If one is, that hit stays held and
+retires after the operation, and a hit that arrives in the cycle in which the operation enters is
+dropped. So every operation enters the unit at most one cycle after the first cycle in which it could,
+and a hit is dropped only when hits arrive in three consecutive cycles with the second on a bin other
+than the first.
 
 At the partition ports, a register operation whose ``csr_req`` pulse is high in cycle c enters the unit
-in cycle c + 3 when no displaced hit is held, and the period and jitter hits of a record on ``tap_*`` in
-cycle d arrive at the unit in cycle d + 3, so an operation requested in cycle c retires after the hits of
-records on ``tap_*`` up to cycle c − 1 and before those from cycle c on. ``CLEAR_ALL`` enters one clear for each bin, from bin 0 to
-bin 255, so it takes 256 cycles without hits and at most 512 while every cycle brings a hit on one bin.
+in cycle c + 3 when no displaced hit is held, and in cycle c + 4 otherwise. The period and jitter hits of
+a record on ``tap_*`` in cycle d arrive at the unit in cycle d + 3. An operation that enters in c + 3
+retires after the hits of records on ``tap_*`` up to cycle c − 1 and before those from cycle c on. One
+that enters in c + 4 retires after the hits up to cycle c, except a hit of cycle c that is still held
+when it enters, which retires after it, and the hit of cycle c + 1 is then dropped. ``CLEAR_ALL`` enters
+one clear for each bin, from bin 0 to bin 255, so it takes 256 cycles without hits and at most 512 in
+any case.
 
-A hit is held when the operation enters, and stays held only while every later cycle brings a hit on
-another bin, so an operation finds a hit held only if hits came in every cycle since the previous
-operation. Within the traffic envelope a pin's records alternate in polarity while its lane stays valid,
-so the hits of one histogram do not come in every cycle. Beyond it, when the record queue or ``EXCESS``
-drops records, they can. Both SRAM ports of a histogram are then busy in every cycle whose hit is on a
-bin other than the previous hit's, so an operation that finds a hit held waits for a cycle that brings
-no hit or a hit on the held bin. While it waits, the register port carries out no other access, so a
-write that stops the hits (``HIST_EN`` or ``SKEW_CONTROL``) cannot pass it. The wait ends when the
-lane's pattern gives such a cycle, or at a core reset.
+A hit is held when an operation enters, and later only while hits keep arriving in consecutive cycles
+on changing bins, so an operation finds a hit held only after hits in consecutive cycles. Within the traffic envelope a pin's records alternate in polarity while its lane
+stays valid, so the hits of one histogram never come in consecutive cycles, no operation waits, and no
+hit is dropped. Beyond it, when the record queue drops records (``QUEUE_DROPS`` counts them and
+``QUEUE_OVERFLOW`` is set) or a word holds more transitions than ``TRANSITIONS`` (``EXCESS``), hits can
+come in every cycle, and each operation on the histogram can then drop one hit. For the skew histograms
+these are the counter and flags of the selected pin.
 
 Period and jitter histograms
 ----------------------------

@@ -154,22 +154,21 @@ Each kept transition gives an edge record ("Interface", Edge records and full ma
 word's count. Full markers are created as the interface states, from the word's own count.
 
 The record queue accepts up to ``TRANSITIONS`` records a cycle, in index order, and releases one a
-cycle into the dispatch register. When the queue is empty a new record bypasses it. Its depth is
-8 x (``TRANSITIONS`` − 1) + 1 (2 with ``TRANSITIONS`` 1), and the record that it releases in a cycle
+cycle into the dispatch register. When the queue is empty a new record bypasses it. Its places lie in
+four banks (one with ``TRANSITIONS`` 1), place p in bank p mod 4, so the up to four items written in a cycle (``TRANSITIONS`` records
+and a marker) go to four different banks, each through one input. Its depth is
+8 x (``TRANSITIONS`` − 1) + 1 (2 with ``TRANSITIONS`` 1), and the item that it releases in a cycle
 still counts against the depth when that cycle's arrivals are accepted. Records that do not fit are dropped, the latest first.
 
 The stamper offers a start or restart marker one cycle ahead of its word's records. If the queue is
 empty and no record arrives in that cycle, the marker is dispatched at once and the records keep their
-latency. Otherwise it waits in the marker register beside the queue with a count of the items ahead of
-it, the records arriving with it included. The count falls by one with each release, and the marker is
-dispatched in place of a release when it reaches zero. In that cycle the queue releases no record, so
-the records arriving in it find one place less. A wrap marker that comes while a start marker
-waits is kept as a flag, and the register then takes the time of the first multiple of 2^22 after the
-start marker's count when the start marker leaves. A restart that finds an earlier start marker still
-waiting takes its place, clears the flag, and drops the records queued or arriving behind that marker,
-since they belong to a time base that no marker would describe. A wrap marker is dispatched in a cycle
-in which the queue is empty and no record arrives. The dispatch register drives ``tap_*``, feeds the
-interval calculation, and writes the edge FIFO.
+latency. Otherwise the marker enters the queue behind that cycle's arrivals as an item of its own,
+flagged by one extra bit in its entry, and leaves in its turn. It always finds a place, because an item
+leaves in every cycle in which the queue holds one, and the records arriving with it share the places
+that remain. Any number of start markers can wait in this way, each behind the records of the time base
+before it. A wrap marker waits in a one-entry marker register beside the queue and is dispatched in a
+cycle in which the queue is empty and no record arrives, so it also follows a start marker that waits.
+The dispatch register drives ``tap_*``, feeds the interval calculation, and writes the edge FIFO.
 
 Traffic envelope. A pin may average one edge per cycle, with bursts of up to eight words of
 ``TRANSITIONS`` edges. Formally the records offered to the queue must fit a leaky bucket of depth
@@ -213,7 +212,10 @@ A register operation is issued in the first cycle in which no displaced hit is h
 cycle's hit. The hit is held in a one-entry register and issued in the next cycle, ahead of that cycle's
 hit. If the two hits are on one bin they are issued as one update that adds two, which the incrementer
 does by forcing bit 0 into its carry chain and leaving bit 0 of the count as it is. Otherwise the new hit
-is held in its place. ``CLEAR_ALL`` sends 256 clears from bin 0 to bin 255 in this way.
+is held in its place. An operation that finds a hit held waits one cycle, marked in one flop, and is
+issued in the next cycle even if a hit is held again. The held hit then stays held, and that cycle's hit
+is dropped, because both SRAM ports are busy in every cycle whose hit is on a new bin and no later cycle
+is sure to be free. ``CLEAR_ALL`` sends 256 clears from bin 0 to bin 255 in this way.
 
 Stream merge
 ------------

@@ -16,8 +16,8 @@ DISPATCH_DELAY = 4
 
 
 def queue_depth(transitions):
-    """Records that the record queue holds. A start or restart marker waits beside them and takes no
-    record's place, but it counts as a record in the traffic envelope."""
+    """Items that the record queue holds, the one that it releases in the cycle included. A start or
+    restart marker that waits is one of them."""
     return 8 * (transitions - 1) + 1
 
 
@@ -292,10 +292,10 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
     A start or restart marker is offered one edge ahead of its word's records,
     behind the records that arrive at that edge, and cancels a wrap marker not
     yet sent. It is dispatched at once when nothing else is, and otherwise
-    waits in the queue's order. A restart that finds an earlier one's marker
-    still waiting takes its place, and the records queued or arriving behind
-    that marker are dropped. A wrap marker waits in the marker register for an
-    edge with an empty queue and no arrival.
+    waits in the queue as an item, behind every earlier item, however many
+    markers wait. It always finds a place, and the records of its edge share
+    the places left. A wrap marker waits in the marker register for an edge
+    with an empty queue and no arrival.
     """
     transitions = config.transitions
     depth = queue_depth(transitions)
@@ -363,11 +363,9 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
             marker = None
             new_marker = None
 
-        # Load the dispatch register. A waiting start marker takes the place of a release, so in
-        # the cycle in which it leaves the queue releases no record and has one place less.
+        # Load the dispatch register
         loaded = None
-        held = sum(1 for q in queue if not is_marker(q[0]))
-        held += int(bool(queue) and is_marker(queue[0][0]))
+        held = len(queue)
         if queue:
             loaded = queue.pop(0)
         elif arrivals:
@@ -376,20 +374,13 @@ def simulate_channel(slots, config, last_edge=None, control_schedule=()):
             loaded = marker
             marker = None
         room = depth - held
-        if config.queue_rule == "freed" and held and not is_marker(loaded[0]):
+        if config.queue_rule == "freed" and held:
             room += 1
 
-        # A restart replaces a start marker that still waits, with the records behind it
+        # A queued start marker takes its place first
         dropped = []
-        if offered is not None:
-            waiting = [i for i, q in enumerate(queue) if is_marker(q[0])]
-            if waiting:
-                dropped = [q for q in queue[waiting[0] + 1:] if not is_marker(q[0])]
-                dropped += [a for a in arrivals if a is not offered]
-                room += len(queue) - waiting[0] - 1
-                del queue[waiting[0]:]
-                arrivals = [offered]
-                result.replaced_markers.append(edge)
+        if offered is not None and offered in arrivals:
+            room -= 1
 
         # Accept the arrivals that fit, markers always
         for a in arrivals:
@@ -529,12 +520,16 @@ class HistogramUnit:
 
     An operation enters in the first cycle in which no displaced hit is held, whether or not a hit
     arrives. The hit of that cycle is displaced and retires in the next cycle together with a hit on
-    the same bin, while a hit on another bin is held in its place.
+    the same bin, while a hit on another bin is held in its place. An operation that finds a hit held
+    waits one cycle, and enters in the next even if a hit is still held. The held hit then stays held
+    and a hit arriving in that cycle is dropped.
     """
 
     def __init__(self, bins=None):
         self.bins = list(bins) if bins is not None else [0] * 256
         self.held = None
+        self.waited = False
+        self.dropped = 0
 
     def add(self, b, hits):
         self.bins[b] = min(self.bins[b] + hits, MASK32)
@@ -545,13 +540,18 @@ class HistogramUnit:
         kind is "read", "take" or "clear". Returns whether the operation entered, and the count that
         it read (None when it did not enter).
         """
-        if operation is not None and self.held is None:
+        if operation is not None and (self.held is None or self.waited):
             kind, b = operation
             value = self.bins[b]
             if kind in ("take", "clear"):
                 self.bins[b] = 0
-            self.held = hit
+            if self.held is None:
+                self.held = hit
+            elif hit is not None:
+                self.dropped += 1
+            self.waited = False
             return True, value
+        self.waited = operation is not None and self.held is not None
 
         # Retire the held hit, with a hit on its bin
         if self.held is not None:

@@ -29,6 +29,7 @@ module histogram (
 
     reg         held_valid;
     reg  [7:0]  held_bin;
+    reg         waited;
 
     reg         stage1_valid;
     reg         stage1_hit;
@@ -83,11 +84,14 @@ module histogram (
     end
 
     // Issue the pending register operation unless a displaced hit is held. A hit that arrives with
-    // it is held for one cycle and then issued with a hit on its bin as one update of two, so a
-    // register operation never waits for a cycle without hits.
+    // it is held for one cycle and then issued with a hit on its bin as one update of two.
+    // An operation that finds a hit held waits one cycle at most. If a hit is still held then, the
+    // operation takes the cycle, the held hit stays held and the hit of that cycle is dropped,
+    // because both SRAM ports are busy in every cycle that brings a hit on another bin.
     wire same_bin       = hit_valid & (hit_bin == held_bin);
-    wire issue_register = pending & ~held_valid;
-    wire issue_held     = held_valid;
+    wire issue_forced   = pending & held_valid & waited;
+    wire issue_register = pending & (~held_valid | waited);
+    wire issue_held     = held_valid & ~issue_forced;
     wire issue_hit      = issue_held | (hit_valid & ~issue_register);
     wire issue_valid    = issue_hit | issue_register;
     wire issue_reads    = issue_hit | (issue_register & pending_read);
@@ -97,14 +101,24 @@ module histogram (
     wire [7:0] issue_bin    = issue_register ? register_bin : issue_held ? held_bin : hit_bin;
 
     // Hold the displaced hit, or a new one behind a held hit of another bin
-    wire hold_next = hit_valid & (issue_register | (issue_held & ~same_bin));
+    wire hold_next = hit_valid & ~issue_forced & (issue_register | (issue_held & ~same_bin));
+    wire held_keep = issue_forced;
     wire held_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
         end else begin
-            held_valid <= hold_next;
+            held_valid <= hold_next | held_keep;
+        end
+    end
+
+    // Mark an operation that waited a cycle for the held hit
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waited <= 1'b0;
+        end else begin
+            waited <= pending & held_valid & ~waited;
         end
     end
 

@@ -42,19 +42,18 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline of revision 2. Release 1.1's routed cells and SRAMs (595,366 um2),
-# the spare cells (4,059 um2) and the clock buffers of their sinks (about
-# 75 um2) first gave a 2:3 core of 1,827 sites by 348 rows (876.96 by
-# 1,315.44 um). The repaired design routed 314,240 um2 of cells (P19), 52.28%
-# of that core, and at 52% would need a die of about 1,207,600 um2, over the
-# goal's 1,205,400. The core is therefore the largest 2:3 one on the cell grid
-# within the goal: 1,829 sites by 349 rows (877.92 by 1,319.22 um, aspect
-# 1.5027), inside margins of 21 sites and 3 rows, a die of 898.08 by
-# 1,341.90 um (1,205,134 um2).
+# Outline. The die stays at 898.08 by 1,341.90 um (1,205,134 um2, within the
+# goal of 1,169,700 to 1,205,400 um2), so that the tile keeps its partition
+# footprints. P20 routed 313,755 um2 of cells, 52.03% of a core of 1,829 sites
+# by 349 rows. The banked record queue synthesizes 8,340 um2 smaller than
+# P20's design, so about 305,400 um2 of cells and the SRAMs (288,800 um2) need
+# a core of about 1,142,700 um2 at 52%: 1,818 sites by 346 rows (872.64 by
+# 1,307.88 um, aspect 1.4988), inside margins of 26 and 27 sites and of 4 and
+# 5 rows.
 export CORE_TARGET_UTILIZATION = 52
 export CORE_HEIGHT_TO_WIDTH = 1.5
 export DIE_AREA = 0 0 898.08 1341.90
-export CORE_AREA = 10.08 11.34 888.00 1330.56
+export CORE_AREA = 12.48 15.12 885.12 1323.00
 
 # Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
 # placement sources the platform's setRC.tcl itself, which the hook redirects.
