@@ -587,29 +587,34 @@ whether or not a hit arrives. A hit that arrives in that cycle is displaced. It 
 in the next cycle, after the operation, together with a hit on the same bin that arrives in that next
 cycle. A hit that arrives on another bin is held in its place while the held hit retires. The unit holds no displaced hit after a cycle that brings no hit or a hit on the held bin.
 
-An operation that finds a displaced hit held waits one cycle, in which the held hit retires as above.
-It enters in the next cycle whether or not a hit is held then. If one is, that hit stays held and
-retires after the operation, and a hit that arrives in the cycle in which the operation enters is
-dropped. So every operation enters the unit at most one cycle after the first cycle in which it could,
-and a hit is dropped only when hits arrive in three consecutive cycles with the second on a bin other
-than the first.
+An operation that finds a displaced hit held waits, for three cycles at most, while the held hit
+retires as above. It enters in the next cycle whether or not a hit is held then. If one is, that hit
+stays held and retires after the operation. A hit on its bin that arrives in the cycle in which the
+operation enters joins it and retires with it, once, and any other hit of that cycle is dropped. So
+every operation enters the unit at most three cycles after the first cycle in which it could, and a hit
+is dropped only when an operation enters after three cycles of waiting while hits keep coming.
 
 At the partition ports, a register operation whose ``csr_req`` pulse is high in cycle c enters the unit
-in cycle c + 3 when no displaced hit is held, and in cycle c + 4 otherwise. The period and jitter hits of
-a record on ``tap_*`` in cycle d arrive at the unit in cycle d + 3. An operation that enters in c + 3
-retires after the hits of records on ``tap_*`` up to cycle c − 1 and before those from cycle c on. One
-that enters in c + 4 retires after the hits up to cycle c, except a hit of cycle c that is still held
-when it enters, which retires after it, and the hit of cycle c + 1 is then dropped. ``CLEAR_ALL`` enters
-one clear for each bin, from bin 0 to bin 255, so it takes 256 cycles without hits and at most 512 in
-any case.
+in cycle c + 3 when no displaced hit is held, and otherwise in cycle c + 4, c + 5 or c + 6, the first
+in which none is held, and c + 6 at the latest. The period and jitter hits of a record on ``tap_*`` in
+cycle d arrive at the unit in cycle d + 3. An operation that enters in cycle c + 3 + w retires after
+the hits of records on ``tap_*`` up to cycle c − 1 + w and before those from cycle c + w on, except that
+when it enters in c + 6 with a hit held, the held hit and a hit of cycle c + 3 on its bin retire after
+it, and another hit of cycle c + 3 is dropped. ``CLEAR_ALL`` enters one clear for each bin, from bin 0
+to bin 255, so it takes 256 cycles without hits and at most 1,024 in any case.
 
-A hit is held when an operation enters, and later only while hits keep arriving in consecutive cycles
-on changing bins, so an operation finds a hit held only after hits in consecutive cycles. Within the traffic envelope a pin's records alternate in polarity while its lane
-stays valid, so the hits of one histogram never come in consecutive cycles, no operation waits, and no
-hit is dropped. Beyond it, when the record queue drops records (``QUEUE_DROPS`` counts them and
-``QUEUE_OVERFLOW`` is set) or a word holds more transitions than ``TRANSITIONS`` (``EXCESS``), hits can
-come in every cycle, and each operation on the histogram can then drop one hit. For the skew histograms
-these are the counter and flags of the selected pin.
+A hit stays held only while hits keep arriving in consecutive cycles, so an operation waits only after
+hits in consecutive cycles. Within the traffic envelope a pin's records alternate in polarity while its
+lane stays valid, so the hits of one histogram do not come in consecutive cycles and a single
+operation does not wait, though each clear of ``CLEAR_ALL`` can wait a cycle behind the hit that the
+clear before it displaced. A lane reset lets two records of one polarity follow each other. Each
+further record of such a run comes from the first marked word after another lane reset, at least eight
+words later, and the queue holds at most 16 items, so with ``TRANSITIONS`` 3 a run of hits in
+consecutive cycles within the envelope is at most four long, and the wait of three cycles outlasts it.
+No hit is dropped within the envelope. Beyond it, when the record queue drops records (``QUEUE_DROPS``
+counts them and ``QUEUE_OVERFLOW`` is set) or a word holds more transitions than ``TRANSITIONS``
+(``EXCESS``), hits can come in every cycle, and each operation on the histogram can then drop one hit.
+For the skew histograms these are the counter and flags of the selected pin.
 
 Period and jitter histograms
 ----------------------------
@@ -728,13 +733,15 @@ Requests that meet
    * - Hit and register operation on one histogram in one cycle
      - The operation enters and the hit is displaced, as in Histogram access above. The operation does
        not see the hit.
+   * - Register operation while a displaced hit is held
+     - The operation waits three cycles at most and may then drop a hit, as in Histogram access above.
    * - Read or clear of a bin hit in the cycle before
      - The operation sees the hit (forwarding).
    * - Hit on a bin in the cycle after a clear of it
      - The hit counts from zero.
    * - Record queue full
      - The records of the cycle that do not fit are dropped, the latest ones first, and counted in
-       ``QUEUE_DROPS``.
+       ``QUEUE_DROPS``. A start or restart marker of that cycle takes its place first.
    * - Edge FIFO full
      - As in Edge stream above. Dispatch, the tap and the histograms go on.
    * - Two markers before one could be sent

@@ -212,10 +212,13 @@ A register operation is issued in the first cycle in which no displaced hit is h
 cycle's hit. The hit is held in a one-entry register and issued in the next cycle, ahead of that cycle's
 hit. If the two hits are on one bin they are issued as one update that adds two, which the incrementer
 does by forcing bit 0 into its carry chain and leaving bit 0 of the count as it is. Otherwise the new hit
-is held in its place. An operation that finds a hit held waits one cycle, marked in one flop, and is
-issued in the next cycle even if a hit is held again. The held hit then stays held, and that cycle's hit
-is dropped, because both SRAM ports are busy in every cycle whose hit is on a new bin and no later cycle
-is sure to be free. ``CLEAR_ALL`` sends 256 clears from bin 0 to bin 255 in this way.
+is held in its place. An operation that finds a hit held waits three cycles at most, counted in two
+flops, and is then issued even if a hit is held again. The held hit then stays held. A hit on its bin
+in that cycle joins it, and the pair is later issued as one update of two, while a hit on another bin is
+dropped, because both SRAM ports are busy in every cycle whose hit is on a new bin and no later cycle is
+sure to be free. Three cycles outlast the runs of consecutive hits that lane resets can make within
+the traffic envelope ("Interface", Histogram access). ``CLEAR_ALL`` sends 256 clears from bin 0 to
+bin 255 in this way.
 
 Stream merge
 ------------

@@ -18,6 +18,8 @@ DISPATCH_DELAY = 4
 def queue_depth(transitions):
     """Items that the record queue holds, the one that it releases in the cycle included. A start or
     restart marker that waits is one of them."""
+    if transitions == 1:
+        return 2
     return 8 * (transitions - 1) + 1
 
 
@@ -515,20 +517,26 @@ def restart_at_read(status, restart_offset):
 
 # Histogram unit
 
+# Cycles that a register operation waits for a held hit before it enters all the same
+HISTOGRAM_WAIT = 3
+
+
 class HistogramUnit:
     """Order in which one histogram retires its hits and register operations, one cycle at a time.
 
     An operation enters in the first cycle in which no displaced hit is held, whether or not a hit
     arrives. The hit of that cycle is displaced and retires in the next cycle together with a hit on
     the same bin, while a hit on another bin is held in its place. An operation that finds a hit held
-    waits one cycle, and enters in the next even if a hit is still held. The held hit then stays held
-    and a hit arriving in that cycle is dropped.
+    waits HISTOGRAM_WAIT cycles at most and then enters even if a hit is still held. The held hit then
+    stays held and takes a hit of that cycle on its bin as a second hit (once); any other hit of that
+    cycle is dropped.
     """
 
     def __init__(self, bins=None):
         self.bins = list(bins) if bins is not None else [0] * 256
         self.held = None
-        self.waited = False
+        self.held_hits = 0
+        self.waited = 0
         self.dropped = 0
 
     def add(self, b, hits):
@@ -540,27 +548,33 @@ class HistogramUnit:
         kind is "read", "take" or "clear". Returns whether the operation entered, and the count that
         it read (None when it did not enter).
         """
-        if operation is not None and (self.held is None or self.waited):
+        if operation is not None and (self.held is None or self.waited == HISTOGRAM_WAIT):
             kind, b = operation
             value = self.bins[b]
             if kind in ("take", "clear"):
                 self.bins[b] = 0
             if self.held is None:
                 self.held = hit
+                self.held_hits = 1
             elif hit is not None:
-                self.dropped += 1
-            self.waited = False
+                if hit == self.held and self.held_hits == 1:
+                    self.held_hits = 2
+                else:
+                    self.dropped += 1
+            self.waited = 0
             return True, value
-        self.waited = operation is not None and self.held is not None
+        if operation is not None and self.held is not None:
+            self.waited += 1
 
         # Retire the held hit, with a hit on its bin
         if self.held is not None:
-            if hit == self.held:
+            if hit == self.held and self.held_hits == 1:
                 self.add(hit, 2)
                 self.held = None
             else:
-                self.add(self.held, 1)
+                self.add(self.held, self.held_hits)
                 self.held = hit
+                self.held_hits = 1
         elif hit is not None:
             self.add(hit, 1)
         return False, None

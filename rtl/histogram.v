@@ -28,8 +28,9 @@ module histogram (
     reg         pending_all;
 
     reg         held_valid;
+    reg         held_double;
     reg  [7:0]  held_bin;
-    reg         waited;
+    reg  [1:0]  wait_count;
 
     reg         stage1_valid;
     reg         stage1_hit;
@@ -85,40 +86,46 @@ module histogram (
 
     // Issue the pending register operation unless a displaced hit is held. A hit that arrives with
     // it is held for one cycle and then issued with a hit on its bin as one update of two.
-    // An operation that finds a hit held waits one cycle at most. If a hit is still held then, the
-    // operation takes the cycle, the held hit stays held and the hit of that cycle is dropped,
-    // because both SRAM ports are busy in every cycle that brings a hit on another bin.
+    // An operation that finds a hit held waits three cycles at most. If a hit is still held then,
+    // the operation takes the cycle and the held hit stays held, taking a hit on its bin as an
+    // update of two; a hit on another bin is dropped, because both SRAM ports are busy in every
+    // cycle that brings a hit on a new bin.
     wire same_bin       = hit_valid & (hit_bin == held_bin);
+    wire waited         = wait_count == 2'd3;
     wire issue_forced   = pending & held_valid & waited;
     wire issue_register = pending & (~held_valid | waited);
     wire issue_held     = held_valid & ~issue_forced;
     wire issue_hit      = issue_held | (hit_valid & ~issue_register);
     wire issue_valid    = issue_hit | issue_register;
     wire issue_reads    = issue_hit | (issue_register & pending_read);
-    wire issue_double   = issue_held & same_bin;
+    wire issue_double   = issue_held & (held_double | same_bin);
     wire issue_last     = issue_register & (~pending_all | (clear_index == 8'hFF));
     wire [7:0] register_bin = pending_all ? clear_index : bin_address;
     wire [7:0] issue_bin    = issue_register ? register_bin : issue_held ? held_bin : hit_bin;
 
-    // Hold the displaced hit, or a new one behind a held hit of another bin
-    wire hold_next = hit_valid & ~issue_forced & (issue_register | (issue_held & ~same_bin));
-    wire held_keep = issue_forced;
+    // Hold the displaced hit, or a new one behind a held hit that it cannot join
+    wire hold_next = hit_valid & ~issue_forced & (issue_register | (issue_held & (held_double | ~same_bin)));
+    wire held_join = issue_forced & same_bin;
     wire held_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
+            held_double <= 1'b0;
         end else begin
-            held_valid <= hold_next | held_keep;
+            held_valid <= hold_next | issue_forced;
+            held_double <= issue_forced & (held_double | held_join);
         end
     end
 
-    // Mark an operation that waited a cycle for the held hit
+    // Count the cycles that an operation waits for the held hit
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            waited <= 1'b0;
-        end else begin
-            waited <= pending & held_valid & ~waited;
+            wait_count <= 2'd0;
+        end else if (issue_register) begin
+            wait_count <= 2'd0;
+        end else if (pending & held_valid) begin
+            wait_count <= wait_count + 2'd1;
         end
     end
 
