@@ -707,9 +707,13 @@ def run_wrap(t, rng):
         else:
             pin.random_word(1, bubble_rate=0.1)
     pin.idle(24)
+
+    # Restart pairs behind a backlog, after the full wrap
+    pairs = restart_pairs(case, pin, counts)
     case.words = pin.words
     case.counts = counts
     case.event(5, 0)
+    check_restart_pairs(case, pairs)
     return case
 
 
@@ -1028,14 +1032,16 @@ def run_start_marker(t, rng):
             case.counts[k:] = counts_from(jumps[k], len(pin.words) - k)
     case.event(5, 0)
 
-    # The second restart replaces the first one's marker, which still waits, and drops the two
-    # records behind it
+    # The second restart's marker waits behind the first one's and the records between them, and no
+    # record is dropped within the envelope
     exp = lane_expectation(case, "held")
     result = exp["result"]
     early_drops = sum(n for edge, n in result.drop_edges if edge < beyond + tm.DISPATCH_DELAY)
-    if result.replaced_markers != [backlog + 8 + tm.DISPATCH_DELAY] or early_drops != 2:
-        raise SystemExit("case start_marker: replacements at %s, %d records dropped" % (
-            result.replaced_markers, early_drops))
+    restart_counts = [case.counts[backlog + 7], case.counts[backlog + 9]]
+    order = [d.count for d in result.dispatches if tm.is_marker(d.item) and d.count in restart_counts]
+    if order != restart_counts or early_drops != 0:
+        raise SystemExit("case start_marker: restart markers %s, %d records dropped" % (
+            ["%012x" % c for c in order], early_drops))
 
     # Every wrap marker created with a restart's offer is cancelled
     marker_counts = [d.count for d in result.dispatches if tm.is_marker(d.item)]
@@ -1159,18 +1165,123 @@ def run_histogram_access(t, rng):
     case.event(8, edge + 140, 0x10, (period_bin + 1) % 256)
 
     # Periods alternating between two bins every cycle. A read displaces a hit, and the take after it
-    # waits until the alternation ends.
+    # finds a hit held, waits the longest wait, and drops the hit of the cycle in which it enters.
     alternation = len(pin.words)
     for n in range(200):
         pin.raw(0x00FF_FF00 if n % 2 == 0 else 0x0FFF_F000)
     case.histogram_operation(alternation + 40, 0, 1, tm.period_bin(112, case.period_config))
     case.histogram_operation(alternation + 80, 0, 2, tm.period_bin(144, case.period_config))
     pin.idle(150)
+
+    # Longer alternation with a read right after a read, takes, clears and CLEAR_ALL of both histograms
+    first = held_operations(case, pin)
     case.words = pin.words
     case.counts = counts_from(0x0000_0A11_0000, len(pin.words))
     case.event(5, 0)
+    check_held_operations(case, first)
     return case
 
+
+def held_operations(case, pin):
+    """Operations while both histograms take a hit in every cycle on two bins in turn.
+
+    Lane words alternate 0x000F_FFF0 and 0x0FFF_F000. Each holds a pulse, so once the record queue is
+    full only the rising record of a word fits, and the periods alternate between 40 and 24 samples.
+    A read is followed by a second read of the same register, which finds the first one's hit still
+    held. The operations after them alternate between entering at once and waiting for the held hit,
+    and each one that enters after the longest wait drops a hit. Returns the index of the first read.
+    """
+    periods = (160, 96)
+    period_bins = [tm.period_bin(p, case.period_config) for p in periods]
+    jitter_bins = [tm.jitter_bin(p, case.jitter_config) for p in periods]
+    first = len(case.histogram_operations)
+    start = len(pin.words)
+    for n in range(3100):
+        pin.raw(0x000F_FFF0 if n % 2 == 0 else 0x0FFF_F000)
+    sequence = [(0, 1, period_bins[0]), (0, 1, period_bins[0]), (0, 2, period_bins[0]), (0, 1, period_bins[1]),
+                (0, 3, period_bins[1]), (0, 1, period_bins[1]), (0, 2, period_bins[1]), (1, 1, jitter_bins[0]),
+                (1, 1, jitter_bins[0]), (1, 2, jitter_bins[1]), (1, 3, jitter_bins[0]), (1, 1, jitter_bins[1])]
+    edge = start + 80
+    for which, kind, target in sequence:
+        case.histogram_operation(edge, which, kind, target)
+        edge += 40
+    for which in (0, 1):
+        case.histogram_operation(edge, which, 4, 0)
+        edge += 1100
+        for target in (period_bins if which == 0 else jitter_bins):
+            case.histogram_operation(edge, which, 1, target)
+            edge += 40
+    if edge > start + 3000:
+        raise SystemExit("case %s: operations overrun the alternating words" % case.name)
+    pin.idle(150)
+
+    # Reads of both bins once the hits have stopped
+    edge = len(pin.words) - 100
+    for which, bins in ((0, period_bins), (1, jitter_bins)):
+        for target in bins:
+            case.histogram_operation(edge, which, 1, target)
+            edge += 40
+    pin.idle(100)
+    return first
+
+
+def check_held_operations(case, first):
+    """The second read waits the longest wait and enters with a hit still held, and CLEAR_ALL waits too."""
+    result = lane_expectation(case, "held")["result"]
+    hits = {d.edge: d.period_bin for d in result.dispatches if d.period_bin != tm.NO_BIN}
+    chosen = [j for j, op in enumerate(case.histogram_operations) if op[1] == 0]
+    requests = [(case.histogram_operations[j][0] + ENTRY_OFFSET, OPERATION_KINDS[case.histogram_operations[j][2]],
+                 case.histogram_operations[j][3]) for j in chosen]
+    outcomes, _ = tm.run_histogram_unit(hits, requests)
+    waits = [last - request[0] for j, request, (_, last, _) in zip(chosen, requests, outcomes) if j >= first]
+    if waits[0] != 0 or waits[1] != tm.HISTOGRAM_WAIT or max(waits[2:]) < 256:
+        raise SystemExit("case %s: period operations under alternating hits wait %s" % (case.name, waits))
+
+
+def restart_pairs(case, pin, counts):
+    """Pairs of count jumps two to six words apart while the record queue drains a backlog.
+
+    Bursts of eight words with a rise at sample 5 and a fall at 19 back the queue up to eight records.
+    The count jumps at a word across the burst and its drain, and jumps to the same count again two to
+    six words later, as a restart pair that keeps TB_START does. Returns the pairs.
+    """
+    pairs = []
+    base = len(pin.words)
+    pin.idle(40)
+    for number in range(48):
+        burst = len(pin.words)
+        for _ in range(8):
+            pin.word([5, 19])
+        pin.idle(24)
+        offset = number % 16
+        spacing = 2 + number % 5
+        pairs.append((burst + offset, burst + offset + spacing, 0x0000_6600_0100 + 0x1000 * number))
+    pin.idle(40)
+    counts += counts_from(0x0000_0D33_0000, len(pin.words) - base)
+    for first, second, count in pairs:
+        counts[first:] = counts_from(count, len(pin.words) - first)
+        counts[second:] = counts_from(count, len(pin.words) - second)
+    return pairs
+
+
+def check_restart_pairs(case, pairs):
+    """Both markers of every pair leave in order, and no record is dropped."""
+    result = lane_expectation(case, "held")["result"]
+    if result.queue_drops:
+        raise SystemExit("case %s: %d records dropped" % (case.name, result.queue_drops))
+    waiting = 0
+    for number, (first, second, count) in enumerate(pairs):
+        upper = pairs[number + 1][0] if number + 1 < len(pairs) else len(case.words)
+        edges = [d.edge for d in result.dispatches
+                 if tm.is_marker(d.item) and d.count == count and first <= d.edge - tm.DISPATCH_DELAY + 1 < upper]
+        if len(edges) != 2:
+            raise SystemExit("case %s: the pair at words %d and %d gives markers at %s" % (case.name, first, second, edges))
+        if edges[0] >= second + tm.DISPATCH_DELAY - 1:
+            waiting += 1
+    if waiting < 24:
+        raise SystemExit("case %s: only %d pairs find the first marker waiting" % (case.name, waiting))
+    print("case %s: %d restart pairs, %d with the second jump while the first marker waits" % (case.name, len(pairs),
+                                                                                             waiting))
 
 RUNS = [run_workload, run_latency, run_burst, run_histogram, run_wrap, run_backpressure, run_resets, run_bubbles,
         run_powerup, run_start_marker, run_owed_marker, run_histogram_access]

@@ -401,6 +401,7 @@ module tia_channel_tb;
   int hit_edge [0:MAX_HITS-1];
   int hit_bin [0:MAX_HITS-1];
   bit hit_uncertain [0:MAX_HITS-1];
+  int hit_at [0:1][int];
   int final_hits [0:1][0:1][0:255];
   int slack_hits [0:1][0:1][0:255];
 
@@ -436,6 +437,10 @@ module tia_channel_tb;
       end else begin
         final_hits[v][0][entry[49:41]]++;
         final_hits[v][1][entry[39:32]]++;
+      end
+      if (v == 0) begin
+        hit_at[0][offset] = int'(entry[49:41]);
+        hit_at[1][offset] = int'(entry[39:32]);
       end
       if (v == 0 && hit_count + 2 <= MAX_HITS) begin
         hit_edge[hit_count] = offset;
@@ -712,6 +717,80 @@ module tia_channel_tb;
     return n;
   endfunction
 
+  // Hits that count, leaving out those dropped by register operations
+  function automatic int kept_between(int bin, int first, int last);
+    int n;
+    n = hits_between(bin, first, last);
+    for (int d = 0; d < drop_count; d++)
+      if (drop_bin[d] == bin && drop_edge[d] >= first && drop_edge[d] <= last)
+        n--;
+    return n;
+  endfunction
+
+  // Follow each histogram's displaced hit through the tap edges. An operation requested at edge E
+  // may enter at E - 1. While a hit is held it waits, three cycles at most, and then enters all the
+  // same. A hit of that cycle on the held bin joins the held hit, and any other is dropped.
+  localparam int MAX_DROPS = 4096;
+  localparam int HISTOGRAM_WAIT = 3;
+  int drop_count = 0;
+  int drop_edge [0:MAX_DROPS-1];
+  int drop_bin [0:MAX_DROPS-1];
+  int unit_edge [0:1] = '{-1000000, -1000000};
+  int unit_held [0:1] = '{-1, -1};
+  int unit_held_hits [0:1] = '{1, 1};
+  int base_latency [0:1][0:4] = '{'{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}};
+
+  function automatic int tap_hit(int which, int at);
+    if (hit_at[which].exists(at))
+      return hit_at[which][at];
+    return -1;
+  endfunction
+
+  // Retire the held hit at one edge, with a hit on its bin
+  function automatic void follow_edge(int which, int at);
+    int h;
+    h = tap_hit(which, at);
+    if (unit_held[which] < 0)
+      return;
+    if (h == unit_held[which] && unit_held_hits[which] == 1) begin
+      unit_held[which] = -1;
+    end else begin
+      unit_held[which] = h;
+      unit_held_hits[which] = 1;
+    end
+  endfunction
+
+  // Returns the cycles that the operation waited for a held hit
+  function automatic int follow_operation(int which, int request);
+    int h;
+    int at;
+    int waited;
+    if (unit_held[which] < 0 && unit_edge[which] < request - 1)
+      unit_edge[which] = request - 1;
+    for (at = unit_edge[which]; at < request - 1; at++)
+      follow_edge(which, at);
+    waited = 0;
+    at = request - 1;
+    while (unit_held[which] >= 0 && waited < HISTOGRAM_WAIT) begin
+      follow_edge(which, at);
+      waited++;
+      at++;
+    end
+    h = tap_hit(which, at);
+    if (unit_held[which] < 0) begin
+      unit_held[which] = h;
+      unit_held_hits[which] = 1;
+    end else if (h == unit_held[which] && unit_held_hits[which] == 1) begin
+      unit_held_hits[which] = 2;
+    end else if (h >= 0 && drop_count < MAX_DROPS) begin
+      drop_edge[drop_count] = at;
+      drop_bin[drop_count] = 256 * which + h;
+      drop_count++;
+    end
+    unit_edge[which] = at + 1;
+    return waited;
+  endfunction
+
   // Bounds on the number of hits of a bin that entered before an operation
   int cut_low [0:511];
   int cut_high [0:511];
@@ -732,8 +811,25 @@ module tia_channel_tb;
       at_offset = -1;
     csr_access(kind == HIST_CLEAR, base + 8'(kind), 32'h0, data, at_offset >= 0 ? edge_of(at_offset) : -1);
     request = request_edge - slot0_edge;
-    low = hits_between(bin, -1000000, request - LATE_HIT_CYCLES);
-    high = hits_between(bin, -1000000, ack_edge - slot0_edge - 1);
+
+    // Check the entry cycle through the acknowledge, one cycle later after a wait
+    begin
+      int which;
+      int latency;
+      int waited;
+      which = bin >= 256 ? 1 : 0;
+      waited = follow_operation(which, request);
+      latency = ack_edge - request_edge - waited;
+      if (base_latency[which][kind] < 0)
+        base_latency[which][kind] = latency;
+      else if (latency != base_latency[which][kind])
+        fail($sformatf("%s of bin %0d at edge %0d acknowledged after %0d cycles, expected %0d%s",
+                       kind == HIST_TAKE ? "take" : kind == HIST_CLEAR ? "clear" : "read", bin % 256, request,
+                       ack_edge - request_edge, base_latency[which][kind] + waited,
+                       waited > 0 ? $sformatf(" after a wait of %0d cycles for a held hit", waited) : ""));
+    end
+    low = kept_between(bin, -1000000, request - LATE_HIT_CYCLES);
+    high = kept_between(bin, -1000000, ack_edge - slot0_edge - 1);
     if (low < cut_low[bin])
       low = cut_low[bin];
     cut_low[bin] = low;
@@ -862,7 +958,7 @@ module tia_channel_tb;
     csr_write(base + HIST_ADDR, 32'h0);
     for (int b = 0; b < 256; b++) begin
       int bin = which * 256 + b;
-      int total = hits_between(bin, -1000000, 1000000);
+      int total = kept_between(bin, -1000000, 1000000);
       csr_read(base + HIST_DATA, data);
       if (touched[bin]) begin
         if (int'(data) < total - cleared_high[bin] || int'(data) > total - cleared_low[bin])
@@ -1351,6 +1447,7 @@ module tia_channel_tb;
 
     // Histograms
     if (test_name == "histogram") begin
+      $display("%0d hits dropped by operations that waited for a held hit", drop_count);
       final_histogram_check(PERIOD_BASE, 0);
       final_histogram_check(JITTER_BASE, 1);
     end else if (operation_count > 0) begin

@@ -7,7 +7,7 @@ module tia_tile_tb;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_ITEMS = 65536;
   localparam int MAX_STEPS = 4096;
-  localparam int MAX_EPOCHS = 8;
+  localparam int MAX_EPOCHS = 16;
   localparam int MAX_LATENCY_WORDS = 256;
   localparam int MAX_PRINTED = 24;
   localparam int CFG_TIMEOUT = 4000;
@@ -91,6 +91,7 @@ module tia_tile_tb;
   localparam logic [7:0] OP_READ_STATUS = 8'h1C;
   localparam logic [7:0] OP_HITS = 8'h1D;
   localparam logic [7:0] OP_READ_BUSY = 8'h1E;
+  localparam logic [7:0] OP_CHECK_PAIR = 8'h1F;
   localparam logic [7:0] OP_START = 8'h20;
   localparam logic [7:0] OP_TB_SYNC_NOW = 8'h21;
   localparam logic [7:0] OP_RESTART_AT_ACCESS = 8'h22;
@@ -314,6 +315,13 @@ module tia_tile_tb;
   longint hits_last [MAX_TRACKS];
   longint taken_low [MAX_TRACKS];
   longint taken_high [MAX_TRACKS];
+
+  // A track may be hit every second cycle, in turn with the other bin of its group. Each operation on
+  // the group's histogram can then drop one hit on either bin, so dropped_high bounds the hits dropped
+  // since the track's last clear.
+  int hits_stride [MAX_TRACKS];
+  int track_group [MAX_TRACKS];
+  longint dropped_high [MAX_TRACKS];
 
   // Verdict
   int errors = 0;
@@ -871,6 +879,9 @@ module tia_tile_tb;
       hits_before[t] = 0;
       hits_first[t] = 0;
       hits_last[t] = -1;
+      hits_stride[t] = 1;
+      track_group[t] = 0;
+      dropped_high[t] = 0;
       taken_low[t] = 0;
       taken_high[t] = 0;
     end
@@ -973,7 +984,11 @@ module tia_tile_tb;
 
       // Register accesses
       OP_WRITE: begin
+        access_cycles = CFG_TIMEOUT + 1;
         write_register(b[15:0], c);
+        if (a != 0 && access_cycles > a) fail($sformatf("write of %04h: reg_ack after %0d cfg_clk cycles, limit %0d", b[15:0],
+                                                      access_cycles, a));
+        else if (a != 0) $display("tile bench: write of %04h acknowledged after %0d cfg_clk cycles", b[15:0], access_cycles);
       end
       OP_READ: begin
         read_register(b[15:0], data);
@@ -1012,6 +1027,9 @@ module tia_tile_tb;
         read_time(b, c);
       end
       OP_HITS: begin
+        hits_stride[a[3:0]] = a[11:8] == 0 ? 1 : int'(a[11:8]);
+        track_group[a[3:0]] = int'(a[15:12]);
+        dropped_high[a[3:0]] = 0;
         hits_before[a[3:0]] = b;
         hits_first[a[3:0]] = segment_slot + READ_AIM + longint'($signed(c));
         hits_last[a[3:0]] = segment_slot + READ_AIM + longint'($signed(d));
@@ -1021,6 +1039,13 @@ module tia_tile_tb;
       end
       OP_READ_BUSY: begin
         read_busy(a[3:0], a[8], a[9], b[15:0], d);
+      end
+      OP_CHECK_PAIR: begin
+        if (sums[a[3:0]] + sums[a[7:4]] != c) begin
+          fail($sformatf("sums %0d and %0d of reads add to %0d, expected %0d", a[3:0], a[7:4], sums[a[3:0]] + sums[a[7:4]], c));
+        end else begin
+          $display("tile bench: sums %0d and %0d of reads add to %0d as expected", a[3:0], a[7:4], c);
+        end
       end
       OP_READ_DROPS: begin
         read_register(channel_address(a, 6), data);
@@ -1565,8 +1590,8 @@ module tia_tile_tb;
   // Hits of a track dispatched up to an edge, as the lowest and highest count possible
   function automatic longint hits_low(int t, longint at);
     if (at < hits_first[t]) return 0;
-    if (at > hits_last[t]) return hits_before[t] + hits_last[t] - hits_first[t] + 1;
-    return hits_before[t] + at - hits_first[t] + 1;
+    if (at > hits_last[t]) return hits_before[t] + (hits_last[t] - hits_first[t]) / hits_stride[t] + 1;
+    return hits_before[t] + (at - hits_first[t]) / hits_stride[t] + 1;
   endfunction
 
   function automatic longint hits_high(int t, longint at);
@@ -1586,6 +1611,8 @@ module tia_tile_tb;
     longint low;
     longint high;
     string name;
+    bit all_bins;
+    all_bins = clear && address[2:0] == 3'h4;
     name = clear ? "clear" : take ? "take" : "read";
     access_cycles = CFG_TIMEOUT + 1;
     if (clear) write_register(address, 32'h0);
@@ -1596,13 +1623,19 @@ module tia_tile_tb;
       fail($sformatf("%s of %04h: reg_ack after %0d cfg_clk cycles, limit %0d", name, address, access_cycles, limit));
     end
     if (clear) begin
-      taken_low[t] = hits_low(t, raised - HIT_SETTLE);
-      taken_high[t] = hits_high(t, acknowledged);
-      $display("tile bench: clear of %04h acknowledged after %0d cfg_clk cycles, %0d to %0d hits retired before it",
-               address, access_cycles, taken_low[t], taken_high[t]);
+      for (int u = 0; u < MAX_TRACKS; u++) begin
+        if (u == t || (all_bins && track_group[t] != 0 && track_group[u] == track_group[t])) begin
+          taken_low[u] = hits_low(u, raised - HIT_SETTLE);
+          taken_high[u] = hits_high(u, acknowledged);
+          dropped_high[u] = 0;
+          $display("tile bench: clear of %04h acknowledged after %0d cfg_clk cycles, %0d to %0d hits of track %0d retired before it",
+                   address, access_cycles, taken_low[u], taken_high[u], u);
+        end
+      end
+      count_drops(t, all_bins ? 256 : 1);
       return;
     end
-    low = hits_low(t, raised - HIT_SETTLE) - taken_high[t];
+    low = hits_low(t, raised - HIT_SETTLE) - taken_high[t] - dropped_high[t];
     high = hits_high(t, acknowledged) - taken_low[t];
     value = longint'(data);
     if (value < low || value > high) begin
@@ -1615,6 +1648,16 @@ module tia_tile_tb;
       taken_low[t] += value;
       taken_high[t] += value;
       sums[t] += data;
+      dropped_high[t] = 0;
+    end
+    count_drops(t, 1);
+  endtask
+
+  // Let each track of a group lose one hit to every operation on its histogram
+  task automatic count_drops(int t, int operations);
+    if (track_group[t] == 0) return;
+    for (int u = 0; u < MAX_TRACKS; u++) begin
+      if (track_group[u] == track_group[t]) dropped_high[u] += operations;
     end
   endtask
 
@@ -1628,6 +1671,8 @@ module tia_tile_tb;
       5: return "period, jitter and rise histogram access while one bin is hit every cycle";
       6: return "fall histogram access while one bin is hit every cycle";
       7: return "restart pairs behind a backlog";
+      8: return "histogram access while two bins are hit in turn every cycle";
+      9: return "restart pairs across bursts of eight words";
       default: return $sformatf("part %0d", number);
     endcase
   endfunction

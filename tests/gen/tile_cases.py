@@ -51,6 +51,7 @@ READ_SINCE = 0x1B
 READ_STATUS = 0x1C
 HITS = 0x1D
 READ_BUSY = 0x1E
+CHECK_PAIR = 0x1F
 START = 0x20
 TB_SYNC_NOW = 0x21
 RESTART_AT_ACCESS = 0x22
@@ -102,6 +103,10 @@ REPORT = 2
 # Histogram access under hits: a take, a clear
 BUSY_TAKE = 1 << 8
 BUSY_CLEAR = 1 << 9
+
+# Hit tracks: hits every second cycle, histogram group
+STRIDE = 1 << 8
+GROUP = 1 << 12
 
 # Restart at an access: second phase window, a read
 SECOND_WINDOW = 1 << 8
@@ -376,7 +381,7 @@ class Case:
             for pin, flag, epoch, item in self.items:
                 f.write("%x%x%x%05x%08x\n" % (pin, flag, epoch, 0, item))
             f.write("f" * 16 + "\n")
-        if len(self.lanes) > 16384 or len(self.items) > 65536 or len(steps) > 4096:
+        if len(self.lanes) > 16384 or len(self.items) > 65536 or len(steps) > 4096 or self.epoch > 15:
             raise SystemExit("case %s exceeds the bench's limits" % self.name)
 
 
@@ -1873,9 +1878,9 @@ def restart_before_release(case, rng, status):
 
 
 # Full-rate run: the access limit of a histogram operation under hits, in cfg_clk cycles. An ordinary
-# access takes about 10, and CLEAR_ALL adds up to 512 core cycles, which are 127 cfg_clk cycles.
+# access takes about 10, and CLEAR_ALL adds up to 1,024 core cycles, which are 255 cfg_clk cycles.
 BUSY_ACCESS_LIMIT = 16
-BUSY_CLEAR_ALL_LIMIT = 144
+BUSY_CLEAR_ALL_LIMIT = 271
 
 # Restart offsets of the edge FIFO part, in core cycles from the edge that samples stream_ready high
 # to the dispatch of the restart's first word
@@ -2270,8 +2275,8 @@ def full_rate_restart_pairs(case, rng):
     """Two restarts a few words apart while pin 2 has a backlog ahead of the first marker.
 
     On pins 0 and 1 each restart marker leaves at once, ahead of its word's records. On pin 2 the
-    second restart finds the first marker still waiting, takes its place, and drops the records that
-    wait behind it, which QUEUE_DROPS counts.
+    second restart's marker waits in the queue behind the first marker and the records between them,
+    and no record is dropped.
     """
     part(case, 7)
     core_reset(case)
@@ -2290,8 +2295,8 @@ def full_rate_restart_pairs(case, rng):
     seg = case.start(lanes, start)
     counts = segment_counts(seg.first_count, seg.n, restarts)
     results = seg.simulate([3] * 4, [0] * 4, [0] * 4, counts=counts)
-    if [len(r.replaced_markers) for r in results] != [0, 0, len(pairs), 0] or results[3].queue_drops:
-        raise SystemExit("full-rate run: only pin 2 may have a start marker replaced")
+    if any(r.queue_drops for r in results):
+        raise SystemExit("full-rate run: restart pairs drop records")
     check_streams(case, seg, results)
     case.write(TB_START_HIGH, value >> 32)
     case.write(TB_START_LOW, value & ONES)
@@ -2302,7 +2307,7 @@ def full_rate_restart_pairs(case, rng):
         case.read(channel(p, QUEUE_DROPS), results[p].queue_drops)
         case.read(channel(p, STATUS), status_of(results[p]))
         case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
-    case.notes.append("restart pairs: pin 2 drops %d records behind replaced markers" % results[2].queue_drops)
+    case.notes.append("restart pairs: pin 2 holds both markers of each pair, %d records dropped" % results[2].queue_drops)
     part(case, 7, True)
 
 
@@ -2315,7 +2320,233 @@ def run_full_rate(rng):
     full_rate_histograms(case, rng)
     full_rate_fall_histogram(case, rng)
     full_rate_restart_pairs(case, rng)
+    full_rate_held_histograms(case, rng)
+    full_rate_restart_bursts(case, rng)
     return case
+
+
+def alternate_track(edges, first, last):
+    """Hits of one bin ahead of a run of one hit every second cycle within edges first to last, and
+    that run's first and last edge."""
+    inside = [e for e in edges if first <= e <= last]
+    start = len(inside) - 1
+    while start > 0 and inside[start] - inside[start - 1] == 2:
+        start -= 1
+    before = sum(1 for e in edges if e < inside[start])
+    return before, inside[start], inside[-1]
+
+
+def held_drops(hits, operations, trials, rng):
+    """Hits dropped by operations on one histogram whose entry edges may each move by up to 40 cycles.
+
+    Every trial must give the same count, so that the bench can expect it whatever the crossing adds.
+    """
+    counts = set()
+    for _ in range(trials):
+        unit = tm.HistogramUnit()
+        pending = [(edge + rng.randrange(40), operation) for edge, operation in operations]
+        for edge in range(min(hits), max(hits) + 1):
+            ready = pending[0][1] if pending and edge >= pending[0][0] else None
+            entered, _ = unit.cycle(hits.get(edge), ready)
+            if entered:
+                pending.pop(0)
+        if pending:
+            raise SystemExit("full-rate run: operations left after the hits")
+        counts.add(unit.dropped)
+    if len(counts) != 1:
+        raise SystemExit("full-rate run: drops depend on the entry cycles (%s)" % sorted(counts))
+    return counts.pop()
+
+
+def full_rate_held_histograms(case, rng):
+    """Histogram operations while pin 0's period and jitter histograms take a hit in every cycle on
+    two bins in turn.
+
+    Lane 0 words alternate 0x0FF0_0FF0 and 0x3FC0_3FC0, four transitions each, so once pin 0's record
+    queue is full it keeps the first record of each word, a rise at sample 4 or 6, and the periods
+    alternate between 34 and 30 samples. Every operation must be acknowledged within the access
+    limit. The first operation of a run of such hits holds a hit, the next waits for it and then drops
+    one, and so on in turn, so the takes and final counts of the period bins add to the hits less the
+    drops.
+    In a second stretch, a second read and a write of HIST_EN = 0 must get through.
+    """
+    part(case, 8)
+    core_reset(case)
+    period_config = (64 << 8) | 2
+    jitter_config = (128 << 8) | 0
+    case.write(channel(0, PERIOD_CONFIG), period_config)
+    case.write(channel(0, JITTER_CONFIG), jitter_config)
+    for base in (channel(0, PERIOD), channel(0, JITTER)):
+        case.hist_clear_all(base)
+
+    # Two stretches of alternating words on lane 0, random pulses on the others
+    lead = 40
+    first_length = 3000
+    gap = 800
+    second_length = 700
+    tail = 160
+    words = [0] * lead
+    words += [0x0FF0_0FF0 if k % 2 == 0 else 0x3FC0_3FC0 for k in range(first_length)]
+    second_start = len(words) + gap
+    words += [0] * gap
+    words += [0x0FF0_0FF0 if k % 2 == 0 else 0x3FC0_3FC0 for k in range(second_length)]
+    words += [0] * tail
+    n = len(words)
+    lanes = [words, pulses(rng, n), pulses(rng, n), pulses(rng, n)]
+    seg = case.start(lanes, 0x0000_0555_0000)
+    results = seg.simulate([3] * 4, [period_config, 0, 0, 0], [jitter_config, 0, 0, 0])
+    if [bool(r.queue_drops) for r in results] != [True, False, False, False]:
+        raise SystemExit("full-rate run: only pin 0 may overflow its record queue")
+    for p in range(4):
+        case.expect(p, seg.stream(p, 3))
+
+    # Bins of the two periods
+    periods = (34 * 4, 30 * 4)
+    period_bins = [tm.period_bin(value, period_config) for value in periods]
+    jitter_bins = [tm.jitter_bin(value, jitter_config) for value in periods]
+    dispatches = [d for d in results[0].dispatches if d.period_bin != tm.NO_BIN]
+    first_end = lead + first_length + 60
+    period_hits = {d.edge: d.period_bin for d in dispatches if d.edge <= first_end}
+    jitter_hits = {d.edge: d.jitter_bin for d in dispatches if d.edge <= first_end}
+
+    # Tracks of the first stretch: period bins in group 1, jitter bins in group 2
+    tracks = {}
+    for track, (hits, b, group) in enumerate([(period_hits, period_bins[0], 1), (period_hits, period_bins[1], 1),
+                                              (jitter_hits, jitter_bins[0], 2), (jitter_hits, jitter_bins[1], 2)]):
+        edges = sorted(e for e, hit in hits.items() if hit == b)
+        before, first, last = alternate_track(edges, 0, first_end)
+        if last - first < 2000:
+            raise SystemExit("full-rate run: bin %d has no long run of hits every second cycle" % b)
+        tracks[track] = (before, first, last, len(edges))
+        case.step(HITS, track | 2 * STRIDE | group * GROUP, before, first, last)
+    case.notes.append("held histograms: period bins %s, jitter bins %s, tracks (before, first, last, total) %s" % (
+        period_bins, jitter_bins, tracks))
+
+    # Operations of the first stretch, in the order of Input B first
+    period_base = channel(0, PERIOD)
+    jitter_base = channel(0, JITTER)
+    case.step(WAIT_SLOT, max(t[1] for t in tracks.values()) + SLOT_TO_DISPATCH + 64)
+    order = [(0, period_base, period_bins[0], HIST_DATA, 0), (0, period_base, period_bins[0], HIST_DATA, 0),
+             (2, jitter_base, jitter_bins[0], HIST_DATA, 0), (0, period_base, period_bins[0], HIST_TAKE, BUSY_TAKE),
+             (2, jitter_base, jitter_bins[0], HIST_DATA, 0), (1, period_base, period_bins[1], HIST_DATA, 0),
+             (3, jitter_base, jitter_bins[1], HIST_CLEAR, BUSY_CLEAR), (1, period_base, period_bins[1], HIST_TAKE, BUSY_TAKE),
+             (3, jitter_base, jitter_bins[1], HIST_DATA, 0), (0, period_base, period_bins[0], HIST_DATA, 0),
+             (2, jitter_base, None, HIST_CLEAR_ALL, BUSY_CLEAR), (1, period_base, period_bins[1], HIST_DATA, 0),
+             (2, jitter_base, jitter_bins[0], HIST_TAKE, BUSY_TAKE), (3, jitter_base, jitter_bins[1], HIST_DATA, 0),
+             (0, period_base, period_bins[0], HIST_TAKE, BUSY_TAKE), (1, period_base, period_bins[1], HIST_DATA, 0)]
+    for track, base, b, offset, flags in order:
+        if offset == HIST_CLEAR_ALL:
+            busy(case, track, base, offset, flags, BUSY_CLEAR_ALL_LIMIT)
+        else:
+            busy_bin(case, track, base, b, offset, flags)
+    case.step(WAIT_SLOT, lead + first_length - 64, 1)
+
+    # The drops follow from the order of the period operations alone
+    period_operations = [(tracks[0][1] + 200 + 160 * k, ("take" if offset == HIST_TAKE else "read", b))
+                         for k, (track, base, b, offset, flags) in enumerate(order) if base == period_base]
+    drops = held_drops(period_hits, period_operations, 40, rng)
+    total = tracks[0][3] + tracks[1][3]
+    if drops != len(period_operations) // 2:
+        raise SystemExit("full-rate run: %d period operations drop %d hits" % (len(period_operations), drops))
+    case.notes.append("held histograms: %d period operations drop %d of %d hits" % (len(period_operations), drops, total))
+
+    # Final counts of the first stretch, taken so that the second starts from zero
+    case.step(WAIT_SLOT, first_end + 64)
+    for index, b in enumerate(period_bins):
+        case.write(period_base + HIST_ADDR, b)
+        case.step(READ_ADD, index, period_base + HIST_TAKE)
+    case.step(CHECK_PAIR, 0 | (1 << 4), 0, total - drops)
+    busy_bin(case, 2, jitter_base, jitter_bins[0], HIST_DATA)
+    busy_bin(case, 3, jitter_base, jitter_bins[1], HIST_DATA)
+    case.step(WAIT_SLOT, second_start, 1)
+
+    # Second stretch: a read, a second read that waits for the held hit, and HIST_EN = 0
+    second_hits = {d.edge: d.period_bin for d in dispatches if d.edge > first_end}
+    for track, b in ((4, period_bins[0]), (5, period_bins[1])):
+        edges = sorted(e for e, hit in second_hits.items() if hit == b)
+        before, first, last = alternate_track(edges, 0, 1 << 30)
+        case.step(HITS, track | 2 * STRIDE | 3 * GROUP, before, first, last)
+    case.step(WAIT_SLOT, second_start + 120)
+    busy_bin(case, 4, period_base, period_bins[0], HIST_DATA)
+    busy_bin(case, 4, period_base, period_bins[0], HIST_DATA)
+    case.step(WRITE, BUSY_ACCESS_LIMIT, channel(0, CONTROL), 2)
+    case.read(channel(0, CONTROL), 2)
+    case.step(WAIT_SLOT, second_start + second_length - 64, 1)
+    finish_segment(case, seg)
+    case.write(channel(0, CONTROL), 3)
+    for p in range(4):
+        case.read(channel(p, STATUS), status_of(results[p]))
+        case.read(channel(p, QUEUE_DROPS), min(results[p].queue_drops, 0xFFFF))
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    part(case, 8, True)
+
+
+def full_rate_restart_bursts(case, rng):
+    """Pairs of restarts two to six words apart while pin 0's record queue drains a backlog.
+
+    Lane 0 carries eight words with a rise at sample 5 and a fall at 19, then words without
+    transitions, so pin 0's queue backs up to eight records. The first restart of a pair comes at a
+    word across the burst and its drain, and the second, which loads the same TB_START, comes two to
+    six words later. Every record and both markers of each pair must arrive in order, and no record is
+    dropped.
+    """
+    part(case, 9)
+    core_reset(case)
+    lead = 200
+    period = 32
+    pairs = []
+    words = [0] * lead
+    for number in range(48):
+        burst = len(words)
+        for _ in range(8):
+            words.append(lane_pulse(5, 19))
+        words += [0] * (period - 8)
+        offset = number % 16
+        spacing = 2 + number % 5
+        pairs.append((burst + offset, burst + offset + spacing))
+    words += [0] * 40
+    n = len(words)
+
+    # A pulse every fourth word on the other lanes, so that the markers keep them within the envelope
+    lanes = [words]
+    for _ in range(3):
+        rises = [rng.randrange(4, 14) for _ in range(n)]
+        lanes.append([lane_pulse(rises[k], rises[k] + rng.randrange(6, 16)) if k % 4 == 3 else 0 for k in range(n)])
+    start = 0x0222_2000_0000
+    value = 0x0666_6655_0100
+    seg = case.start(lanes, start)
+    restarts = [(k, value) for pair in pairs for k in pair]
+    counts = segment_counts(seg.first_count, seg.n, restarts)
+    results = seg.simulate([3] * 4, [(96 << 8) | 2] * 4, [(128 << 8) | 2] * 4, counts=counts)
+    if any(r.queue_drops for r in results):
+        raise SystemExit("full-rate run: the pairs drop records")
+    check_streams(case, seg, results)
+
+    # Pairs whose second marker is offered while the first one waits
+    markers = [d for d in results[0].dispatches if tm.is_marker(d.item)]
+    waiting = 0
+    for number, (first, second) in enumerate(pairs):
+        upper = pairs[number + 1][0] if number + 1 < len(pairs) else n
+        dispatched = [d.edge for d in markers if d.count == value and first <= d.edge - tm.DISPATCH_DELAY + 1 < upper]
+        if len(dispatched) != 2:
+            raise SystemExit("full-rate run: the pair at words %d and %d gives markers at %s" % (first, second, dispatched))
+        if dispatched[0] >= second + tm.DISPATCH_DELAY - 1:
+            waiting += 1
+    if waiting < 24:
+        raise SystemExit("full-rate run: only %d pairs find the first marker waiting" % waiting)
+    case.notes.append("restart bursts: %d pairs, %d with the second restart while the first marker waits" % (len(pairs), waiting))
+
+    # Restarts, then the counters
+    case.write(TB_START_HIGH, value >> 32)
+    case.write(TB_START_LOW, value & ONES)
+    for k, _ in restarts:
+        case.step(RESTART_AT, k)
+    finish_segment(case, seg)
+    for p in range(4):
+        case.read(channel(p, QUEUE_DROPS), 0)
+        case.read(channel(p, STATUS), status_of(results[p]))
+        case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    part(case, 9, True)
 
 
 RUNS = [run_workload, run_phases, run_burst, run_skew, run_wrap, run_backpressure, run_registers,
