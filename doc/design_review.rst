@@ -107,8 +107,9 @@ test or run that covers it. Bench runs are named as ``bench/run`` (for example
      - Register reads of a histogram at the full hit rate displaced hits into a short queue that never
        drained, so hits were lost.
      - serious
-     - Period and jitter hits come from rising edges only, which leaves every second slot free, and
-       register operations wait for a free slot.
+     - Period and jitter hits come from rising edges only, which leaves every second slot free.
+       Register operations take a hit's slot and the displaced hit is held for one cycle; the bound on
+       an operation's wait is in the section below.
      - ``tia_channel/test=histogram``, which reads and takes all 256 bins while hits alternate between
        two bins every cycle
    * - DR-14
@@ -356,16 +357,15 @@ RV3-2 show to be wrong.
      - What happens to a wrap that comes while a start marker waits, whether a restart clears it,
        and a restart in the cycle in which the earlier marker leaves, were unstated.
      - minor
-     - The interface states all three. The register takes the first multiple of 2^22 after the start
-       marker's count when the start marker leaves.
+     - The interface states all three. Since the change below, a start marker waits in the queue and a
+       wrap marker in the marker register with its own time, dispatched after the queue empties.
      - ``tia_channel/test=start_marker`` (half wrap while a marker waits, wraps in the cycle in which
        a restart marker is offered), ``tia_tile/test=full_rate``
    * - RV3-6
      - Beyond the envelope, hits on alternating bins in every cycle keep a displaced hit held, so a
        second operation waits, and the register port with it, until such a cycle ends.
      - moderate
-     - No change to the unit. Both SRAM ports are busy in every such cycle. The interface states
-       the condition, the port lock and how it ends, and the integration notes list it.
+     - First stated as a limitation. The unit now bounds the wait (section below).
      - ``tia_channel/test=histogram_access`` (a take that waits on alternating bins)
    * - RV3-7
      - The entry cycle of an operation and the arrival of a hit were given against internal events, so
@@ -381,3 +381,57 @@ RV3-2 show to be wrong.
      - ``tia_channel/test=powerup`` (updates of two on bins at their power-up counts, which the
        sign-off command's mutant check starts at all ones). A bin at 0xFFFF_FFFE cannot be reached
        from the ports, so that case has no test.
+
+Restart pairs and histogram access bound
+----------------------------------------
+
+Two faults remained after that repair. A restart whose marker came while an earlier start marker still
+waited replaced it, and the records between them were dropped, because the queue kept one start marker
+beside it. A histogram register operation waited without bound while every cycle brought a hit on a bin
+other than the held one. Start markers now wait as items of the record queue, in four banks of places,
+and an operation waits a bounded time and then enters, dropping a hit only beyond the traffic envelope.
+The changed plan and interface were reviewed against the requirements alone, with the queue and the
+histogram unit simulated against the reference model at ``TRANSITIONS`` 1, 2 and 3. The first version
+of the change waited one cycle, which RV4-1 and RV4-2 show to be too little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV4-1
+     - A burst of words of three edges, then two lane resets eight words apart. Invalid words give no
+       boundary transition, so three rising records of the pin are dispatched in consecutive cycles
+       within the envelope. With a wait of one cycle, a clear of ``CLEAR_ALL`` that entered on the
+       first hit waited on the second and was forced in on the third, whose hit was lost without a
+       flag or a count.
+     - moderate
+     - An operation waits three cycles. Each further record of such a run comes from a marked word at
+       least eight words later and the queue holds at most 16 items, so a run within the envelope is
+       at most four hits long. The interface states the run length and the bound, and that a clear of
+       ``CLEAR_ALL`` can wait a cycle when hits come every other cycle.
+     - ``tia_channel/test=lane_run``
+   * - RV4-2
+     - During ``CLEAR_ALL``, one hit on bin 5 and then a hit on bin 7 in every cycle. A forced clear
+       dropped a hit on bin 7 although the interface promised that a run on one bin counts exactly.
+     - minor
+     - In a forced entry a hit on the held bin joins the held hit, which is then issued as an update
+       of two. Only a hit on another bin is dropped.
+     - ``tia_channel/test=histogram_run``
+   * - RV4-3
+     - With ``TRANSITIONS`` 1 the reference model gave the record queue a depth of 1 and dropped a
+       record at a restart that the design keeps.
+     - minor
+     - The model's depth is 2 with ``TRANSITIONS`` 1, as the plan states.
+     - None: the partition is built and simulated with ``TRANSITIONS`` 3 only.
+   * - RV4-4
+     - The review rows DR-13, RV3-5 and RV3-6 and a comment in the case generator still described the
+       removed behaviour.
+     - minor
+     - Rewritten to the new behaviour.
+     - Reading of the documents
+

@@ -1322,19 +1322,13 @@ Known limitations
    * - A selected pin that leads the reference pin by more than the records dispatched in its cycle
      - The selected edge pairs with the reference's previous edge. Choose as reference the pin that
        leads.
-   * - A restart of the time base while the marker of an earlier start or restart still waits
-     - The later marker takes its place. The records queued behind the earlier marker are dropped and
-       counted in ``QUEUE_DROPS``.
-   * - A histogram register operation that follows another while every cycle brings a hit on a bin
-       other than the one displaced by the earlier operation
-     - The operation waits until a cycle brings no hit or a hit on that bin, because both SRAM ports
-       are busy in every other cycle.
    * - Histogram bins after power-up
      - Undefined until cleared. A core reset keeps the counts, apart from an update in flight.
    * - More than three transitions in one word
      - The three of lowest index are kept and ``STATUS.EXCESS`` is set.
    * - Bursts beyond the traffic envelope
      - The record queue drops the latest records and counts them in ``QUEUE_DROPS``. A lost record
-       changes the next period.
+       changes the next period. A histogram register operation can then drop one hit ("Interface",
+       Histogram access).
    * - A lane reset in mid-traffic
      - The pin gives no records until the first marked word after the reset has been read.

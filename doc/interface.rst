@@ -590,7 +590,8 @@ cycle. A hit that arrives on another bin is held in its place while the held hit
 An operation that finds a displaced hit held waits, for three cycles at most, while the held hit
 retires as above. It enters in the next cycle whether or not a hit is held then. If one is, that hit
 stays held and retires after the operation. A hit on its bin that arrives in the cycle in which the
-operation enters joins it and retires with it, once, and any other hit of that cycle is dropped. So
+operation enters joins it and retires with it, unless the held hit already holds two. Any other hit of
+that cycle is dropped. So
 every operation enters the unit at most three cycles after the first cycle in which it could, and a hit
 is dropped only when an operation enters after three cycles of waiting while hits keep coming.
 
@@ -599,8 +600,9 @@ in cycle c + 3 when no displaced hit is held, and otherwise in cycle c + 4, c + 
 in which none is held, and c + 6 at the latest. The period and jitter hits of a record on ``tap_*`` in
 cycle d arrive at the unit in cycle d + 3. An operation that enters in cycle c + 3 + w retires after
 the hits of records on ``tap_*`` up to cycle c − 1 + w and before those from cycle c + w on, except that
-when it enters in c + 6 with a hit held, the held hit and a hit of cycle c + 3 on its bin retire after
-it, and another hit of cycle c + 3 is dropped. ``CLEAR_ALL`` enters one clear for each bin, from bin 0
+when it enters in c + 6 with a hit held, that hit (of a record on ``tap_*`` in cycle c + 2) and a hit on
+its bin of a record in cycle c + 3 retire after it, and a hit on another bin of a record in cycle c + 3
+is dropped. ``CLEAR_ALL`` enters one clear for each bin, from bin 0
 to bin 255, so it takes 256 cycles without hits and at most 1,024 in any case.
 
 A hit stays held only while hits keep arriving in consecutive cycles, so an operation waits only after

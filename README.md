@@ -152,13 +152,8 @@ On `main`, from P20 and T18 unless another run is named:
 - The partition's utilization (52.03%) rests on the largest 2:3 outline within the die goal: the die
   is 266 um2 below the goal's maximum, so a later growth of the partition's cells cannot be met by a
   larger outline.
-- Beyond the traffic envelope, hits on alternating bins in every cycle keep a displaced hit held, and
-  a histogram operation that follows another waits, with the register port, until a cycle brings no
-  hit or a hit on the held bin ("Interface", Histogram access). Both SRAM ports are busy in every such
-  cycle.
 - A restart on a pin that had a record in the cycle before its word costs that pin one cycle of
-  latency until it has a cycle without a record, and a restart while an earlier start marker waits
-  drops the records behind that marker (counted in `QUEUE_DROPS`).
+  latency until it has a cycle without a record.
 - An update of two on a bin at 0xFFFF_FFFE cannot be reached from the ports, so its saturation has no
   test.
 - The tile's core skew at the tree stage read 0.581 ns on placement estimates and 1.125 ns on a global
