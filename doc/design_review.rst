@@ -414,14 +414,16 @@ of the change waited one cycle, which RV4-1 and RV4-2 show to be too little.
        least eight words later and the queue holds at most 16 items, so a run within the envelope is
        at most four hits long. The interface states the run length and the bound, and that a clear of
        ``CLEAR_ALL`` can wait a cycle when hits come every other cycle.
-     - ``tia_channel/test=lane_run``
+     - ``tia_channel/test=histogram_access`` (a burst at the envelope, then two lane resets, with a
+       clear of ``CLEAR_ALL`` that waits three cycles through a run of three hits; none dropped)
    * - RV4-2
      - During ``CLEAR_ALL``, one hit on bin 5 and then a hit on bin 7 in every cycle. A forced clear
        dropped a hit on bin 7 although the interface promised that a run on one bin counts exactly.
      - minor
      - In a forced entry a hit on the held bin joins the held hit, which is then issued as an update
        of two. Only a hit on another bin is dropped.
-     - ``tia_channel/test=histogram_run``
+     - ``tia_channel/test=histogram_access`` (a forced clear meets the second hit of a run on one bin,
+       which joins the held hit)
    * - RV4-3
      - With ``TRANSITIONS`` 1 the reference model gave the record queue a depth of 1 and dropped a
        record at a restart that the design keeps.

@@ -590,8 +590,7 @@ cycle. A hit that arrives on another bin is held in its place while the held hit
 An operation that finds a displaced hit held waits, for three cycles at most, while the held hit
 retires as above. It enters in the next cycle whether or not a hit is held then. If one is, that hit
 stays held and retires after the operation. A hit on its bin that arrives in the cycle in which the
-operation enters joins it and retires with it, unless the held hit already holds two. Any other hit of
-that cycle is dropped. So
+operation enters joins it and retires with it. Any other hit of that cycle is dropped. So
 every operation enters the unit at most three cycles after the first cycle in which it could, and a hit
 is dropped only when an operation enters after three cycles of waiting while hits keep coming.
 

@@ -448,6 +448,7 @@ def write_registers(out):
 # On the scale of the tap edges the operation may therefore enter from edge E - 1 on.
 ENTRY_OFFSET = -1
 OPERATION_KINDS = {1: "read", 2: "take", 3: "clear", 4: "clear_all"}
+HISTOGRAM_NAMES = ("period", "jitter")
 NOT_COMPARED = 1
 
 
@@ -1175,10 +1176,19 @@ def run_histogram_access(t, rng):
 
     # Longer alternation with a read right after a read, takes, clears and CLEAR_ALL of both histograms
     first = held_operations(case, pin)
+    held_end = len(case.histogram_operations)
+
+    # CLEAR_ALL of each histogram meeting rises that lane resets put into consecutive cycles, then
+    # meeting a run of hits on one bin after a hit on another
+    start_count = 0x0000_0A11_0000
+    for which in (0, 1):
+        lane_reset_run(case, pin, which, start_count)
+    for which in (0, 1):
+        joined_run(case, pin, which, start_count)
     case.words = pin.words
-    case.counts = counts_from(0x0000_0A11_0000, len(pin.words))
+    case.counts = counts_from(start_count, len(pin.words))
     case.event(5, 0)
-    check_held_operations(case, first)
+    check_held_operations(case, first, held_end)
     return case
 
 
@@ -1225,7 +1235,7 @@ def held_operations(case, pin):
     return first
 
 
-def check_held_operations(case, first):
+def check_held_operations(case, first, end):
     """The second read waits the longest wait and enters with a hit still held, and CLEAR_ALL waits too."""
     result = lane_expectation(case, "held")["result"]
     hits = {d.edge: d.period_bin for d in result.dispatches if d.period_bin != tm.NO_BIN}
@@ -1233,9 +1243,254 @@ def check_held_operations(case, first):
     requests = [(case.histogram_operations[j][0] + ENTRY_OFFSET, OPERATION_KINDS[case.histogram_operations[j][2]],
                  case.histogram_operations[j][3]) for j in chosen]
     outcomes, _ = tm.run_histogram_unit(hits, requests)
-    waits = [last - request[0] for j, request, (_, last, _) in zip(chosen, requests, outcomes) if j >= first]
+    waits = [last - request[0] for j, request, (_, last, _) in zip(chosen, requests, outcomes) if first <= j < end]
     if waits[0] != 0 or waits[1] != tm.HISTOGRAM_WAIT or max(waits[2:]) < 256:
         raise SystemExit("case %s: period operations under alternating hits wait %s" % (case.name, waits))
+
+
+class NotedUnit(tm.HistogramUnit):
+    """The model's histogram unit, noting what each cycle did"""
+
+    def __init__(self):
+        super().__init__()
+        self.notes = []
+
+    def cycle(self, hit=None, operation=None):
+        held, held_hits, dropped = self.held, self.held_hits, self.dropped
+        entered, value = super().cycle(hit, operation)
+        forced = entered and held is not None
+        self.notes.append({
+            "hit": hit,
+            "held": held,
+            "entered": entered,
+            "forced": forced,
+            "joined": forced and hit is not None and hit == held and held_hits == 1,
+            "dropped": self.dropped > dropped,
+        })
+        return entered, value
+
+
+def clear_all_notes(hits, ready):
+    """What each cycle did while a CLEAR_ALL that may enter from cycle ready on met one histogram's hits.
+
+    Each clear may enter from the cycle after the one before it, and no hit is held at first.
+    """
+    unit = NotedUnit()
+    notes = {}
+    target = 0
+    cycle = ready
+    while target < 256:
+        unit.cycle(hits.get(cycle), ("clear", target))
+        note = unit.notes[-1]
+        note["target"] = target
+        notes[cycle] = note
+        if note["entered"]:
+            target += 1
+        cycle += 1
+    return notes
+
+
+def histogram_hits(result, which):
+    """Bins hit in one histogram, by the tap edge of their record"""
+    return {d.edge: d.jitter_bin if which else d.period_bin for d in result.dispatches if d.period_bin != tm.NO_BIN}
+
+
+def model_so_far(case, pin, start_count):
+    """Model result of the words written so far"""
+    case.words = pin.words
+    case.counts = counts_from(start_count, len(pin.words))
+    return lane_expectation(case, "held")["result"]
+
+
+def last_entry(case, result, index):
+    """Cycle in which operation index enters last, as the case's outcomes have it"""
+    which = case.histogram_operations[index][1]
+    chosen = [j for j, op in enumerate(case.histogram_operations) if op[1] == which]
+    requests = [(case.histogram_operations[j][0] + ENTRY_OFFSET, OPERATION_KINDS[case.histogram_operations[j][2]],
+                 case.histogram_operations[j][3]) for j in chosen]
+    outcomes, _ = tm.run_histogram_unit(histogram_hits(result, which), requests)
+    return outcomes[chosen.index(index)][1]
+
+
+def timed_clear_all(case, result, which, ready, notes):
+    """Add a CLEAR_ALL that may enter from cycle ready on, checked against the notes of its search"""
+    index = len(case.histogram_operations)
+    case.histogram_operation(ready - ENTRY_OFFSET, which, 4, 0)
+    last = last_entry(case, result, index)
+    if last != max(cycle for cycle, note in notes.items() if note["entered"]):
+        raise SystemExit("case %s: CLEAR_ALL of operation %d ends at %d, its notes disagree" % (case.name, index, last))
+    return last
+
+
+def read_bins(case, pin, which, bins, edge):
+    """Reads of some bins of one histogram from an edge on, with idle words past the last"""
+    for b in bins:
+        case.histogram_operation(edge, which, 1, b)
+        edge += 40
+    while len(pin.words) < edge + 40:
+        pin.idle()
+
+
+def lane_reset_run(case, pin, which, start_count):
+    """A CLEAR_ALL of one histogram meets rising records that two lane resets put into consecutive cycles.
+
+    A burst of eight words of three edges backs the record queue up to 16 records, at the traffic
+    envelope. The burst's last word A ends with a rise. After a lane reset the next marked word B holds
+    one rise, and after a second lane reset the next marked word C starts with a rise. Invalid words give
+    no boundary transition, so the rises of A, B and C leave in consecutive cycles. The CLEAR_ALL is
+    timed so that a clear enters on the hit of A and the next one waits through the hits of B and C,
+    after the clears of their bins.
+    """
+    quiet = len(pin.words)
+
+    # Idle at the high level, so that the eighth word of the burst starts low, with A one word after a
+    # marked word
+    if not pin.level:
+        pin.word([16])
+    pin.idle(300)
+    while len(pin.words) % 8 != 2:
+        pin.idle()
+    burst = len(pin.words)
+    for _ in range(8):
+        pin.word([4, 14, 24])
+    a = len(pin.words) - 1
+    b = a + 7
+    c = b + 8
+
+    # Words B and C each start low after idle words at the high level
+    pin.idle(b - a - 1)
+    pin.level = 0
+    pin.word([16])
+    pin.idle(c - b - 1)
+    pin.level = 0
+    pin.word([4, 14, 24])
+    pin.idle(40)
+
+    # Reset the lane after A and after B. At this lane phase a release six words after the reset's
+    # word comes more than a period after the assertion, and lets the next marked word in.
+    for assert_slot in (a, b):
+        case.lane_resets.append((assert_slot, assert_slot + 6))
+        case.event(1, assert_slot, 0)
+        case.event(2, assert_slot + 6, 0)
+
+    # Hold the words from the burst on to the traffic envelope, counting the records that the queue takes
+    # or drops
+    result = model_so_far(case, pin, start_count)
+    taken = {}
+    for d in result.dispatches:
+        if d.count >= case.counts[burst]:
+            taken[d.count] = taken.get(d.count, 0) + 1
+    dropped = dict(result.drop_edges)
+    level = 0
+    for k in range(burst, len(pin.words)):
+        level = max(level + taken.get(case.counts[k], 0) + dropped.get(k + tm.DISPATCH_DELAY, 0) - 1, 0)
+        if level > 8 * (case.transitions - 1):
+            raise SystemExit("case %s: word %d leaves the traffic envelope" % (case.name, k))
+
+    # Find the rises of A, B and C at the tap
+    rises = {}
+    for d in result.dispatches:
+        if not tm.is_marker(d.item) and d.item & 1:
+            rises.setdefault(d.count, []).append(d.edge)
+    run = [rises.get(case.counts[a], [None])[-1], rises.get(case.counts[b], [None])[0],
+           rises.get(case.counts[c], [None])[0]]
+    first = run[0]
+    hits = histogram_hits(result, which)
+    drops = [edge for edge, _ in result.drop_edges if edge >= burst]
+    if None in run or run != [first, first + 1, first + 2] or any(edge not in hits for edge in run) or drops:
+        raise SystemExit("case %s: rises of words %d, %d and %d at edges %s, record drops at %s" % (
+            case.name, a, b, c, run, drops))
+    length = 3
+    while first + length in hits:
+        length += 1
+
+    # Time the CLEAR_ALL: a clear enters on the hit of A and the next waits through B and C, whose bins
+    # are cleared already. A wait of one cycle would force that clear in on C's hit and drop it.
+    run_bins = [hits[edge] for edge in run]
+    for lead in range(1, 400):
+        notes = clear_all_notes(hits, first - lead)
+        if first + 2 not in notes or run_bins[2] == run_bins[1]:
+            continue
+        if (notes[first]["entered"] and notes[first]["hit"] is not None and not notes[first + 1]["entered"] and
+                not notes[first + 2]["entered"] and notes[first + 1]["target"] > max(run_bins)):
+            break
+    else:
+        raise SystemExit("case %s: no CLEAR_ALL of the %s histogram meets the run at edge %d" % (
+            case.name, HISTOGRAM_NAMES[which], first))
+    ready = first - lead
+    if ready - ENTRY_OFFSET < quiet + 20:
+        raise SystemExit("case %s: CLEAR_ALL at edge %d too close to the operations before" % (case.name, ready))
+    waited = 0
+    while not notes[first + 1 + waited]["entered"]:
+        waited += 1
+    dropped = sum(1 for note in notes.values() if note["dropped"])
+    if dropped:
+        raise SystemExit("case %s: CLEAR_ALL drops %d hits within the envelope" % (case.name, dropped))
+    last = timed_clear_all(case, result, which, ready, notes)
+    print("case %s: lane resets give a run of %d %s hits from edge %d on bins %s; the clear of bin %d waits %d "
+          "cycles behind the hit of edge %d, none dropped" % (
+              case.name, length, HISTOGRAM_NAMES[which], first, run_bins, notes[first + 1]["target"], waited, first))
+
+    # Read the run's bins once the hits and the CLEAR_ALL are over
+    read_bins(case, pin, which, sorted(set(run_bins)), max(last + 40, len(pin.words)))
+
+
+def joined_run(case, pin, which, start_count):
+    """A CLEAR_ALL of one histogram meets hits in every cycle on two bins in turn, one hit on a third bin and
+    then a run on a fourth, so that a clear forced in after the longest wait takes the run's second hit
+    into the held one.
+
+    Each word holds a pulse, so once the record queue is full only the rising record of a word fits and
+    every cycle brings a hit. Rises at samples 12 and 20 in turn give periods of 40 and 24 samples, a rise
+    at sample 2 then 14 or 22 samples, and rises at sample 2 after it a run of 32-sample periods. The number
+    of alternating words sets the cycle in which a clear is forced in, and is chosen so that this is the
+    cycle of the run's second hit.
+    """
+    quiet = len(pin.words)
+    if pin.level:
+        pin.word([16])
+    pin.idle(200)
+    base = len(pin.words)
+
+    # Clear the run's bins before the run, the jitter bins near the middle later
+    lead = 30 if which == 0 else 150
+    for count in range(40, 52):
+        del pin.words[base:]
+        for n in range(count):
+            pin.raw(0x0FFF_F000 if n % 2 == 0 else 0x0FF0_0000)
+        run_word = len(pin.words)
+        for _ in range(24):
+            pin.raw(0x0003_FFFC)
+        pin.idle(40)
+
+        # The run's first hit and the cycle before it
+        result = model_so_far(case, pin, start_count)
+        hits = histogram_hits(result, which)
+        edges = {d.count: d.edge for d in result.dispatches if not tm.is_marker(d.item) and d.item & 1}
+        start = edges.get(case.counts[run_word + 1])
+        if start is None or edges.get(case.counts[run_word]) != start - 1 or start not in hits:
+            raise SystemExit("case %s: the run's rises are not dispatched in consecutive cycles" % case.name)
+        ready = min(edges[k] for k in edges if k >= case.counts[base]) - lead
+        notes = clear_all_notes(hits, ready)
+        run_bin = hits[start]
+        joined = start + 1 in notes and notes[start + 1]["joined"]
+        lost = sum(1 for note in notes.values() if note["dropped"] and note["hit"] == run_bin)
+        if joined and not lost and notes[start]["target"] > max(run_bin, hits[start - 1]):
+            break
+    else:
+        raise SystemExit("case %s: no forced clear of the %s histogram takes the run's second hit" % (
+            case.name, HISTOGRAM_NAMES[which]))
+    if ready - ENTRY_OFFSET < quiet + 20:
+        raise SystemExit("case %s: CLEAR_ALL at edge %d too close to the operations before" % (case.name, ready))
+    forced = sum(1 for note in notes.values() if note["forced"])
+    dropped = sum(1 for note in notes.values() if note["dropped"])
+    last = timed_clear_all(case, result, which, ready, notes)
+    print("case %s: %d alternating words; %s CLEAR_ALL forced in %d times with %d hits dropped, and at edge %d "
+          "with the run's hit on bin %d joining the held one after a hit on bin %d; no hit of the run dropped" % (
+              case.name, count, HISTOGRAM_NAMES[which], forced, dropped, start + 1, run_bin, hits[start - 1]))
+
+    # Read the run's bin and the bin before it once the hits and the CLEAR_ALL are over
+    read_bins(case, pin, which, sorted({run_bin, hits[start - 1]}), max(last + 40, len(pin.words)))
 
 
 def restart_pairs(case, pin, counts):

@@ -994,9 +994,11 @@ module tia_channel_tb;
     return power_up[which][b] + from_empty;
   endfunction
 
+  // List every operation mismatch, also beyond the first 20 failures, so that each operation's outcome shows
   function automatic void operation_fail(string message);
     operation_errors++;
-    fail(message);
+    errors++;
+    $display("BENCH FAIL %s", message);
   endfunction
 
   task automatic scheduled_operation(logic [95:0] entry);
