@@ -4,7 +4,7 @@
 module tia_tile_tb;
 
   // Case limits
-  localparam int MAX_WORDS = 16384;
+  localparam int MAX_WORDS = 32768;
   localparam int MAX_ITEMS = 65536;
   localparam int MAX_STEPS = 4096;
   localparam int MAX_EPOCHS = 16;
@@ -1671,7 +1671,7 @@ module tia_tile_tb;
       5: return "period, jitter and rise histogram access while one bin is hit every cycle";
       6: return "fall histogram access while one bin is hit every cycle";
       7: return "restart pairs behind a backlog";
-      8: return "histogram access while two bins are hit in turn every cycle";
+      8: return "histogram access while bins are hit in turn every cycle, with forced entries in every partition";
       9: return "restart pairs across bursts of eight words";
       default: return $sformatf("part %0d", number);
     endcase

@@ -381,7 +381,7 @@ class Case:
             for pin, flag, epoch, item in self.items:
                 f.write("%x%x%x%05x%08x\n" % (pin, flag, epoch, 0, item))
             f.write("f" * 16 + "\n")
-        if len(self.lanes) > 16384 or len(self.items) > 65536 or len(steps) > 4096 or self.epoch > 15:
+        if len(self.lanes) > 32768 or len(self.items) > 65536 or len(steps) > 4096 or self.epoch > 15:
             raise SystemExit("case %s exceeds the bench's limits" % self.name)
 
 
@@ -2478,7 +2478,114 @@ def full_rate_held_histograms(case, rng):
         case.read(channel(p, STATUS), status_of(results[p]))
         case.read(channel(p, QUEUE_DROPS), min(results[p].queue_drops, 0xFFFF))
         case.read(channel(p, RECORD_COUNT), len(records_of(results[p])))
+    full_rate_forced_entries(case)
     part(case, 8, True)
+
+
+# Forced entries: CLEAR_ALL steps apart and the spread of their first entry after the step, in core
+# cycles, and the words from a step to the first word of its episode
+FORCED_SPACING = 420
+FORCED_SPREAD = 48
+FORCED_QUIET = 100
+
+# Bench edges from a slot to the read of its word
+READ_AIM = 6
+
+# First rises of the words of one episode: a run of 32-sample periods that fills the record queue,
+# then periods of 33 (A), 31 (B) and 32 (C) samples in the order A B A A C B C A, then C again
+FORCED_FILL = 26
+FORCED_RISES = [4] * FORCED_FILL + [5, 4, 5, 6, 6, 5, 5, 6] + [6] * 6
+
+
+def rise_word(rise):
+    """A word high from sample rise to rise + 7 and from rise + 16 to rise + 23."""
+    return (0xFF << rise) | (0xFF << (rise + 16))
+
+
+def clear_all_entries(hits, ready):
+    """Bins of one histogram after a CLEAR_ALL ready from edge ready, and the hit that meets each
+    operation entering with a hit held: "join" on the held bin, "drop" on another, "none"."""
+    unit = tm.HistogramUnit()
+    kinds = []
+    target = 0
+    for edge in range(min(min(hits), ready), max(hits) + 300):
+        hit = hits.get(edge)
+        operation = ("clear", target) if target < 256 and edge >= ready else None
+        if operation and unit.held is not None and unit.waited == tm.HISTOGRAM_WAIT:
+            kinds.append("none" if hit is None else "join" if hit == unit.held and unit.held_hits == 1 else "drop")
+        entered, _ = unit.cycle(hit, operation)
+        if entered:
+            target += 1
+    if target < 256:
+        raise SystemExit("full-rate run: a CLEAR_ALL outlasts the hits")
+    return unit.bins, kinds
+
+
+def full_rate_forced_entries(case):
+    """CLEAR_ALL on the period and the jitter histogram of every partition while its bins are hit in
+    every cycle.
+
+    Each lane carries two episodes of words with two pulses each, one episode for each of its
+    partition's histograms. The words fill the record queue, so that the partition then keeps the first
+    rise of each word and both histograms take a hit in every cycle. CLEAR_ALL starts while the lane is
+    idle, so it has cleared the episode's bins before the first hit. While the queue fills, every third
+    cycle brings no hit, so every clear meets the episode's hits in the same cycles whatever the
+    crossing adds. Two clears then wait three cycles for a held hit and enter with it still held, the
+    first meeting a hit on the held bin, which joins it, the second a hit on another bin, which is
+    dropped. The final counts of every bin that is hit must be exact.
+    """
+    core_reset(case)
+    period_config = (64 << 8) | 2
+    jitter_config = (300 << 8) | 1
+    for p in range(4):
+        case.write(channel(p, PERIOD_CONFIG), period_config)
+        case.write(channel(p, JITTER_CONFIG), jitter_config)
+
+    # CLEAR_ALL slots: the period histograms of pins 0 to 3, then their jitter histograms
+    lead = 40
+    slots = [(k % 4, PERIOD if k < 4 else JITTER, lead + FORCED_SPACING * k) for k in range(8)]
+    n = slots[-1][2] + FORCED_QUIET + len(FORCED_RISES) + 100
+    lanes = [[0] * n for _ in range(4)]
+    for p, _, slot in slots:
+        start = slot + FORCED_QUIET
+        lanes[p][start:start + len(FORCED_RISES)] = [rise_word(rise) for rise in FORCED_RISES]
+    seg = case.start(lanes, 0x0000_0666_0000)
+    results = seg.simulate([3] * 4, [period_config] * 4, [jitter_config] * 4)
+    for p in range(4):
+        case.expect(p, seg.stream(p, 3))
+
+    # Each CLEAR_ALL, wherever it starts in its spread, must leave the same counts and meet a held
+    # hit first with a hit on its bin and then with a hit on another bin
+    finals = {}
+    for p, offset, slot in slots:
+        field = "period_bin" if offset == PERIOD else "jitter_bin"
+        hits = {d.edge: getattr(d, field) for d in results[p].dispatches if getattr(d, field) != tm.NO_BIN}
+        outcomes = set()
+        for spread in range(FORCED_SPREAD):
+            bins, kinds = clear_all_entries(hits, slot - READ_AIM + spread)
+            outcomes.add((tuple(bins), tuple(kinds)))
+        if len(outcomes) != 1:
+            raise SystemExit("full-rate run: pin %d %s counts depend on the CLEAR_ALL's start" % (p, field))
+        bins, kinds = outcomes.pop()
+        if kinds != ("join", "drop"):
+            raise SystemExit("full-rate run: pin %d %s forced entries meet %s" % (p, field, kinds))
+        finals[(p, offset)] = {b: count for b, count in enumerate(bins) if count}
+        case.notes.append("forced entries: pin %d %s, entries with a hit held meet %s, counts %s" % (
+            p, field, ",".join(kinds), finals[(p, offset)]))
+
+    # CLEAR_ALL at each slot, then the counts
+    for p, offset, slot in slots:
+        case.step(WAIT_SLOT, slot, 1)
+        case.step(WRITE, BUSY_CLEAR_ALL_LIMIT, channel(p, offset + HIST_CLEAR_ALL), 0)
+    for p in range(4):
+        for offset in (PERIOD, JITTER):
+            for b, count in sorted(finals[(p, offset)].items()):
+                case.write(channel(p, offset + HIST_ADDR), b)
+                case.step(READ, REPORT, channel(p, offset + HIST_DATA), count, ONES)
+    finish_segment(case, seg)
+    for p in range(4):
+        case.read(channel(p, STATUS), status_of(results[p]))
+        case.read(channel(p, QUEUE_DROPS), min(results[p].queue_drops, 0xFFFF))
 
 
 def full_rate_restart_bursts(case, rng):
