@@ -107,9 +107,14 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Keep the interval calculation south of the strips, then stitch the scan
-# chains by location once the cells are placed
-export MAIN_REGION_MODULES ?= u_interval_calc/*
+# Keep the interval calculation and the period and jitter configuration
+# registers that feed it south of the strips, then stitch the scan chains by
+# location once the cells are placed. Left to placement on the 872.64 um core,
+# the 56 configuration flops stayed in the histogram channel beside the
+# read-back multiplexer, and the jitter offset missed setup by 3.4 ns after
+# global routing, each configuration bit going round the strips.
+export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
+	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
 export MAIN_REGION_RETURN_ROWS = 24
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
@@ -187,6 +192,8 @@ export SRAM_HOLD_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/column_capacity.tcl
 export ROUTE_METAL2_ADJUSTMENT = 0.3
 export ROUTE_METAL4_ADJUSTMENT = 0.0
+export ROUTE_METAL3_ADJUSTMENT = 0.35
+export ROUTE_METAL5_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
