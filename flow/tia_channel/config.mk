@@ -116,6 +116,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
 	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
 export MAIN_REGION_RETURN_ROWS = 24
+export MAIN_REGION_CLEAR_ROWS ?= 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
 export SCAN_BAND = 40
