@@ -44,16 +44,17 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Outline. The die stays at 898.08 by 1,341.90 um (1,205,134 um2, within the
 # goal of 1,169,700 to 1,205,400 um2), so that the tile keeps its partition
-# footprints. P20 routed 313,755 um2 of cells, 52.03% of a core of 1,829 sites
-# by 349 rows. The banked record queue synthesizes 8,340 um2 smaller than
-# P20's design, so about 305,400 um2 of cells and the SRAMs (288,800 um2) need
-# a core of about 1,142,700 um2 at 52%: 1,818 sites by 346 rows (872.64 by
-# 1,307.88 um, aspect 1.4988), inside margins of 26 and 27 sites and of 4 and
-# 5 rows.
+# footprints. The banked record queue synthesizes 8,340 um2 smaller than P20's
+# design. A first core of 1,818 sites by 346 rows (1,141,308 um2) held
+# 593,964 um2 of cells and SRAMs at global routing, 52.04% before that stage's
+# repair, which added about 800 um2 in earlier builds, close to the check's
+# 52.2%. The core is one row and three sites larger, centred in the check:
+# 1,821 sites by 347 rows (874.08 by 1,311.66 um, aspect 1.5006, about 51.9%
+# once routed), inside margins of 25 sites and 4 rows.
 export CORE_TARGET_UTILIZATION = 52
 export CORE_HEIGHT_TO_WIDTH = 1.5
 export DIE_AREA = 0 0 898.08 1341.90
-export CORE_AREA = 12.48 15.12 885.12 1323.00
+export CORE_AREA = 12.00 15.12 886.08 1326.78
 
 # Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
 # placement sources the platform's setRC.tcl itself, which the hook redirects.
@@ -116,7 +117,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
 	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
 export MAIN_REGION_RETURN_ROWS = 24
-export MAIN_REGION_CLEAR_ROWS ?= 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
 export SCAN_BAND = 40
@@ -196,6 +196,13 @@ export ROUTE_METAL4_ADJUSTMENT = 0.0
 export ROUTE_METAL3_ADJUSTMENT = 0.35
 export ROUTE_METAL5_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
+
+# Let global routing end with the few overflows that stay in the gcells at
+# the edge FIFO strip's south-east corner, where the east column is full
+# (24 after 30 iterations in the trial of c9655d5, all within 40 um of the
+# corner). Detailed routing takes them round the corner, and sign-off's DRC
+# judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
 # estimates. With the wire figures fitted to sign-off's extraction (correlation

@@ -49,8 +49,7 @@ if {[llength $south_y]} {
   set centre [expr {$top - $::env(MAIN_REGION_RETURN_ROWS) * $row_height}]
 }
 set rows $::env(MAIN_REGION_RETURN_ROWS)
-set clear $::env(MAIN_REGION_CLEAR_ROWS)
-set first [expr {max($core_lly, min($top - ($rows + $clear) * $row_height, $centre - $rows / 2 * $row_height))}]
+set first [expr {max($core_lly, min($top - ($rows + 1) * $row_height, $centre - $rows / 2 * $row_height))}]
 set first [expr {$core_lly + (($first - $core_lly) / $row_height) * $row_height}]
 foreach inst $returning {
   lassign [$inst getLocation] x y

@@ -128,7 +128,11 @@ spare flop pairs are added, and `ID.REVISION` comes from tie cells. "Cascara-TIA
 revision 2) derives the spare groups and the new outline. After release 2.0, `rtl/` changes again for
 the repair of the full markers and of histogram register access (commit 1741526, and b76f600 for the
 edge FIFO's timing), on the specification's changed sections ("Interface", Edge records and full
-markers, Edge stream, Histogram access), which the design review's RV3 rows cover.
+markers, Edge stream, Histogram access), which the design review's RV3 rows cover. It changes once
+more where a restart while an earlier start marker waited dropped records and a histogram register
+operation could wait without bound: start markers wait as items of a banked record queue, and an
+operation waits for a held hit three cycles at most (commits 0ad4bf4 and cfc2740, "Interface", Edge
+records and full markers and Histogram access, the design review's RV4 rows).
 
 ## Rebuilding releases
 
