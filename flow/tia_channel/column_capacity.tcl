@@ -9,16 +9,6 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4 $::env(ROUTE_METAL4_ADJUSTMENT)
 puts "Global routing reserves $::env(ROUTE_METAL2_ADJUSTMENT) of Metal2 and $::env(ROUTE_METAL4_ADJUSTMENT) of Metal4"
 
-# Reserve less of Metal3 and Metal5 too. Every net between the main region and
-# the north pins turns into a side column at the lowest strip's corner, and
-# with columns of 85 um the east one overflowed there by 19 tracks on Metal3 to
-# Metal5 (GRT-0116) while the core as a whole used 20% of its tracks. At 0.4
-# and 0.05 three overflows stayed in the gcell at that corner, at 0.35 and 0
-# none.
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_METAL3_ADJUSTMENT)
-set_global_routing_layer_adjustment Metal5 $::env(ROUTE_METAL5_ADJUSTMENT)
-puts "Global routing reserves $::env(ROUTE_METAL3_ADJUSTMENT) of Metal3 and $::env(ROUTE_METAL5_ADJUSTMENT) of Metal5"
-
 # Let the repairs' incremental routes run over a full gcell in the side columns
 # rather than stop (GRT-0232). The detailed router clears such single overflows,
 # and the stage's final congestion report lists any that remain.

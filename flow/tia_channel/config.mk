@@ -42,19 +42,16 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline. The die stays at 898.08 by 1,341.90 um (1,205,134 um2, within the
-# goal of 1,169,700 to 1,205,400 um2), so that the tile keeps its partition
-# footprints. The banked record queue synthesizes 8,340 um2 smaller than P20's
-# design. A first core of 1,818 sites by 346 rows (1,141,308 um2) held
-# 593,964 um2 of cells and SRAMs at global routing, 52.04% before that stage's
-# repair, which added about 800 um2 in earlier builds, close to the check's
-# 52.2%. The core is one row and three sites larger, centred in the check:
-# 1,821 sites by 347 rows (874.08 by 1,311.66 um, aspect 1.5006, about 51.9%
-# once routed), inside margins of 25 sites and 4 rows.
+# Outline. The die and core stay those of P20 (1,829 sites by 349 rows,
+# 877.92 by 1,319.22 um, inside a die of 898.08 by 1,341.90 um). The banked
+# record queue synthesizes 8,340 um2 smaller than P20's design, so utilization
+# falls to about 51.4%. Smaller cores of 1,818 by 346 and 1,821 by 347 sites
+# and rows, which 52% asks for, overflowed at global routing at the east
+# column's corner beside the edge FIFO strip in every trial (record of P21).
 export CORE_TARGET_UTILIZATION = 52
 export CORE_HEIGHT_TO_WIDTH = 1.5
 export DIE_AREA = 0 0 898.08 1341.90
-export CORE_AREA = 12.00 15.12 886.08 1326.78
+export CORE_AREA = 10.08 11.34 888.00 1330.56
 
 # Wire parasitics fitted to sign-off's extraction, at every stage. Detailed
 # placement sources the platform's setRC.tcl itself, which the hook redirects.
@@ -108,14 +105,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Keep the interval calculation and the period and jitter configuration
-# registers that feed it south of the strips, then stitch the scan chains by
-# location once the cells are placed. Left to placement on the 872.64 um core,
-# the 56 configuration flops stayed in the histogram channel beside the
-# read-back multiplexer, and the jitter offset missed setup by 3.4 ns after
-# global routing, each configuration bit going round the strips.
-export MAIN_REGION_MODULES ?= u_interval_calc/* u_channel_csr/period_config* u_channel_csr/jitter_config* \
-	u_channel_csr/u_gate_period_config/* u_channel_csr/u_gate_jitter_config/*
+# Keep the interval calculation south of the strips, then stitch the scan
+# chains by location once the cells are placed
+export MAIN_REGION_MODULES ?= u_interval_calc/*
 export MAIN_REGION_RETURN_ROWS = 24
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/placement_finish.tcl
 export SCAN_COLUMN = 200
@@ -193,16 +185,7 @@ export SRAM_HOLD_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/column_capacity.tcl
 export ROUTE_METAL2_ADJUSTMENT = 0.3
 export ROUTE_METAL4_ADJUSTMENT = 0.0
-export ROUTE_METAL3_ADJUSTMENT = 0.35
-export ROUTE_METAL5_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
-
-# Let global routing end with the few overflows that stay in the gcells at
-# the edge FIFO strip's south-east corner, where the east column is full
-# (24 after 30 iterations in the trial of c9655d5, all within 40 um of the
-# corner). Detailed routing takes them round the corner, and sign-off's DRC
-# judges the result.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
 # estimates. With the wire figures fitted to sign-off's extraction (correlation
