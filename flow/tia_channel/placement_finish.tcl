@@ -5,8 +5,6 @@ if {[llength $::env(MAIN_REGION_MODULES)]} {
   source [file join $finish_dir main_region.tcl]
 }
 
-source [file join $finish_dir port_buffers.tcl]
-source [file join $finish_dir sram_ties.tcl]
 source [file join $finish_dir scan_stitch.tcl]
 
 # Repair the nets into the spare flops while a buffer can still go in front of
