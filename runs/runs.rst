@@ -561,3 +561,35 @@ A dash means the stage did not produce that figure.
      - 0 (sign-off DRC)
      - 298,846 cells (sign-off)
      - Outline build record (p20_t18_outline_build.rst)
+   * - P21t
+     - ``tia_channel`` trials of the banked record queue on smaller cores (1,818 by 346 and 1,821 by 347
+       sites and rows) and on P20's core with the configuration flops returned south (fresh clones of
+       0ad4bf4, cfc2740, fdf6b48, c9655d5, dfedbfb)
+     - placement or global routing; stopped
+     - −3.4 after global routing with the configuration flops in the histogram channel
+     - not read
+     - not read
+     - 9 to 111 (GRT-0116), or stopped in the repair's incremental route (GRT-0183, GRT-0232)
+     - −
+     - 593,964 at 52.04% (design area at global routing, 1,818 by 346)
+     - P21 record (p21_restart_pairs_layout.rst)
+   * - P21
+     - ``tia_channel``, ``make signoff`` of 1c07caf (P20's core and flow, banked record queue)
+     - GDS and views; SIGNOFF FAIL (27 passed, slack failed); utilization 51.54% missed
+     - −0.176 (sign-off), after three ECO rounds
+     - −0.528
+     - +0.059 (fast, flow extraction)
+     - 0
+     - 0 (sign-off DRC)
+     - 308,167 cells, 288,800 SRAM
+     - P21 record (p21_restart_pairs_layout.rst)
+   * - T19
+     - ``tia_tile`` on P21's views
+     - GDS after the setup ECO stage; own checks but flat timing passed; sign-off not finished
+     - +0.196 (top, flow extraction)
+     - not read
+     - +0.086 (fast, flow extraction)
+     - 0
+     - not read
+     - not read
+     - P21 record (p21_restart_pairs_layout.rst)

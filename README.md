@@ -10,11 +10,11 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of run T18, the latest build of the repaired design on `main`, which
-gave SIGNOFF PASS at both levels but is not a release: four partitions in a row under the north strip, which holds the top's logic, its two
-skew SRAMs and the core clock trunk. `runs/pictures/` also has the routed partition (P20), with its
-three SRAM strips against the north edge and the lane group on the south edge. Release 2.0's pictures
-are those of commit 1e87a3a.
+The picture shows the routed tile of run T18, the design before the latest RTL repair, which gave
+SIGNOFF PASS at both levels but is not a release: four partitions in a row under the north strip, which
+holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/` also has the
+routed partition (P20), with its three SRAM strips against the north edge and the lane group on the
+south edge. Release 2.0's pictures are those of commit 1e87a3a.
 
 The latest release is 2.0, commit 1e87a3a, signed off at both levels. Release 2.0 is revision 2, a new
 set of base layers for both levels with the function of revision 1: the revision 1 change is folded
@@ -23,20 +23,22 @@ groups in the partition, 31 in the top), and `ID.REVISION` reads 0x02 from tie c
 change can swap. The outlines grow for the spare cells (partition 897.12 by 1,338.12 um, tile
 3,669.12 by 1,701.00 um) and every pin keeps its edge and order.
 
-**The design on `main` is signed off at both levels and is not a release.** After release 2.0 the RTL
-was repaired where a receiver got wrong 48-bit edge times or the register port hung: start and restart
-full markers now go out after the records of earlier words and before those of their own word, the
-marker owed after a drop or when `STREAM_EN` returns carries the time of the pin's latest dispatched
-item, and a histogram register operation takes a hit's slot instead of waiting for a cycle without
-hits. Core and lane skew are now judged with early and late derates and common-path pessimism
-removed, which release 2.0's tile misses (0.920 ns across the tile at the tree stage, an estimate on
-placement wires, against 0.8), and the tile's tree was changed to meet it. The repaired design's
-partition takes the largest 2:3 outline within its goal (898.08 by 1,341.90 um, tile 3,672.96 by
-1,704.78 um), and the repair buffers between the interval calculation's cells now follow those cells
-below the SRAM strips. The layouts of commit c904407 (P20, T18, `make signoff` in a clean clone, all
-24 steps passed, record `runs/p20_t18_outline_build.rst`) gave SIGNOFF PASS `tia_channel` (28 checks
-passed) and SIGNOFF PASS `tia_tile` (29 checks passed) and meet every limit of the specification in
-the table below. `signoff/pending` is empty. No release run was made on this build.
+**The design on `main` is not signed off.** After release 2.0 the RTL was repaired where a receiver
+got wrong 48-bit edge times or the register port hung: start and restart full markers go out after
+the records of earlier words and before those of their own word, the marker owed after a drop or when
+`STREAM_EN` returns carries the time of the pin's latest dispatched item, and a histogram register
+operation takes a hit's slot. Core and lane skew are judged with early and late derates and
+common-path pessimism removed, and the tile's tree was changed to meet it. That design (commit
+c904407, partition P20, tile T18, `runs/p20_t18_outline_build.rst`) gave SIGNOFF PASS at both levels
+and met every limit; the table under "Targets and results" gives its figures. Two faults remained:
+a restart while an earlier start marker waited dropped the records between them, and a histogram
+register operation could wait without bound while hits alternated between bins. Now every waiting
+start marker is an item of a banked record queue, and an operation waits for a held hit three cycles
+at most ("Interface", Edge records and full markers and Histogram access). The benches reproduce both
+faults and pass on the repaired RTL. The layout of the repaired design, `make signoff` of commit
+1c07caf (P21, `runs/p21_restart_pairs_layout.rst`), gave SIGNOFF FAIL `tia_channel` on setup alone
+(−0.176 ns on the jitter offset, 27 checks passed) and a utilization of 51.54% against 52% within 0.2
+points; `signoff/pending` lists both. No tile of the repaired design has been signed off.
 
 ## Releases
 
@@ -65,12 +67,25 @@ At release 2.0 `signoff/pending` was empty. The hand-off views come from `make` 
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` of commit c904407 in a clean clone with an empty
-build folder and an empty home folder (partition P20, tile T18, `runs/p20_t18_outline_build.rst`).
-"bench" rows come from the sign-off command's bench check in that run. Sign-off figures come from the
-sign-off command on its own extraction. Rows marked "own script" come from the project's checks, which
-read the flow's extraction at sign-off's corner scales. Limits are the specification's. Release 2.0's
-figures are in its record (`runs/t14_release_2_0.rst`).
+The repaired design's partition, P21 (`make signoff` of commit 1c07caf in a clean clone with an empty
+build folder and an empty home folder), against the partition's limits:
+
+| Target | Limit (specification) | Result | Verdict |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed | missed |
+| Partition setup, slow corner | 0 ns | −0.176 ns, 6 of 4,869 endpoints, jitter offset (sign-off) | missed |
+| Partition hold, fast corner | 0 ns | +0.059 ns (own script) | met |
+| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,393 s) | met |
+| Static IR drop, partition | 2.0% of the 3% | 0.119% | met |
+| Partition utilization | 52% (own check: within 0.2 points) | 51.54% after routing (own script) | missed |
+| Core insertion and skew inside the partition | 2.7 ns, 0.5 ns | 2.623 ns, 0.442 ns slow (own script) | met |
+| Forwarded-clock skew, insertion, lane data spread | 0.2, 2.7, 0.4 ns | 0.038, 1.221, 0.040 ns slow (own script) | met |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.5% | met |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% | met |
+| Power on the sustained workload, typical corner | informative | 15.19 mW (typical Liberty only) | informative, estimate |
+
+The table below holds the figures of the design before this repair (commit c904407), the latest that
+was signed off at both levels.
 
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
@@ -150,7 +165,12 @@ bench patches, its ECO script, flow targets, design file and sign-off configurat
 
 ## Known weaknesses
 
-On `main`, from P20 and T18 unless another run is named:
+On `main`:
+
+- The repaired design is not signed off: P21's partition misses setup by 0.176 ns on the jitter
+  offset and utilization by 0.26 points, and no tile was signed off on its views (`signoff/pending`).
+
+From P20 and T18, the design before the repair, unless another run is named:
 
 - No release run (`--release`) was made on the repaired design, and no tag or release row names it.
 - The partition's utilization (52.03%) rests on the largest 2:3 outline within the die goal: the die
