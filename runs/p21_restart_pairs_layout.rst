@@ -122,3 +122,6 @@ What is open
   (tried above) overflowed global routing there.
 - Utilization: 52% needs a core of about 1,146,000 um2, and the cores of that size tried here
   overflowed global routing at the same corner.
+
+CI (``.ci/run`` in a fresh clone with an empty home folder) passed 7 of 7 steps on e3dc3b8, in 13
+minutes at 3 cores beside the tile's sign-off run, and on fdf6b48 in 6 minutes 48 seconds.
