@@ -186,6 +186,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/column_capacity.tcl
 export ROUTE_METAL2_ADJUSTMENT = 0.3
 export ROUTE_METAL4_ADJUSTMENT = 0.0
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route_repair.tcl
+# Setup rounds on the final global routes, until the setup margin is met
+export GRT_SETUP_ROUNDS = 3
 export ROUTE_SLEW_MARGIN = 30
 # Long nets read more capacitance once routed than the repair at global route
 # estimates. With the wire figures fitted to sign-off's extraction (correlation

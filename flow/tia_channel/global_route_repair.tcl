@@ -13,8 +13,26 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Protect the nets that the repair rerouted
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 estimate_parasitics -global_routing
+
+# Repair setup again on the final global routes. The hold repair, the
+# legalization and the rerouting after the first repair took P21's worst path
+# from +0.30 to +0.11 ns, and detailed routing then lost 0.16 ns more.
+for {set round 1} {$round <= $::env(GRT_SETUP_ROUNDS)} {incr round} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Setup round %d after global routing starts at %.3f ns" $round $worst]
+  if {$worst >= $::env(SETUP_SLACK_MARGIN)} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_round$round.rpt
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 
 # Report the slack at each corner
 set report [open $::env(REPORTS_DIR)/5_1_repaired.rpt w]
