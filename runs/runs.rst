@@ -593,3 +593,36 @@ A dash means the stage did not produce that figure.
      - not read
      - not read
      - P21 record (p21_restart_pairs_layout.rst)
+   * - P22t
+     - ``tia_channel`` trials on P21's databases: route ECO with local legalization (t1), setup rounds
+       after global routing (t2); 1,821 by 347 core at global routing with and without padding of the
+       interval calculation (t3)
+     - t1 ECO round 2, stopped; t2 detailed routing; t3 global routing, stopped
+     - t1 −0.031 after round 1; t2 +0.081 routed (+0.228 global routing); t3 +0.030 after the tree
+     - not read
+     - t2 +0.011 (flow extraction, both corners)
+     - t3 54 (GRT-0116 allowed)
+     - t2 0 (router)
+     - −
+     - P22 record (p22_t20_setup_rounds.rst)
+   * - P22a
+     - ``tia_channel``, ``make signoff`` of 02c3cb8 (setup rounds after global routing)
+     - GDS and views; SIGNOFF FAIL (27 passed, slack failed on the stale pending row alone);
+       utilization 51.54% missed
+     - +0.081 (sign-off), no ECO round
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 308,180 cells, 288,800 SRAM
+     - P22 record (p22_t20_setup_rounds.rst)
+   * - T20a
+     - ``tia_tile`` on P22a's views
+     - GDS after the setup ECO stage; own checks passed; sign-off stopped before its end
+     - +0.256 (top, flow extraction)
+     - not read
+     - +0.119 (fast, flow extraction)
+     - 0
+     - not read
+     - not read
+     - P22 record (p22_t20_setup_rounds.rst)
