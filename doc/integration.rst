@@ -10,11 +10,11 @@ specified in "Interface", and the design in "Cascara-TIA tile".
 
 The figures in these notes come from runs P16 (partition) and T14 (tile), the ``make signoff`` of
 release 2.0 (commit 1e87a3a) in a clean clone, and from the latency targets run on that build
-afterwards, unless a section names another run. The outlines and the clock sections give P20 and T18,
-the ``make signoff`` of commit c904407 with the repaired markers and histogram access, the tile tree
-that shares its trunk root, the partition's balancing by subtrees and its larger outline, because their
-skew figures are taken with common-path pessimism removed. P20 and T18 gave SIGNOFF PASS at both levels
-and passed every own check; they are not a release. "Revision 1" compares release 1.1 with release 1.0.
+afterwards, unless a section names another run. The outlines and the clock sections give P22 and T20,
+the ``make signoff`` of commit 1e04243 with the repaired markers, the banked record queue and the
+bounded histogram access, the tile tree that shares its trunk root, the partition's balancing by
+subtrees and its larger outline, because their skew figures are taken with common-path pessimism
+removed. They are not a release. "Revision 1" compares release 1.1 with release 1.0.
 The run records are in ``runs/``.
 
 Revision 1
@@ -86,7 +86,7 @@ a later metal-only change raises it by moving the bits' ties.
 For integration, both outlines grow for the spare cells. Release 2.0's partition die is 897.12 by
 1,338.12 um (release 1.1: 892.32 by 1,330.56 um) and its tile 3,669.12 by 1,701.00 um (release
 1.1: 3,649.92 by 1,693.44 um). On ``main`` the repaired design's partition takes the largest 2:3
-outline within its goal, 898.08 by 1,341.90 um, and the tile 3,672.96 by 1,704.78 um (P20, T18). Every tile and partition pin keeps its edge and its order along it
+outline within its goal, 898.08 by 1,341.90 um, and the tile 3,672.96 by 1,704.78 um (P22, T20). Every tile and partition pin keeps its edge and its order along it
 (``make handoff-pins`` compares both abstracts with release 1.1's), while pin coordinates move with the
 outlines. The channels stay 20.16 um and the south and north strips 30.24 and 309.96 um.
 
@@ -315,7 +315,7 @@ the strip beside the SRAMs to 40%. The band is set by routing, not by cell area,
 between the top and the partitions runs east and west through it. Margins of 10.08 um (whole sites) and
 11.34 um (whole rows) surround the core. With revision 2's partition (897.12 by 1,338.12 um) the north
 strip is 309.96 um and the die is 3,669.12 by 1,701.00 um (T14). With the partition on ``main`` (898.08
-by 1,341.90 um) the die is 3,672.96 by 1,704.78 um (T18).
+by 1,341.90 um) the die is 3,672.96 by 1,704.78 um (T20).
 
 .. list-table::
    :header-rows: 1
@@ -644,9 +644,9 @@ report names that pair and their common pin. The arrival at a partition's
 clock pin is the latest arrival with derates at the first cells behind that pin. The target judges the
 slow corner against 5.1 ns of insertion, 0.8 ns of skew across the tile, 0.5 ns within a partition and
 2.0 ns to the partition pins. The fast corner is reported for balancing and not judged. The typical
-corner is not timed. The figures of T18 with P20 in each instance are as follows.
+corner is not timed. The figures of T20 with P22 in each instance are as follows.
 
-.. list-table:: Core clock of T18 with P20 in each instance, flat tile in mode func (``make tia_tile-clocks``)
+.. list-table:: Core clock of T20 with P22 in each instance, flat tile in mode func (``make tia_tile-clocks``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -656,33 +656,33 @@ corner is not timed. The figures of T18 with P20 in each instance are as follows
      - Fast
    * - Insertion to the latest sink, with derates
      - 5.1
-     - 4.189
-     - 1.765
+     - 4.568
+     - 1.935
    * - Skew across the tile
      - 0.8
-     - 0.724
-     - 0.335
+     - 0.727
+     - 0.369
    * - Skew within a partition, each instance
      - 0.5
-     - 0.479
-     - 0.241
+     - 0.465
+     - 0.262
    * - Skew of the top's own sinks
      -
-     - 0.545
-     - 0.288
+     - 0.611
+     - 0.310
    * - Arrival at the partition clock pins, ``u_channel0`` to ``u_channel3``
      - 2.0
-     - 1.827, 1.832, 1.851, 1.870
-     -
+     - 1.823, 1.842, 1.845, 1.838
+     - 0.744, 0.750, 0.750, 0.747
 
-At slow the tile's worst pair is a spare flop of the top (``g_spare[26]``, 4.189 ns late) against
-``u_channel0/u_transition_encoder/samples_valid`` (3.400 ns early), which share the trunk to
-``core_clock_trunk_root/X``, so 0.065 ns of pessimism is removed. Within each partition the worst pair
-is ``u_jitter_hist/older_count[20]`` late against ``u_transition_encoder/samples_valid`` early. The
-top's tap hangs on the trunk root through a branch buffer of its own, and the delay in front of the tap
-stops where the top's latest sink would pass the partitions' latest register. The sinks are 9,992
-clock pins, 28 of them SRAM clock pins. Release 2.0's tile, whose top tap hung on the port buffer,
-reads 0.920 ns across the tile on this measure at the tree stage.
+At slow the tile's worst pair is a spare flop of the top (``g_spare[27]``, 4.568 ns late) against
+``u_channel0/u_interval_calc/period_valid`` (3.777 ns early), which share the trunk to
+``core_clock_trunk_root/X``, so 0.064 ns of pessimism is removed. Within each partition the worst pair
+is the clock pin ``B_CLK`` of ``u_period_hist``'s SRAM late against ``u_interval_calc/period_valid``
+early. The top's tap hangs on the trunk root through a branch buffer of its own, and the delay in front
+of the tap stops where the top's latest sink would pass the partitions' latest register. The sinks are
+10,046 clock pins, 28 of them SRAM clock pins. Release 2.0's tile, whose top tap hung on the port
+buffer, reads 0.920 ns across the tile on this measure at the tree stage.
 
 Forwarded-clock lanes
 ---------------------
@@ -710,11 +710,11 @@ and whole-tree insertion against the limits. It writes one row for each instance
 with the bit's hold slack, to ``build/flat/tia_tile/lanes_func_slow_bits.rpt`` and
 ``lanes_func_fast_bits.rpt``, the lane summaries to ``lanes_func_slow.rpt`` and ``lanes_func_fast.rpt``,
 and the table below to ``lanes_table.rst``. An excerpt of the bit report is kept with the run records
-in ``runs/``. The table gives the worst lane bit of each figure for T18 with P20 in each instance.
+in ``runs/``. The table gives the worst lane bit of each figure for T20 with P22 in each instance.
 
 .. Generated by scripts/lane_table.tcl from lanes_func_slow_bits.rpt, lanes_func_fast_bits.rpt
 
-.. list-table:: Forwarded-clock lanes of T18 with P20 in each instance, flat tile in mode func, worst lane bit in parentheses
+.. list-table:: Forwarded-clock lanes of T20 with P22 in each instance, flat tile in mode func, worst lane bit in parentheses
    :header-rows: 1
 
    * - Instance
@@ -726,63 +726,63 @@ in ``runs/``. The table gives the worst lane bit of each figure for T18 with P20
      - Data spread (ns), at most 0.4
    * - ``u_channel0``
      - slow
-     - 0.035 (data[7])
-     - 0.943 (data[7])
-     - 0.204 (data[18])
-     - 0.253 (data[2])
-     - 0.049 (data[2])
+     - 0.040 (data[10])
+     - 0.930 (data[7])
+     - 0.201 (data[14])
+     - 0.267 (data[29])
+     - 0.066 (data[29])
    * - ``u_channel0``
      - fast
-     - 0.015 (data[10])
-     - 0.381 (data[7])
-     - 0.084 (data[18])
-     - 0.102 (data[2])
-     - 0.018 (data[2])
+     - 0.017 (data[10])
+     - 0.378 (data[7])
+     - 0.083 (data[14])
+     - 0.106 (data[29])
+     - 0.022 (data[29])
    * - ``u_channel1``
      - slow
-     - 0.035 (data[7])
-     - 0.943 (data[7])
-     - 0.204 (data[18])
-     - 0.253 (data[2])
-     - 0.049 (data[2])
+     - 0.040 (data[10])
+     - 0.930 (data[7])
+     - 0.202 (data[14])
+     - 0.267 (data[29])
+     - 0.066 (data[29])
    * - ``u_channel1``
      - fast
-     - 0.015 (data[10])
-     - 0.381 (data[7])
-     - 0.084 (data[18])
-     - 0.102 (data[2])
-     - 0.018 (data[2])
+     - 0.017 (data[10])
+     - 0.378 (data[7])
+     - 0.083 (data[14])
+     - 0.106 (data[29])
+     - 0.022 (data[29])
    * - ``u_channel2``
      - slow
-     - 0.035 (data[7])
-     - 0.943 (data[5])
-     - 0.204 (data[18])
-     - 0.253 (data[2])
-     - 0.049 (data[2])
+     - 0.040 (data[10])
+     - 0.930 (data[7])
+     - 0.202 (data[14])
+     - 0.267 (data[29])
+     - 0.066 (data[29])
    * - ``u_channel2``
      - fast
-     - 0.015 (data[10])
-     - 0.381 (data[7])
-     - 0.084 (data[18])
-     - 0.102 (data[2])
-     - 0.018 (data[2])
+     - 0.017 (data[10])
+     - 0.378 (data[7])
+     - 0.083 (data[14])
+     - 0.106 (data[29])
+     - 0.022 (data[29])
    * - ``u_channel3``
      - slow
-     - 0.035 (data[7])
-     - 0.943 (data[5])
-     - 0.204 (data[18])
-     - 0.253 (data[2])
-     - 0.049 (data[2])
+     - 0.040 (data[10])
+     - 0.930 (data[7])
+     - 0.202 (data[14])
+     - 0.267 (data[29])
+     - 0.066 (data[29])
    * - ``u_channel3``
      - fast
-     - 0.015 (data[10])
-     - 0.381 (data[7])
-     - 0.084 (data[18])
-     - 0.102 (data[2])
-     - 0.018 (data[2])
+     - 0.017 (data[10])
+     - 0.378 (data[7])
+     - 0.083 (data[14])
+     - 0.106 (data[29])
+     - 0.022 (data[29])
 
-Each whole forwarded-clock tree of T18 has 323 sinks (two of them spare flops), and its latest sink is
-at 1.381 ns at slow and 0.585 ns at fast in all four instances, against 2.7 ns.
+Each whole forwarded-clock tree of T20 has 323 sinks (two of them spare flops), and its latest sink is
+at 1.356 ns at slow and 0.578 ns at fast in all four instances, against 2.7 ns.
 
 The typical corner is not timed.
 

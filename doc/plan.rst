@@ -668,3 +668,10 @@ cells in that outline (P19), 52.28%, outside the check. At 52% those cells need 
 grid within the goal: 1,829 sites by 349 rows, 877.92 by 1,319.22 um (aspect 1.5027), with the same
 margins a die of 898.08 by 1,341.90 um, 1,205,134 um2, 266 um2 below the goal's maximum. The tile
 follows as before: 3,672.96 by 1,704.78 um, 6,261,589 um2 (T18). P20 routed 52.03% in this outline.
+
+The banked record queue makes the partition's cells 8,340 um2 smaller at synthesis, and P22 routed
+308,180 um2 of cells in the same outline, 51.54%, below the check's 51.8%. At 52% they need a core of
+about 1,148,000 um2. Cores of that size (1,818 by 346 and 1,821 by 347 sites and rows) overflow global
+routing under the edge FIFO strip's south-east corner, where the interval calculation's own nets crowd
+the gcells at the foot of the east column, so the outline stays that of P20 and the utilization target
+is missed.
