@@ -93,3 +93,67 @@ Every other check passed, and every own check but utilization (51.54%). The tile
 checks passed on these views. Its sign-off run was stopped, since its levels check would read the
 partition's failed verdict. Commit 1e04243 removed the setup row and the tile's levels row and
 changed nothing else that the build reads.
+
+``make signoff`` of 1e04243 (P22, T20)
+--------------------------------------
+
+The run went as P22a's, in a fresh clone with an empty build folder and an empty home folder, and 23
+of its 24 steps passed. The partition's routed DEF and netlist and the tile's routed DEF equal P22a's
+and T20a's byte for byte. The sign-off runs::
+
+    PASS  slack        ... (partition: setup +0.081 ns at slow, hold +0.053 ns at fast)
+    PASS  drc          3 of 3 items passed, 1355 s
+    SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 6255 s
+    SIGNOFF PASS tia_tile: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The failed step is ``channel_area``::
+
+    PASS  core_aspect                  1.5027     1.5 +- 0.003
+    FAIL  utilization_pct              51.54      52 +- 0.2
+
+Figures, P21 and T19 against P22 and T20 (sign-off unless marked own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P21, T19
+     - P22, T20
+   * - Partition setup, slow (ns)
+     - −0.176, after three ECO rounds
+     - +0.081, no ECO round
+   * - Partition hold, fast (ns)
+     - +0.059 (own)
+     - +0.053
+   * - Partition cells (um2), utilization (own)
+     - 308,167, 51.54%
+     - 308,180, 51.54%
+   * - Partition IR drop
+     - 0.119%
+     - 0.122%
+   * - Core skew in a partition, slow (ns, own)
+     - 0.442
+     - 0.465
+   * - Tile setup, slow, and hold, fast (ns)
+     - +0.196, +0.086 (flow extraction)
+     - +0.256, +0.119
+   * - Core insertion and tile skew, slow (ns, own)
+     - 4.450, 0.664
+     - 4.568, 0.727
+   * - Lane skew, insertion, spread, slow (ns, own, tile)
+     - not read
+     - 0.040, 1.356, 0.066
+   * - Tile IR drop
+     - not read
+     - 0.116%
+   * - Power, typical Liberty only (mW, estimate)
+     - 15.19 a partition
+     - 15.20 a partition, 77.93 the tile
+
+Every other own check passed: flat timing of the tile in both modes and corners, scan shift through
+4 and 20 chains, four-state simulation at both levels, floorplan checks, hand-off views within 4.8 ps
+of the layout, abstract pins against release 1.1, and the four-phase latency run on the routed netlist
+(7 and 8 cycles, spread 0). The SDF runs of the latency target were not made on this build. Mutant
+survivors: partition 108; tile 9, 98 and 104. ``runs/signoff.csv`` holds this run's figures.

@@ -626,3 +626,24 @@ A dash means the stage did not produce that figure.
      - not read
      - not read
      - P22 record (p22_t20_setup_rounds.rst)
+   * - P22
+     - ``tia_channel``, ``make signoff`` of 1e04243; routed DEF equal to P22a's
+     - GDS and views; SIGNOFF PASS (28 passed); utilization 51.54% missed, every other own check passed
+     - +0.081 (sign-off), no ECO round
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 308,180 cells, 288,800 SRAM
+     - P22 record (p22_t20_setup_rounds.rst)
+   * - T20
+     - ``tia_tile`` on P22's views; routed DEF equal to T20a's
+     - GDS after the setup ECO stage (no round needed); SIGNOFF PASS (29 passed); every own check passed
+       (tile skew 0.727 ns, flat timing without a violation)
+     - +0.256 (sign-off)
+     - 0
+     - +0.119 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 294,076 cells (sign-off)
+     - P22 record (p22_t20_setup_rounds.rst)

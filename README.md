@@ -10,11 +10,10 @@ tile top (`tia_tile`), with 14 SRAMs in all.
 
 <img src="runs/pictures/tia_tile_routed.png" alt="Routed tile" width="640">
 
-The picture shows the routed tile of run T18, the design before the latest RTL repair, which gave
-SIGNOFF PASS at both levels but is not a release: four partitions in a row under the north strip, which
-holds the top's logic, its two skew SRAMs and the core clock trunk. `runs/pictures/` also has the
-routed partition (P20), with its three SRAM strips against the north edge and the lane group on the
-south edge. Release 2.0's pictures are those of commit 1e87a3a.
+The picture shows the routed tile of run T20, the design on `main`: four partitions in a row under the
+north strip, which holds the top's logic, its two skew SRAMs and the core clock trunk.
+`runs/pictures/` also has the routed partition (P22), with its three SRAM strips against the north edge
+and the lane group on the south edge. Release 2.0's pictures are those of commit 1e87a3a.
 
 The latest release is 2.0, commit 1e87a3a, signed off at both levels. Release 2.0 is revision 2, a new
 set of base layers for both levels with the function of revision 1: the revision 1 change is folded
@@ -23,22 +22,24 @@ groups in the partition, 31 in the top), and `ID.REVISION` reads 0x02 from tie c
 change can swap. The outlines grow for the spare cells (partition 897.12 by 1,338.12 um, tile
 3,669.12 by 1,701.00 um) and every pin keeps its edge and order.
 
-**The design on `main` is not signed off.** After release 2.0 the RTL was repaired where a receiver
-got wrong 48-bit edge times or the register port hung: start and restart full markers go out after
-the records of earlier words and before those of their own word, the marker owed after a drop or when
-`STREAM_EN` returns carries the time of the pin's latest dispatched item, and a histogram register
-operation takes a hit's slot. Core and lane skew are judged with early and late derates and
-common-path pessimism removed, and the tile's tree was changed to meet it. That design (commit
-c904407, partition P20, tile T18, `runs/p20_t18_outline_build.rst`) gave SIGNOFF PASS at both levels
-and met every limit; the table under "Targets and results" gives its figures. Two faults remained:
-a restart while an earlier start marker waited dropped the records between them, and a histogram
-register operation could wait without bound while hits alternated between bins. Now every waiting
-start marker is an item of a banked record queue, and an operation waits for a held hit three cycles
-at most ("Interface", Edge records and full markers and Histogram access). The benches reproduce both
-faults and pass on the repaired RTL. The layout of the repaired design, `make signoff` of commit
-1c07caf (P21, `runs/p21_restart_pairs_layout.rst`), gave SIGNOFF FAIL `tia_channel` on setup alone
-(−0.176 ns on the jitter offset, 27 checks passed) and a utilization of 51.54% against 52% within 0.2
-points; `signoff/pending` lists both. No tile of the repaired design has been signed off.
+**The design on `main` gives SIGNOFF PASS at both levels but is not signed off, because the
+partition's utilization misses its target, and it is not a release.** After release 2.0 the RTL was
+repaired where a receiver got wrong 48-bit edge times or the register port hung: start and restart full
+markers go out after the records of earlier words and before those of their own word, the marker owed
+after a drop or when `STREAM_EN` returns carries the time of the pin's latest dispatched item, and a
+histogram register operation takes a hit's slot. Core and lane skew are judged with early and late
+derates and common-path pessimism removed. Every waiting start marker is now an item of a banked record
+queue, so a restart while an earlier marker waits drops no record, and a histogram operation waits for a
+held hit three cycles at most ("Interface", Edge records and full markers and Histogram access). The
+benches reproduce both faults and pass on the repaired RTL.
+
+`make signoff` of commit 1e04243 (P22 and T20, `runs/p22_t20_setup_rounds.rst`) rebuilt both levels in
+a clean clone with an empty build folder and an empty home folder. It gave SIGNOFF PASS `tia_channel`
+(28 checks passed) and SIGNOFF PASS `tia_tile` (29 passed), and 23 of its 24 steps passed. The failed
+step is the partition's utilization, 51.54% against 52% within 0.2 points: the banked record queue made
+the cells smaller, and every smaller core tried for 52% overflowed global routing
+(`runs/p21_restart_pairs_layout.rst`, `runs/p22_t20_setup_rounds.rst`). `signoff/pending` lists it.
+Later commits change only documents and records.
 
 ## Releases
 
@@ -67,62 +68,44 @@ At release 2.0 `signoff/pending` was empty. The hand-off views come from `make` 
 
 ## Targets and results
 
-The repaired design's partition, P21 (`make signoff` of commit 1c07caf in a clean clone with an empty
-build folder and an empty home folder), against the partition's limits:
-
-| Target | Limit (specification) | Result | Verdict |
-|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed | missed |
-| Partition setup, slow corner | 0 ns | −0.176 ns, 6 of 4,869 endpoints, jitter offset (sign-off) | missed |
-| Partition hold, fast corner | 0 ns | +0.059 ns (own script) | met |
-| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,393 s) | met |
-| Static IR drop, partition | 2.0% of the 3% | 0.119% | met |
-| Partition utilization | 52% (own check: within 0.2 points) | 51.54% after routing (own script) | missed |
-| Core insertion and skew inside the partition | 2.7 ns, 0.5 ns | 2.623 ns, 0.442 ns slow (own script) | met |
-| Forwarded-clock skew, insertion, lane data spread | 0.2, 2.7, 0.4 ns | 0.038, 1.221, 0.040 ns slow (own script) | met |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.5% | met |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% | met |
-| Power on the sustained workload, typical corner | informative | 15.19 mW (typical Liberty only) | informative, estimate |
-
-The table below holds the figures of the design before this repair (commit c904407), the latest that
-was signed off at both levels.
+Figures of P22 and T20 (`make signoff` of commit 1e04243), unless another run is named.
 
 | Target | Limit (specification) | Result | Verdict | Run |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met | P20 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels on P20's verdict, slack on the partition's views, DRC, LVS, IR, bench 20 of 20, coverage, mutants among them) | met | T18 |
-| Partition setup, slow corner, both modes | 0 ns | +0.451 ns; the setup ECO at the end of detailed routing read +0.463 ns and needed no round | met | P20 |
-| Partition hold, fast corner, both modes | 0 ns | +0.043 ns | met | P20 |
-| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P20 |
-| Partition clock slew | 150 ps | sign-off's clock check passed | met | P20 |
-| Tile setup and hold, top only | 0 ns | +0.185 ns at slow, +0.123 ns hold at fast (sign-off); the tile's ECO stage read +0.185 ns and needed no round | met | T18 |
-| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,223 s) | met | P20 |
-| DRC and LVS, tile | clean, no waiver | clean, the kit's extra rules included (5,772 s) | met | T18 |
-| Antennas, partition and tile | kit's rule | sign-off's check passed | met | P20, T18 |
-| Static IR drop, partition | 2.0% of the 3% | 0.145% | met | P20 |
-| Static IR drop, tile | 1.0% of the 3% | 0.126% | met | T18 |
-| Partition die area | 1,169,700 to 1,205,400 um2 | 1,205,134 um2 (898.08 by 1,341.90 um) | met | P20 |
-| Tile die area | at most 6,305,800 um2 | 6,261,589 um2 (3,672.96 by 1,704.78 um) | met | T18 |
-| Partition outline | about 2:3 | core aspect 1.5027 (own script) | met | P20 |
-| Partition utilization | 52% (own check: within 0.2 points) | 52.03% after routing (own script) | met | P20 |
-| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T18 |
-| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.035 ns slow (own script, common-path pessimism removed) | met | T18 |
-| Forwarded-clock insertion, all four instances | 2.7 ns | 1.381 ns slow (own script) | met | T18 |
-| Lane data spread, all four instances | 0.4 ns | 0.049 ns slow (own script) | met | T18 |
-| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.189 ns slow, 1.765 ns fast (own script) | met | T18 |
-| Core skew across the tile | 0.8 ns | 0.724 ns slow, late less early with common-path pessimism removed (own script) | met | T18 |
-| Core skew inside a partition | 0.5 ns | 0.479 ns slow in each placed copy (own script, same measure) | met | T18 |
-| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T18 |
-| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P20, T18 |
-| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P20, T18 |
-| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` and `make handoff-pins` passed | met | T18 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the RTL, the routed netlist and with SDF at slow and fast | met | bench, T18 |
-| Latency spread across pins | 0 cycles | 0 in every phase set (bench, RTL, routed netlist, SDF) | met | bench, T18 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met | P22 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels on P22's verdict, slack on the partition's views, DRC, LVS, IR, bench 20 of 20, coverage, mutants among them) | met | T20 |
+| Partition setup, slow corner, both modes | 0 ns | +0.081 ns; the setup ECO at the end of detailed routing read +0.081 ns and needed no round | met | P22 |
+| Partition hold, fast corner, both modes | 0 ns | +0.053 ns | met | P22 |
+| Partition slew, capacitance, fanout | Liberty | sign-off's electrical check passed | met | P22 |
+| Partition clock slew | 150 ps | sign-off's clock check passed | met | P22 |
+| Tile setup and hold, top only | 0 ns | +0.256 ns at slow, +0.119 ns hold at fast (sign-off); the tile's ECO stage needed no round | met | T20 |
+| DRC and LVS, partition | clean, no waiver | clean, the kit's extra rules included (1,355 s) | met | P22 |
+| DRC and LVS, tile | clean, no waiver | clean, the kit's extra rules included (6,255 s) | met | T20 |
+| Antennas, partition and tile | kit's rule | sign-off's check passed | met | P22, T20 |
+| Static IR drop, partition | 2.0% of the 3% | 0.122% | met | P22 |
+| Static IR drop, tile | 1.0% of the 3% | 0.116% | met | T20 |
+| Partition die area | 1,169,700 to 1,205,400 um2 | 1,205,134 um2 (898.08 by 1,341.90 um) | met | P22 |
+| Tile die area | at most 6,305,800 um2 | 6,261,589 um2 (3,672.96 by 1,704.78 um) | met | T20 |
+| Partition outline | about 2:3 | core aspect 1.5027 (own script) | met | P22 |
+| Partition utilization | 52% (own check: within 0.2 points) | 51.54% after routing (own script; cells 308,180 um2, SRAMs 288,800 um2) | missed | P22 |
+| Channels between partitions | at most 30 um | 20.16 um (own script) | met | T20 |
+| Forwarded-clock skew at the capture flops, all four instances | 0.2 ns | 0.040 ns slow (own script, common-path pessimism removed) | met | T20 |
+| Forwarded-clock insertion, all four instances | 2.7 ns | 1.356 ns slow (own script) | met | T20 |
+| Lane data spread, all four instances | 0.4 ns | 0.066 ns slow (own script) | met | T20 |
+| Core insertion, tile pin to any flop or SRAM | 5.1 ns | 4.568 ns slow, 1.935 ns fast (own script) | met | T20 |
+| Core skew across the tile | 0.8 ns | 0.727 ns slow, late less early with common-path pessimism removed (own script) | met | T20 |
+| Core skew inside a partition | 0.5 ns | 0.465 ns slow in each placed copy (own script, same measure) | met | T20 |
+| Flat timing across the hierarchy, both modes | 0 ns | no violation at slow or fast (own script) | met | T20 |
+| Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P22, T20 |
+| Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P22, T20 |
+| Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` (within 4.8 ps) and `make handoff-pins` passed | met | T20 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T20 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench, routed netlist) | met | bench, T20 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
-| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 98.7% and 98.4% tile | met | P20, T18 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition; 28 of 30 (one more proved equal) and 18 of 20 tile | met | P20, T18 |
-| Power on the sustained workload, typical corner | informative | 14.55 mW a partition, 75.95 mW the tile (14.11 and 74.01 mW in release 2.0; typical Liberty only) | informative, estimate | P20, T18 |
+| Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 99.5% and 99.4% tile | met | P22, T20 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 partition; 29 of 30 (one more proved equal) and 18 of 20 tile | met | P22, T20 |
+| Power on the sustained workload, typical corner | informative | 15.20 mW a partition, 77.93 mW the tile (14.55 and 75.95 mW in P20 and T18; typical Liberty only) | informative, estimate | P22, T20 |
 
 ## Revision 2
 
@@ -165,27 +148,35 @@ bench patches, its ECO script, flow targets, design file and sign-off configurat
 
 ## Known weaknesses
 
-On `main`:
+On `main`, from P22 and T20 unless another run is named:
 
-- The repaired design is not signed off: P21's partition misses setup by 0.176 ns on the jitter
-  offset and utilization by 0.26 points, and no tile was signed off on its views (`signoff/pending`).
-
-From P20 and T18, the design before the repair, unless another run is named:
-
+- The partition's utilization is 51.54%, outside 52% within 0.2 points (`signoff/pending`), so the
+  design is not signed off by the project's rule although the sign-off command passes at both levels.
+  Cores of 52% overflowed global routing under the edge FIFO strip's south-east corner, in gcells
+  crowded with the interval calculation's own nets.
 - No release run (`--release`) was made on the repaired design, and no tag or release row names it.
-- The partition's utilization (52.03%) rests on the largest 2:3 outline within the die goal: the die
-  is 266 um2 below the goal's maximum, so a later growth of the partition's cells cannot be met by a
-  larger outline.
+- The partition's setup slack rests on the setup rounds after global routing (+0.228 ns at the
+  estimate, +0.081 ns routed). The route ECO, which resizes only, lost each round's repair when it
+  routed the changed nets again in P21, also with the resized cells legalized in place (trial P22t1).
+- The jitter offset's subtraction is a ripple chain of weak NAND cells fed by a configuration flop
+  about 400 um away in the histogram channel, and it stays the partition's most critical path.
+- The die is 266 um2 below the goal's maximum, so a later growth of the partition's cells cannot be
+  met by a larger outline.
 - A restart on a pin that had a record in the cycle before its word costs that pin one cycle of
   latency until it has a cycle without a record.
 - An update of two on a bin at 0xFFFF_FFFE cannot be reached from the ports, so its saturation has no
   test.
-- The tile's core skew at the tree stage read 0.581 ns on placement estimates and 1.125 ns on a global
-  route estimate of the same tree in T16. The routed figure (0.724 ns in T18) is the judge, with
-  0.076 ns to spare. The partition's skew (0.479 ns) has 0.021 ns to spare.
-- The partition's sign-off hold slack is +0.043 ns (P19 +0.047 ns, P18 +0.059 ns).
+- The tile's core skew has 0.073 ns to spare (0.727 ns) and the partition's 0.035 ns (0.465 ns). The
+  tree stage's estimates do not judge skew (T16 read 0.581 ns on placement estimates and 1.125 ns on a
+  global route estimate of the same tree).
+- The partition's sign-off hold slack is +0.053 ns (P20 +0.043 ns).
 - The return of repair buffers below the strips covers buffer trees whose driver and every load lie
   below them. A buffer with loads on both sides of the strips stays where placement put it.
+- The four-phase latency run of `make signoff` uses the routed netlist without SDF. The SDF runs at
+  slow and fast were last made on T18.
+- Mutant survivors: partition 108 (control, `u_edge_fifo.stream_enable_previous` never reset); tile 9
+  (`u_interval_calc.period_valid` never reset), 98 (control, `u_channel_csr.queue_drop_step` stuck at
+  1) and 104 (control, `u_channel_csr.jitter_start` never reset). They wait for better tests.
 
 These stand as at release 2.0:
 
@@ -197,11 +188,11 @@ These stand as at release 2.0:
 - The four south strip groups bring ten signal nets and four clock lines 1.3 mm across the
   partitions, with repeaters in the south strip that serve only the spares (32 cells, up to 332 um
   from a group, left out of the distance check).
-- Spare flops are among the tile's latest core clock sinks (`g_spare[26]` at 4.189 ns late in T18).
-- Mutant survivors: partition 108 (control, a never-reset flop) in P18, P19 and P20; tile 10 and 104 (never-reset
-  flops), 98 (control, a clock-gate enable stuck at 1, equal in function) and, in T16's, T17's and T18's sign-off runs,
-  31 (record queue slot 12's wrap compare stuck at 0, equal in function because a wrapped position is
-  at most 2, an analysis by reading). Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
+- Spare flops are among the tile's latest core clock sinks (`g_spare[27]` at 4.568 ns late in T20).
+- Mutant survivors of earlier builds: partition 108 (control, a never-reset flop) in P18, P19 and P20;
+  tile 10 and 104 (never-reset flops), 98 (control, a clock-gate enable stuck at 1, equal in function)
+  and, in T16's, T17's and T18's sign-off runs, 31 (record queue slot 12's wrap compare stuck at 0,
+  equal in function because a wrapped position is at most 2, an analysis by reading). Release 2.0's survivors are named in `runs/t14_release_2_0.rst`, those of the extra draws
   in `runs/m1_mutant_draws.rst` (M3). `lap_known` held by `word_active` stuck at 1 differs from the
   design only if `read_release` falls without a core reset, which the specification excludes (an
   analysis by reading, no test).
@@ -210,7 +201,8 @@ These stand as at release 2.0:
 - The sign-off command's DRC did not check density (its note), and its release runs leave out the
   kit's extra rules above 10,000 cells. In a clean clone it finds no locked limits (lock N/A).
 - The own checks time the slow and fast corners only. P19 and T17 rebuilt on another machine gave the
-  same figures, and P20's routed DEF equals that of its trial at other thread counts; the spread of the
+  same figures, and P20's routed DEF equals that of its trial at other thread counts, and P22's and T20's equal P22a's
+  and T20a's; the spread of the
   figures across machines beyond these is not known.
 
 ## Using the repository
