@@ -101,8 +101,9 @@ The run went as P22a's, in a fresh clone with an empty build folder and an empty
 of its 24 steps passed. The partition's routed DEF and netlist and the tile's routed DEF equal P22a's
 and T20a's byte for byte. The sign-off runs::
 
-    PASS  slack        ... (partition: setup +0.081 ns at slow, hold +0.053 ns at fast)
+    PASS  slack        36 of 36 items passed, 90 s
     PASS  drc          3 of 3 items passed, 1355 s
+    figures: ... setup_slack_ns=0.081443 hold_slack_ns=0.052514 ...
     SIGNOFF PASS tia_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     PASS  levels       1 of 1 items passed, 0 s
     PASS  drc          3 of 3 items passed, 6255 s
