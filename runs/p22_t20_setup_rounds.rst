@@ -156,5 +156,6 @@ Figures, P21 and T19 against P22 and T20 (sign-off unless marked own):
 Every other own check passed: flat timing of the tile in both modes and corners, scan shift through
 4 and 20 chains, four-state simulation at both levels, floorplan checks, hand-off views within 4.8 ps
 of the layout, abstract pins against release 1.1, and the four-phase latency run on the routed netlist
-(7 and 8 cycles, spread 0). The SDF runs of the latency target were not made on this build. Mutant
+(7 and 8 cycles, spread 0). ``make tia_tile-latency-sdf``, run on this build after ``make signoff``,
+passed at slow and fast (6 phase sets, four pins identical in each, 7 and 8 cycles). Mutant
 survivors: partition 108; tile 9, 98 and 104. ``runs/signoff.csv`` holds this run's figures.

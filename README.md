@@ -99,8 +99,8 @@ Figures of P22 and T20 (`make signoff` of commit 1e04243), unless another run is
 | Scan shift through every chain | pass | 4 partition chains, 20 tile chains (own script) | met | P22, T20 |
 | Four-state simulation after reset | no unknown control output | RTL, netlist and scan netlist at both levels (own script) | met | P22, T20 |
 | Hand-off views against the layout, abstract pins against release 1.1 | own tolerance, same edge and order | `make handoff-compare` (within 4.8 ps) and `make handoff-pins` passed | met | T20 |
-| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist | met | bench, T20 |
-| Latency spread across pins | 0 cycles | 0 in every phase set (bench, routed netlist) | met | bench, T20 |
+| Pin-to-record latency | at most 10 cycles | 8 cycles (bench); 7 and 8 cycles in the four-phase run on the routed netlist and with SDF at slow and fast (run on T20's build after `make signoff`) | met | bench, T20 |
+| Latency spread across pins | 0 cycles | 0 in every phase set (bench, routed netlist, SDF) | met | bench, T20 |
 | Edges per pin per cycle | at least 1.0 | 1.0 | met | bench |
 | Burst edges lost | 0 | 0 | met | bench |
 | Bench coverage, lines and branches | 90% | 99.6% and 99.5% partition, 99.5% and 99.4% tile | met | P22, T20 |
@@ -173,7 +173,7 @@ On `main`, from P22 and T20 unless another run is named:
 - The return of repair buffers below the strips covers buffer trees whose driver and every load lie
   below them. A buffer with loads on both sides of the strips stays where placement put it.
 - The four-phase latency run of `make signoff` uses the routed netlist without SDF. The SDF runs at
-  slow and fast were last made on T18.
+  slow and fast are a separate target (`make tia_tile-latency-sdf`), run on T20's build afterwards.
 - Mutant survivors: partition 108 (control, `u_edge_fifo.stream_enable_previous` never reset); tile 9
   (`u_interval_calc.period_valid` never reset), 98 (control, `u_channel_csr.queue_drop_step` stuck at
   1) and 104 (control, `u_channel_csr.jitter_start` never reset). They wait for better tests.
